@@ -1,0 +1,364 @@
+.. ============================================================================
+.. interface.rst: ports, registers and outcomes of wam_top
+.. ============================================================================
+
+==========================================
+Penpont-WAM interface datasheet
+==========================================
+
+1 Design
+========
+
+Penpont-WAM is the wait-on-address monitor of one shader cluster. A warp of one
+of the four SMs parks on a 32- or 64-bit word of shared or global memory with a
+predicate and a timeout. The monitor watches every write on the four SMs'
+shared-memory snoop ports and on the cluster's L2 request channel, and wakes the
+warp when a full write makes its predicate true, when an atomic or partial write
+touches the word, when its timeout expires, or when the SM removes it. Spurious
+wakes are legal. A missed wake is a fault.
+
+All ports except the AHB-Lite slave are synchronous to ``clk``. Every input is
+sampled on the rising edge of its clock, and a cycle below means one period of
+``clk`` unless stated otherwise.
+
+2 Clocks, resets and test pins
+==============================
+
+The table below lists the clock, reset and test pins.
+
+============  ====  =====  =========================================================
+Port          Dir   Width  Description
+============  ====  =====  =========================================================
+clk           in    1      Core clock, 1.000 ns
+rst_n         in    1      Core reset, active low, asynchronous input
+hclk          in    1      Fabric clock, 2.500 ns, asynchronous to ``clk``
+hresetn       in    1      Fabric reset, active low, asynchronous input
+test_mode     in    1      Test mode: reset synchronizers bypassed by the reset pins
+scan_en       in    1      Scan shift enable; also the test enable of every clock gate
+scan_in       in    54     Scan chain inputs
+scan_out      out   54     Scan chain outputs
+============  ====  =====  =========================================================
+
+Each reset pin passes a two-flop synchronizer in its own domain and a second
+two-flop synchronizer into the other domain. Both resets must be held low for at
+least 8 periods of ``hclk`` (20 ns). That covers both synchronizers, the
+registered reset ports of the partitions and three ``hclk`` periods for the
+register handshake to clear. In scan shift both clocks run at 5.000 ns and the
+same count of 8 periods of the slower clock applies.
+
+A core reset (``rst_n`` alone) clears every waiter, pending wake, queued event,
+credit counter, counter and register of the core domain, and the BIST
+controller. Parked warps are discarded without a wake, so the SMs must be reset
+with the monitor. The L2 channel's pass-through registers have no reset and
+forward the channel unchanged through the core reset (section 6).
+
+A fabric reset (``hresetn`` alone) clears the AHB-Lite slave and both ends of
+the register handshake. The register file keeps its contents. A register write
+that is in flight when ``hresetn`` falls is performed once or not at all, and is
+never repeated.
+
+In ``test_mode`` the reset pins drive the internal resets directly, so a tester
+controls every reset without the synchronizers' delay.
+
+3 SM snoop port
+===============
+
+Each SM K (0 to 3) reports every write to its own shared memory on
+``smK_snp_*``, in the cycle in which the write is performed. The port has no
+ready and every beat with ``valid`` high is taken.
+
+=====================  ====  =====  ==================================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==================================================
+smK_snp_valid          in    1      A write is on the port
+smK_snp_atomic         in    1      Atomic or reduction: final value not visible
+smK_snp_sector         in    18     Shared-memory sector index (byte address [22:5])
+smK_snp_mask           in    32     Byte mask, bit i for byte i of the sector
+smK_snp_data           in    256    Write data, byte i in bits [8i+7:8i]
+=====================  ====  =====  ==================================================
+
+A word is touched when any of its bytes has its mask bit set. A write is full
+for a word when every byte of the word is masked and ``atomic`` is low.
+
+4 Park port
+===========
+
+4.1 Signals
+-----------
+
+Each SM parks and removes its warps on ``smK_park_*``, a valid and ready
+handshake. A request is accepted in a cycle in which both ``valid`` and
+``ready`` are high. ``ready`` is a registered output, and ``valid`` may not wait
+for it.
+
+=====================  ====  =====  ==================================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==================================================
+smK_park_valid         in    1      A request is on the port
+smK_park_ready         out   1      The port takes a request in this cycle
+smK_park_op            in    2      0 park, 1 remove, 2 and 3 reserved
+smK_park_warp          in    6      Warp number within the SM
+smK_park_space         in    1      0 global, 1 shared
+smK_park_width         in    1      0 for a 32-bit word, 1 for a 64-bit word
+smK_park_pred          in    4      Predicate code (table below)
+smK_park_addr          in    47     Byte address bits [48:2] of the word
+smK_park_value         in    64     Compare value; bits [31:0] for a 32-bit word
+smK_park_timeout       in    5      Timeout in epochs; 0 never times out
+=====================  ====  =====  ==================================================
+
+The warp is named by ``{K, warp}``, 0 to 255 in the cluster. For a shared word
+``addr[20:3]`` is the sector index and bits [46:21] are ignored. For a global
+word ``addr[46:3]`` is the 44-bit sector address of the L2 channel. In both,
+``addr[2:0]`` selects the 32-bit word of the sector. A 64-bit word is the aligned
+pair that contains it, and ``addr[0]`` is then ignored. A removal uses only
+``op`` and ``warp``.
+
+The predicate compares the word's new value W with the compare value V and
+wakes the warp when it is true. Signed codes compare 32-bit words as signed 32-bit
+numbers.
+
+======  ======  ============================
+Code    Name    Wakes when
+======  ======  ============================
+0       EQ      W = V
+1       NE      W != V
+2       LT_S    W < V, signed
+3       LE_S    W <= V, signed
+4       GT_S    W > V, signed
+5       GE_S    W >= V, signed
+6       LT_U    W < V, unsigned
+7       LE_U    W <= V, unsigned
+8       GT_U    W > V, unsigned
+9       GE_U    W >= V, unsigned
+10-15   ---     Reserved: never true
+======  ======  ============================
+
+4.2 Arming and cost
+-------------------
+
+A park accepted in cycle P arms in cycle A = P + 6. It is evaluated against
+every write on an SM snoop port in cycle A or later, and against every request on
+``l2_in`` in cycle A - 1 or later. Writes before these cycles may or may not be
+seen. Once the park is armed, the SM reads the word again and removes the park if
+the predicate already holds. For a global word this second read must be ordered
+at L2 after every request presented on ``l2_in`` before cycle A - 1 (section
+11).
+
+A park or a removal takes one cycle of its bank. The four ports share one
+directory, so the cluster accepts at most one park or removal per cycle, and each
+port takes at most one request in every two cycles. A request waits at most four
+cycles for the directory.
+
+4.3 Outcomes
+------------
+
+Every accepted park ends in exactly one wake of its warp, unless the park is a
+protocol error. A park is a protocol error when its warp is still parked or
+still has a wake waiting on the wake port. The erroneous park is accepted and
+discarded, the earlier park is unaffected, and ``STATUS.PARK_ERR`` and
+``ERR_WARP`` record it. A request with a reserved op is accepted, discarded and
+recorded in ``STATUS.OP_ERR``.
+
+A removal wakes its warp with reason removed if the park is still held by its
+bank when the removal reaches it. If the warp has been woken already, or was
+never parked, the removal does nothing.
+
+A park on a set whose ways are all held is not placed, and its warp is woken at
+once with reason spurious.
+
+While the core is in reset, or while BIST runs (section 9), ``ready`` is low on
+every park port.
+
+5 Wake port
+===========
+
+Each SM's wake port carries up to four wakes a cycle, one in each lane, so every
+wake of one event for one SM leaves in the same cycle.
+
+=====================  ====  =====  ==================================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==================================================
+smK_wake_valid         out   4      Lane i carries a wake
+smK_wake_warp          out   24     Lane i's warp number in bits [6i+5:6i]
+smK_wake_reason        out   8      Lane i's reason in bits [2i+1:2i]
+smK_wake_credit        in    4      Each high bit returns one credit
+=====================  ====  =====  ==================================================
+
+The reasons are 0 write, 1 timeout, 2 removed and 3 spurious. A spurious wake
+comes from a full set, a queue overflow (flush) or the start of BIST.
+
+The port holds a credit counter that a core reset sets to 8. Each wake takes one
+credit and each high bit of ``credit`` returns one. The port never sends more
+wakes in a cycle than it has credits, and returned credits beyond 8 are dropped.
+Lanes fill from lane 0 upwards. When more wakes wait than can leave, the
+lowest-numbered warps go first.
+
+Snoop-to-wake latency is counted from the cycle in which the write is on its
+snoop port to the cycle in which the wake is on the wake port. Without
+contention it is 11 cycles for an SM snoop and 12 cycles from ``l2_in``, and at
+most 13 is allowed. Contention is another operation on the same bank in the
+same cycle, more wakes for one SM than its credits or lanes allow, a flush, or
+BIST.
+
+A timeout of N epochs (1 to 31) wakes the warp with reason timeout after at
+least N - 1 and at most N epoch ticks, plus the time its bank takes to schedule
+the timeout. A bank serves timeouts and flushes, one set per operation, in the
+cycles that its feed leaves free. While either has work the router leaves at
+least one cycle in every 16 free, so an idle bank serves a set each cycle and a
+fully loaded one a set every 16 cycles.
+
+6 L2 request channel
+====================
+
+The cluster's L2 request channel enters on the west edge and leaves on the east
+edge. It passes exactly two registers, so ``l2_out`` repeats ``l2_in`` two
+cycles later, bit for bit. The pass-through registers have no reset. The channel
+has no ready and is never stalled.
+
+=====================  ====  =====  ==================================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==================================================
+l2_in_valid            in    1      A request is on the channel
+l2_in_op               in    4      0 store; any other code is an atomic
+l2_in_sm               in    2      Requesting SM, passed through
+l2_in_id               in    13     Request tag, passed through
+l2_in_sector           in    44     Global sector address (byte address [48:5])
+l2_in_mask             in    32     Byte mask
+l2_in_data             in    256    Write data
+l2_out_*               out  352     The same fields, two cycles later
+=====================  ====  =====  ==================================================
+
+The monitor taps the first register. A store is a full write of the masked
+bytes. Any other op touches the masked bytes with a value that is not visible.
+
+7 AHB-Lite slave
+================
+
+The register file is reached by a 32-bit AHB-Lite slave on ``hclk``.
+
+=====================  ====  =====  ==================================================
+Port                   Dir   Width  Description
+=====================  ====  =====  ==================================================
+ahb_hsel               in    1      Slave select
+ahb_haddr              in    12     Byte address
+ahb_htrans             in    2      Transfer type (IDLE, BUSY, NONSEQ, SEQ)
+ahb_hwrite             in    1      Write
+ahb_hsize              in    3      Size; only 2 (32 bits) is supported
+ahb_hwdata             in    32     Write data
+ahb_hready             in    1      Previous transfer complete
+ahb_hreadyout          out   1      This slave's transfer complete
+ahb_hresp              out   1      Error response
+ahb_hrdata             out   32     Read data
+=====================  ====  =====  ==================================================
+
+Each access crosses into the core domain and back, so the data phase lasts
+between 4 and 8 ``hclk`` cycles with ``hreadyout`` low. The slave answers with
+the two-cycle ERROR response when the size is not 32 bits, when the address is
+not in the map, or when the core is in reset, including the synchronizer delay
+after ``rst_n`` rises. An access in flight when the core enters reset ends with
+ERROR. While ``hresetn`` is low the slave holds ``hreadyout`` high and takes no
+transfer. An IDLE or BUSY transfer gets a zero-wait OKAY response.
+
+8 Register map
+==============
+
+The table below lists the registers. Reserved bits read 0 and ignore writes.
+Writes to read-only registers are ignored.
+
+========  ============  ====  ===========  ===============================================
+Offset    Name          Acc   Reset        Fields
+========  ============  ====  ===========  ===============================================
+0x000     ID            RO    0x57414D01   Design identifier
+0x004     EPOCH         RW    0x00000400   [15:0] core cycles per epoch tick; 0 stops the ticks
+0x008     STATUS        RW1C  0x00000000   [0] PARK_ERR, [1] OP_ERR
+0x00C     ERR_WARP      RO    0x00000000   [7:0] warp of the last protocol error
+0x010     BIST_CTRL     WO    ---          [0] START
+0x014     BIST_STATUS   RO    0x00000000   [0] BUSY, [1] DONE, [2] PASS, [3] FAIL_SEEN, [13:8] FIRST_FAIL
+0x018     BIST_FAIL0    RO    0x00000000   [31:0] fail mask of macros 0 to 31
+0x01C     BIST_FAIL1    RO    0x00000000   [4:0] fail mask of macros 32 to 36
+0x020     BIST_CYCLES   RO    0x00000000   [15:0] core cycles of the last run
+0x030     LOOKUPS       RO    0x00000000   Bank lookups, all banks, wrapping count
+0x034     DROPS         RO    0x00000000   Events dropped by the set filter, wrapping
+0x038     OVERFLOWS     RO    0x00000000   Events that set a flush bit, wrapping
+========  ============  ====  ===========  ===============================================
+
+Writing 1 to ``BIST_CTRL.START`` starts a run unless one is busy. ``DONE`` is set
+when a run ends and cleared when the next starts. ``PASS`` is set with ``DONE``
+when no macro failed. ``FIRST_FAIL`` is the lowest macro number among those that
+failed in the first cycle in which any failed, and is valid while
+``FAIL_SEEN`` is set. Macro numbers are 9b + m for bank b (m = 0 to 3 the tag
+ways, 4 to 7 the record ways, 8 the value array) and 36 for the directory.
+
+9 BIST
+======
+
+A run follows these steps:
+
+1. ``ready`` goes low on every park port, and requests already accepted finish.
+2. Every set of every bank is flushed, so every parked warp gets a spurious wake.
+   Writes seen meanwhile are looked up as usual.
+3. The collars switch to the BIST bus and March C- runs on all 37 macros. Snoops
+   are dropped, since no waiter is left.
+4. The collars switch back, the banks' valid and value-lost flops and the
+   router's in-flight and flush bits are cleared, the results are written to the
+   registers and ``ready`` returns.
+
+Pending wakes keep leaving on the wake ports throughout. A run takes under 3,000
+cycles. The bank macros finish after 640 cycles of March C- and the directory
+after 2,560.
+
+10 Test
+=======
+
+``scan_en`` high shifts every chain by one bit per ``clk`` rising edge.
+Chains are listed in the scan chain order file of the hand-off. Each chain holds
+the flops of one clock domain in one partition instance or the top.
+
+11 Where requests meet
+======================
+
+The table below gives the outcome wherever two requests can meet on one address
+or resource.
+
+==========================================  ===========================================================
+Case                                        Outcome
+==========================================  ===========================================================
+Park and a write to its word                A write in cycle A or later (section 4.2) is evaluated against
+                                            the park. An earlier write may or may not be; order free.
+Park and removal of the same warp           The removal always follows the park. It wakes the warp with
+                                            reason removed unless another wake came first.
+Removal and a wake or timeout               Exactly one wake. The operation that reaches the bank first
+                                            decides the reason; order free between them.
+Two wakes of one warp                       Never. A way freed by one operation is cleared from the way
+                                            mask of every later operation in flight on its set.
+Four banks waking warps of one SM           Up to four wakes leave per cycle, lowest warp first. The rest
+                                            wait a cycle each; this is contention.
+Park on a full set                          Not placed; spurious wake at once.
+Event on a full queue                       The event's set is marked for flush, and every waiter of that
+                                            set is woken spuriously (section 5).
+Flush and a park on the same set            A park accepted before the flush reaches the bank may be
+                                            flushed too; order free.
+BIST start with live parks                  Every parked warp gets a spurious wake before the collars
+                                            switch. Parks wait with ready low.
+Park of a warp still parked or pending      Protocol error: discarded and recorded (section 4.3).
+Register access during core reset           ERROR response.
+Register access during fabric reset         Not taken; the bus is in reset.
+Register write in flight at either reset    Performed once or not at all, never twice.
+Writes of two sources to one set            Looked up in any order; each is evaluated.
+==========================================  ===========================================================
+
+12 Integration rules
+====================
+
+The monitor relies on the cluster for these rules:
+
+- The SM reads the word again after its park's arming cycle. For a global word,
+  the cluster must order that read at L2 behind every request that was presented
+  on ``l2_in`` before cycle A - 1. The cluster's L2 request path keeps FIFO order
+  from ``l2_out``, so issuing the second read into that path after cycle A meets
+  the rule. A read that bypasses the channel must first wait for an L2
+  acknowledgement of every earlier request of the cluster.
+- A shared-memory write is reported on the snoop port in the cycle in which it
+  is performed, so the SM's own second read of a shared word is ordered by the
+  SM.
+- The SMs are reset with the monitor's core domain.

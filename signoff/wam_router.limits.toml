@@ -1,0 +1,29 @@
+# wam_router: the snoop router and park controller partition.
+# Limits from the specification: clocks, uncertainty, layers, IR drop,
+# macro power and the planned size. Port budgets are the partition's own.
+
+kind  = "block"
+kit   = "asap7"
+cells = 42000                      # twice the planned 21,000
+
+[limits]
+ir_drop_pct = 1.0                  # this level's share of the 3% per rail
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
+
+[power.macro_mw]
+fakeram7_256x32 = 1.2
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func", "bist"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.030]
