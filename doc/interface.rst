@@ -57,8 +57,12 @@ the register handshake. The register file keeps its contents. A register write
 that is in flight when ``hresetn`` falls is performed once or not at all, and is
 never repeated.
 
-In ``test_mode`` the reset pins drive the internal resets directly, so a tester
-controls every reset without the synchronizers' delay.
+The handshake is safe against a reset of either domain alone while ``hclk``
+runs at most half as fast as ``clk``, which the 2.5 ns and 1.0 ns periods meet.
+
+In ``test_mode`` the reset pins bypass the synchronizers, so a tester controls
+every reset directly. The partitions' reset still passes one top register and
+the partition's own input register.
 
 3 SM snoop port
 ===============
@@ -257,7 +261,9 @@ the two-cycle ERROR response when the size is not 32 bits, when the address is
 not in the map, or when the core is in reset, including the synchronizer delay
 after ``rst_n`` rises. An access in flight when the core enters reset ends with
 ERROR. While ``hresetn`` is low the slave holds ``hreadyout`` high and takes no
-transfer. An IDLE or BUSY transfer gets a zero-wait OKAY response.
+transfer. The slave follows its own reset synchronizer, so it stops within 3
+``hclk`` cycles after ``hresetn`` falls and answers from the third ``hclk``
+cycle after it rises. An IDLE or BUSY transfer gets a zero-wait OKAY response.
 
 8 Register map
 ==============
@@ -271,7 +277,7 @@ Offset    Name          Acc   Reset        Fields
 0x000     ID            RO    0x57414D01   Design identifier
 0x004     EPOCH         RW    0x00000400   [15:0] core cycles per epoch tick; 0 stops the ticks
 0x008     STATUS        RW1C  0x00000000   [0] PARK_ERR, [1] OP_ERR
-0x00C     ERR_WARP      RO    0x00000000   [7:0] warp of the last protocol error
+0x00C     ERR_WARP      RO    0x00000000   [7:0] warp of the last park or op error
 0x010     BIST_CTRL     WO    ---          [0] START
 0x014     BIST_STATUS   RO    0x00000000   [0] BUSY, [1] DONE, [2] PASS, [3] FAIL_SEEN, [13:8] FIRST_FAIL
 0x018     BIST_FAIL0    RO    0x00000000   [31:0] fail mask of macros 0 to 31
@@ -281,6 +287,12 @@ Offset    Name          Acc   Reset        Fields
 0x034     DROPS         RO    0x00000000   Events dropped by the set filter, wrapping
 0x038     OVERFLOWS     RO    0x00000000   Events that set a flush bit, wrapping
 ========  ============  ====  ===========  ===============================================
+
+A word access needs ``haddr[1:0]`` = 0, and any other address gets ERROR.
+``BIST_CTRL`` reads 0. A write to ``EPOCH`` restarts the epoch count at once. A
+``STATUS`` bit that is set by an error in the cycle of a clearing write stays
+set. ``BIST_CYCLES`` shows the running count during a run and saturates at
+65,535.
 
 Writing 1 to ``BIST_CTRL.START`` starts a run unless one is busy. ``DONE`` is set
 when a run ends and cleared when the next starts. ``PASS`` is set with ``DONE``
@@ -303,8 +315,9 @@ A run follows these steps:
    router's in-flight and flush bits are cleared, the results are written to the
    registers and ``ready`` returns.
 
-Pending wakes keep leaving on the wake ports throughout. A run takes under 3,000
-cycles. The bank macros finish after 640 cycles of March C- and the directory
+Pending wakes keep leaving on the wake ports throughout. With a lightly loaded
+feed a run takes under 3,000 cycles. Under full snoop load a bank flushes one
+set every 16 cycles, which adds up to 1,024 cycles, so a run stays under 4,000. The bank macros finish after 640 cycles of March C- and the directory
 after 2,560.
 
 10 Test

@@ -29,8 +29,8 @@ module fakeram7_64x28 (
     digit_after = -1;
     for (position = 0; position + key.len() < path.len(); position++) begin
       if (path.substr(position, position + key.len() - 1) == key) begin
-        if (path.getc(position + key.len()) >= "0" && path.getc(position + key.len()) <= "9") begin
-          digit_after = int'(path.getc(position + key.len())) - 48;
+        if (path[position + key.len()] >= "0" && path[position + key.len()] <= "9") begin
+          digit_after = int'(path[position + key.len()]) - 48;
         end
       end
     end

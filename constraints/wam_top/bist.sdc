@@ -1,0 +1,9 @@
+# ============================================================================
+# bist.sdc: wam_top memory BIST mode
+# ============================================================================
+
+set core_period   1000
+set fabric_period 2500
+set test_select   0
+set scan_enable   0
+source constraints/wam_top/common.sdc

@@ -1,0 +1,289 @@
+.. ============================================================================
+.. spec.rst: Penpont-WAM specification
+.. ============================================================================
+
+==========================================
+Penpont-WAM specification
+==========================================
+
+1 Design
+========
+
+Penpont-WAM is the wait-on-address monitor of one shader cluster. It serves the
+cluster's four SMs in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). A warp parks on a
+32- or 64-bit word of shared or global memory with a predicate and a timeout. The
+monitor wakes it when a full write makes the predicate true, when an atomic or
+partial write touches the word, when the timeout expires or when the SM removes
+the park. Spurious wakes are legal and missed wakes are not. What is seen at the
+ports and registers is given in the Penpont-WAM interface datasheet, and the
+partition ports and their budgets in the Penpont-WAM partition interfaces.
+
+The design has two levels. The table below lists the partitions and the top with
+their planned sizes, counted as placed cells without fill, decap or tap cells.
+
+=============  ==================  =============  ===================================
+Level          Instances           Cells planned  Macros
+=============  ==================  =============  ===================================
+wam_bank       u_bank0 to u_bank3  23,000 each    4 x 64x28, 4 x 64x21, 1 x 64x256
+wam_router     u_router            21,000         1 x 256x32
+wam_top        1                   10,000 own     none of its own
+total                              123,000        37
+=============  ==================  =============  ===================================
+
+The ways of a bank are set by the parameter ``WAYS`` of wam_bank (2 to 4). Each
+way holds one waiter for each of the bank's 64 sets.
+
+2 Units
+=======
+
+2.1 Snoop router
+----------------
+
+The router takes five event sources, the four snoop ports and the tap of the L2
+channel. For each event it forms the bank (sector bits [1:0]), the set (sector
+bits [7:2]) and a 23-bit partial tag. A shared-space tag is exact: the space
+bit, the SM and sector bits [17:8]. A global-space tag folds sector bits [43:8]
+into 22 bits by XOR, so two global words can share a tag and cause a spurious
+wake, never a missed one.
+
+An event whose set holds no waiter is dropped by the set filter, the OR of the
+banks' registered occupancy outputs and the router's own in-flight park bits.
+The filter may see a set as occupied when it is empty, never the reverse. Every
+other event waits in a one-entry queue of its source and bank, so that no bank
+waits behind another bank's event. There are 20 such queues. When an event finds
+its queue full, its bank and set are marked in a 256-bit flush vector, and the
+bank later wakes every waiter of that set with reason spurious. No event is
+lost.
+
+Each bank takes one operation a cycle. A park or removal goes first, then the
+queued events by round robin over the sources, then a flush or a free cycle for
+the bank's timeouts. While a bank has flush or timeout work, at least one cycle
+in every 16 is kept free of lookups.
+
+2.2 Park controller
+-------------------
+
+The park controller holds a one-entry buffer behind a registered ready on each
+park port and chooses one buffered request a cycle by round robin, because the
+256x32 warp directory is single-ported. A park writes the directory entry of its
+warp (bank, set and its fields) in the cycle after it is chosen and is sent to
+its bank with a fixed latency. A removal reads the directory and sends set and
+warp to the bank, which frees the way whose valid record holds that warp.
+
+Wakes from the banks set a pending bit for each warp (256 bits, each with a
+2-bit reason) and clear its parked bit. Each SM's wake port sends up to four
+pending wakes a cycle while it holds credits. Because a warp is parked at most
+once, the pending bits cannot overflow.
+
+2.3 Watch bank
+--------------
+
+Each bank holds ``WAYS`` x 64 waiters. Flops hold the valid bits, the value-lost
+bits and a 5-bit epoch timeout counter for each waiter. The macros hold one tag
+word and one record word for each way and set, and one 256-bit value word for
+each set with each way's 64-bit compare value in its own lane.
+
+A lookup reads every way's tag and record words and the set's value word,
+compares the partial tags, extracts each way's 32- or 64-bit word from the
+snooped sector, evaluates the four predicates and wakes every way that the write
+makes true, that an atomic or partial write touches, or that is value-lost and
+touched. Woken ways are freed.
+
+The 64x256 has no write mask, and a read, merge and write would cost a park two
+bank cycles. A park therefore writes the whole value word in its one cycle, with
+its compare value in every lane, and marks every other valid way of the set
+value-lost. A value-lost way is woken by any write that touches its word, as an
+atomic would wake it, which is a legal spurious wake.
+
+Timeouts count epoch ticks from the register file. An expired waiter is woken by
+a timeout operation, which the bank starts only in a cycle in which its feed is
+empty.
+
+2.4 Top logic
+-------------
+
+The top registers the L2 channel twice with no reset and taps the first
+register. It holds the reset synchronizers, the epoch tick, the AHB-Lite slave on
+``hclk``, the register crossing, the register file and the BIST controller.
+
+3 Pipeline
+==========
+
+3.1 Snoop to wake
+-----------------
+
+The table below gives the pipeline of a snoop without contention, counted from
+the cycle in which the write is on its snoop port. Each row's work ends in a
+register at the end of its cycle.
+
+=====  =======  ===========================================================
+Cycle  Unit     Work
+=====  =======  ===========================================================
+1      router   input register
+2      router   set filter, partial tag, source queue
+3      router   bank arbitration, feed register
+4      bank     feed input register
+5      bank     macro read (tags, records, values), way mask from valid
+6      bank     partial-tag compare, word extraction, byte-mask test
+7      bank     predicate evaluation
+8      bank     wake decision on the way mask, free, wake register
+9      router   wake input register
+10     router   pending bit set
+11     router   wake port register
+=====  =======  ===========================================================
+
+The wake is on the wake port in cycle 12, 11 cycles after the write. The L2 tap
+enters the router one cycle later, behind the channel's first register, so an L2
+write takes 12 cycles. Both lie within the bound of 13. The cluster fixes the
+bound and the two-cycle channel, so neither can absorb more pipeline stages.
+
+3.2 Park and removal
+--------------------
+
+The table below gives the path of a park accepted in cycle P.
+
+=============  ================================================================
+Cycle          Work
+=============  ================================================================
+P              valid and ready high; the request enters the port buffer
+Q (P+1..P+4)   chosen by round robin; in-flight bit set; directory inputs registered
+Q + 1          directory written (park) or read (removal)
+Q + 2          feed register
+Q + 3          on the bank's feed; bank input register
+Q + 4          macro write (park) or read (removal)
+=============  ================================================================
+
+A snoop on its port in cycle S passes the filter in cycle S + 1 and reaches the
+feed in cycle S + 3 at the earliest. It is evaluated against the park when it
+passes the filter after the in-flight bit is set and reaches the bank after the
+park, which holds for S >= Q. Because Q <= P + 4, every snoop from cycle P + 4 on
+is seen. The interface gives the arming cycle as P + 6, which leaves two cycles
+of margin for the implementation. An L2 write enters one cycle later and is seen
+from cycle P + 5 on ``l2_in``.
+
+3.3 Hazards
+-----------
+
+Every bank operation (lookup, park, removal, timeout and flush) keeps feed order
+and can be in flight with others on the same set. Each carries a way mask,
+taken from the valid flops in its macro cycle. Each allocation or free of a way
+clears that way's bit in every operation in flight on the set, and cycle 8 acts
+only on the ways still in the mask. So a way freed by one operation is not woken
+twice, and an operation that read a way's old record never wakes or frees the
+park that has since taken the way. Parks are never held back.
+
+4 Memories and BIST
+===================
+
+4.1 Macros
+----------
+
+The table below lists the macros and what each word holds.
+
+============  ======  ==========  ================================================
+Macro         Count   Wrapper     Word
+============  ======  ==========  ================================================
+64x28         16      wam_sram_   {valid, tag[22:0], offset[2:0], width}
+                      64x28
+64x21         16      wam_sram_   {8'b0, space, pred[3:0], warp[7:0]}
+                      64x21
+64x256        4       wam_sram_   four 64-bit compare values, way w in lane w
+                      64x256
+256x32        1       wam_sram_   {14'b0, timeout, offset, width, space, pred,
+                      256x32      set, bank}, indexed by warp
+============  ======  ==========  ================================================
+
+Every macro sits behind its wrapper, which holds the collar. In functional mode
+the collar adds one 2:1 mux at each macro input and nothing on read data, and
+every macro input is driven by a register through that mux alone. Read data also
+feeds the collar's compare, an XOR and OR tree into a sticky fail flag.
+
+The behavioural models of the four macros are the project's own. The kit's
+models OR write data into the old word and read X without chip enable, so March
+C- and record overwrites would fail in simulation. The project's models replace
+the word on a write, return the old word during a write and hold the output
+without chip enable. The macros' Liberty views hold a typical corner only, so
+every timing figure on a macro path is an estimate.
+
+4.2 BIST
+--------
+
+The BIST controller in the top runs March C- (10 operations an address) on all
+37 macros at once. It drives a registered bus to each partition (mode, chip
+enable, write enable, address, one data bit, compare enable, one expected bit,
+fail clear and exit), with a 64-address sequence for the banks and a
+256-address sequence for the directory side by side. The bank macros finish
+after 640 cycles and the directory after 2,560.
+
+A run first holds every park port's ready low, lets accepted requests finish,
+flushes all 256 sets with spurious wakes and waits until no warp is parked. Only
+then does it switch the collars. Snoops are dropped while the collars are
+switched, since no waiter is left. At the end the valid, value-lost, in-flight
+and flush bits are cleared, the results are written to the register file and the
+park ports open again. The interface datasheet gives the register map and the
+macro numbers.
+
+5 Clocks, resets and crossings
+==============================
+
+5.1 Clocks
+----------
+
+The table below lists the clocks in each mode.
+
+=====  =========================================  ==========  ==========  ==========
+Clock  Drives                                     func        bist        shift
+=====  =========================================  ==========  ==========  ==========
+clk    partitions, L2 channel, BIST, registers    1.000 ns    1.000 ns    5.000 ns
+hclk   AHB-Lite slave                             2.500 ns    2.500 ns    5.000 ns
+=====  =========================================  ==========  ==========  ==========
+
+The two clocks are asynchronous. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in every mode.
+
+5.2 Resets
+----------
+
+Each reset pin passes a two-flop synchronizer in its own domain, and every other
+flop uses a synchronous reset from it, so every flop can be a scan flop (ASAP7
+has no scan flop with an asynchronous reset). The partitions take the
+synchronized core reset as a registered port. Datapath registers carry no reset.
+The L2 channel's pass-through registers have no reset either, so the channel
+forwards through a core reset. Only the router's tapped copy is reset.
+
+Each reset is also synchronized into the other domain, and either reset clears
+both ends of the register handshake. The minimum length of each reset is 8
+periods of ``hclk`` (20 ns). It is made up of the synchronizer in the reset's
+own domain (2 cycles), the registered reset port of the partitions (1 core
+cycle), the synchronizer into the other domain (2 cycles of that clock) and three
+``hclk`` periods for the handshake to clear, rounded up.
+
+5.3 Register crossing
+---------------------
+
+Register accesses cross from ``hclk`` to ``clk`` by a request toggle and back by
+an acknowledge toggle, each through a two-flop synchronizer. The address, write
+data and read data are held stable while they cross, so only the toggles are
+synchronized. A reset of one domain alone clears both ends of the handshake, so
+no access is replayed or lost beyond what the interface datasheet allows.
+
+6 Scan
+======
+
+Scan chains are built for each clock domain, so no chain needs a lockup latch.
+Each chain stays within one partition instance or the top and holds at most 600
+flops, a margin of 100 under the rule of 700. The table below gives the chain
+counts, which the RTL fixes in its scan ports.
+
+==============  ======  ==============================================
+Level           Chains  Contents
+==============  ======  ==============================================
+wam_bank        8       bank flops, clk
+wam_router      18      router flops, clk
+wam_top own     3       L2 channel (704 flops) and top logic, clk
+wam_top own     1       AHB-Lite slave and fabric side of the handshake, hclk
+==============  ======  ==============================================
+
+The top's ``scan_in`` and ``scan_out`` carry all 54 chains: bank b takes bits
+[8b+7:8b], the router bits [49:32] and the top bits [53:50]. Clock gates are ICG
+cells behind the wrapper wam_clock_gate, with the test enable on ``scan_en``.
