@@ -204,9 +204,12 @@ most 13 is allowed. Contention is another operation on the same bank in the
 same cycle, more wakes for one SM than its credits or lanes allow, a flush, or
 BIST.
 
-A timeout of N epochs (1 to 31) wakes the warp with reason timeout after at
-least N - 1 and at most N epoch ticks, plus the time its bank takes to schedule
-the timeout. A bank serves timeouts and flushes, one set per operation, in the
+A timeout of N epochs (1 to 31) counts the epoch ticks from the cycle in which
+its bank writes the park, at most 10 cycles after the park is accepted. The
+warp expires at the N-th such tick and is woken with reason timeout once its
+bank has scheduled the timeout. A tick in those first cycles is not counted, so
+the wake comes between N - 1 and N + 1 epochs after acceptance, plus the
+scheduling time. A bank serves timeouts and flushes, one set per operation, in the
 cycles that its feed leaves free. While either has work the router leaves at
 least one cycle in every 16 free, so an idle bank serves a set each cycle and a
 fully loaded one a set every 16 cycles.

@@ -114,7 +114,8 @@ timeout        [85:81]     Timeout in epochs (park)
 =============  ==========  ===================================================
 
 The tag word of way w is {valid, tag[22:0], offset[2:0], width}, with valid in
-bit 27. The record word is {8'b0, space, pred[3:0], warp[7:0]}. The value word
+bit 27. The valid bit and the record's zero bits are written from tie cells, the
+only macro inputs that no register drives. The record word is {8'b0, space, pred[3:0], warp[7:0]}. The value word
 holds way w's compare value in bits [64w+63:64w]; a park writes its value into
 every lane.
 
@@ -128,11 +129,17 @@ freed way may show for longer, since the router may see a set as occupied when
 it is empty but never the reverse.
 
 Every operation takes a way mask from the valid flops in its macro cycle. Each
-allocation or free of a way clears that way's bit in every operation in flight
-on the same set, and the wake decision acts only on the ways still in the mask.
+free of a way clears that way's bit in every operation in flight on the same
+set, and the wake decision acts only on the ways still in the mask. A park takes
+only a way that no operation in flight holds, so an allocation needs no clear.
+A park decides its way from the valid flops at the start of cycle F, with a
+bypass of the park before it, so a way freed in cycle F is not yet free to it.
+Feed op codes 5 to 7 do nothing.
 
 A timeout operation is started only in a cycle in which ``feed_valid`` is low.
-``service_req`` is high while an expired way waits for one.
+``service_req`` is high while an expired way waits for one. It is a register,
+so it rises about two cycles after the tick and may stay high for one cycle after
+the last expired way is taken.
 
 BIST bus inputs are registered at the bank's edge, and that register drives each
 macro through its collar mux in the next cycle. A read's data is compared in the

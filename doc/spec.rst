@@ -166,9 +166,10 @@ from cycle P + 5 on ``l2_in``.
 
 Every bank operation (lookup, park, removal, timeout and flush) keeps feed order
 and can be in flight with others on the same set. Each carries a way mask,
-taken from the valid flops in its macro cycle. Each allocation or free of a way
-clears that way's bit in every operation in flight on the set, and cycle 8 acts
-only on the ways still in the mask. So a way freed by one operation is not woken
+taken from the valid flops in its macro cycle. Each free of a way clears that
+way's bit in every operation in flight on the set, and cycle 8 acts only on the
+ways still in the mask. A park takes only a way that no operation in flight
+holds, so its allocation needs no clear. So a way freed by one operation is not woken
 twice, and an operation that read a way's old record never wakes or frees the
 park that has since taken the way. Parks are never held back.
 
