@@ -150,8 +150,9 @@ at L2 after every request presented on ``l2_in`` before cycle A - 1 (section
 
 A park or a removal takes one cycle of its bank. The four ports share one
 directory, so the cluster accepts at most one park or removal per cycle, and each
-port takes at most one request in every two cycles. A request waits at most four
-cycles for the directory.
+port takes at most one request in every two cycles. A request waits at most five
+cycles for the directory, four behind the other ports and one more when its bank's
+feed slot is kept free for a timeout or flush.
 
 4.3 Outcomes
 ------------
@@ -232,7 +233,7 @@ l2_in_id               in    13     Request tag, passed through
 l2_in_sector           in    44     Global sector address (byte address [48:5])
 l2_in_mask             in    32     Byte mask
 l2_in_data             in    256    Write data
-l2_out_*               out  352     The same fields, two cycles later
+l2_out_*               out   352    The same fields, two cycles later
 =====================  ====  =====  ==================================================
 
 The monitor taps the first register. A store is a full write of the masked

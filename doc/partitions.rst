@@ -204,15 +204,21 @@ stat_err_warp          out   8      Warp of that error
 An event on an SM snoop port in cycle S, or on the tap in cycle S, is on its
 bank's feed port in cycle S + 3 when no other operation waits for that bank. A
 park or removal accepted in cycle P is chosen for the directory in a cycle Q
-from P + 1 to P + 4 and is on its bank's feed in cycle Q + 3. From cycle Q + 1 the
-set filter treats the park's set as occupied, until the bank's occupancy shows
-it. Parks and removals go ahead of queued events. A wake on a bank's wake port in
+from P + 1 to P + 5 and is on its bank's feed in cycle Q + 3. From cycle Q + 1
+to cycle Q + 7 the set filter treats the park's set as occupied, whatever the
+occupancy input shows meanwhile. The bank shows the park from cycle Q + 6 and
+the router sees that a cycle later. The hold must not end early when the set
+already shows as occupied, because another waiter of the set can be freed in
+the meantime. Parks and removals go ahead of queued events. A wake on a bank's wake port in
 cycle W is on its SM's wake port in cycle W + 3 without contention.
 
-While a bank's ``service_req`` is high, or it has flush work, the router leaves
-at least one cycle in every 16 free of lookups on its feed, and a park or
-removal may still take that cycle. Flush operations and free cycles alternate
-when a bank has both kinds of work.
+While a bank's ``service_req`` is high, or it has flush work, the router keeps
+at least one cycle in every 16 of that bank's feed for it. No lookup, park or
+removal takes that cycle: a park or removal for the bank is not chosen for the
+directory in the cycle whose feed slot is kept, and waits one cycle more. Without
+that rule a stream of parks and removals to one bank could starve its timeouts
+and flushes. Flush operations and free cycles alternate when a bank has both
+kinds of work.
 
 5 Top logic
 ===========

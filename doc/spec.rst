@@ -146,7 +146,7 @@ The table below gives the path of a park accepted in cycle P.
 Cycle          Work
 =============  ================================================================
 P              valid and ready high; the request enters the port buffer
-Q (P+1..P+4)   chosen by round robin; in-flight bit set; directory inputs registered
+Q (P+1..P+5)   chosen by round robin; in-flight bit set; directory inputs registered
 Q + 1          directory written (park) or read (removal)
 Q + 2          feed register
 Q + 3          on the bank's feed; bank input register
@@ -156,9 +156,9 @@ Q + 4          macro write (park) or read (removal)
 A snoop on its port in cycle S passes the filter in cycle S + 1 and reaches the
 feed in cycle S + 3 at the earliest. It is evaluated against the park when it
 passes the filter after the in-flight bit is set and reaches the bank after the
-park, which holds for S >= Q. Because Q <= P + 4, every snoop from cycle P + 4 on
-is seen. The interface gives the arming cycle as P + 6, which leaves two cycles
-of margin for the implementation. An L2 write enters one cycle later and is seen
+park, which holds for S >= Q. Because Q <= P + 5, every snoop from cycle P + 5 on
+is seen. The interface gives the arming cycle as P + 6, which leaves a cycle of
+margin for the implementation. An L2 write enters one cycle later and is seen
 from cycle P + 5 on ``l2_in``.
 
 3.3 Hazards
@@ -181,18 +181,15 @@ park that has since taken the way. Parks are never held back.
 
 The table below lists the macros and what each word holds.
 
-============  ======  ==========  ================================================
-Macro         Count   Wrapper     Word
-============  ======  ==========  ================================================
-64x28         16      wam_sram_   {valid, tag[22:0], offset[2:0], width}
-                      64x28
-64x21         16      wam_sram_   {8'b0, space, pred[3:0], warp[7:0]}
-                      64x21
-64x256        4       wam_sram_   four 64-bit compare values, way w in lane w
-                      64x256
-256x32        1       wam_sram_   {14'b0, timeout, offset, width, space, pred,
-                      256x32      set, bank}, indexed by warp
-============  ======  ==========  ================================================
+===========  ======  ===============  ================================================
+Macro        Count   Wrapper          Word
+===========  ======  ===============  ================================================
+64x28        16      wam_sram_64x28   {valid, tag[22:0], offset[2:0], width}
+64x21        16      wam_sram_64x21   {8'b0, space, pred[3:0], warp[7:0]}
+64x256       4       wam_sram_64x256  four 64-bit compare values, way w in lane w
+256x32       1       wam_sram_256x32  {10'b0, timeout, offset, width, space, pred,
+                                      set, bank}, indexed by warp
+===========  ======  ===============  ================================================
 
 Every macro sits behind its wrapper, which holds the collar. In functional mode
 the collar adds one 2:1 mux at each macro input and nothing on read data, and
