@@ -31,13 +31,25 @@
     "top": "wam_bank_tb",
     "files": [
       "model/wam_bank_model_pkg.sv",
+      "tb/wam_bank_stimulus_pkg.sv",
       "tb/wam_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
+      "+test=directed",
+      "+test=hazards",
+      "+test=timeout",
+      "+test=sweep",
+      "+test=bist",
+      "+test=bist_fault +fault_macro=5",
+      "+test=bist_fault +fault_macro=8 +fault_bit=200 +fault_value=0",
+      "+test=reset +seed=3",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +sets=2",
+      "+test=random +seed=4 +sets=24 +tick_gap=30",
+      "+test=random +seed=5 +sets=4 +tick_gap=10"
     ]
   },
   "spec": "doc/spec.rst",

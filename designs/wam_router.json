@@ -13,6 +13,7 @@
     "rtl/wam_router_arbiter.sv",
     "rtl/wam_router_input.sv",
     "rtl/wam_router_queue.sv",
+    "rtl/wam_park_wake_group.sv",
     "rtl/wam_router.sv"
   ],
   "inc": [],

@@ -21,6 +21,7 @@
     "rtl/wam_router_arbiter.sv",
     "rtl/wam_router_input.sv",
     "rtl/wam_router_queue.sv",
+    "rtl/wam_park_wake_group.sv",
     "rtl/wam_router.sv",
     "rtl/wam_ahb_slave.sv",
     "rtl/wam_bist_ctrl.sv",
@@ -67,7 +68,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=bist",
+      "+test=bist_fault +fault_macro=22",
+      "+test=bist_fault +fault_macro=36 +fault_bit=5 +fault_value=0",
+      "+test=registers",
+      "+test=wake_port",
+      "+test=races",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +mix=heavy",
+      "+test=reset_traffic +seed=3 +hclk_ppm=3000",
+      "+test=reset_sweep +hclk_ppm=1700"
     ]
   },
   "spec": "doc/spec.rst",

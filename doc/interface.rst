@@ -265,9 +265,12 @@ the two-cycle ERROR response when the size is not 32 bits, when the address is
 not in the map, or when the core is in reset, including the synchronizer delay
 after ``rst_n`` rises. An access in flight when the core enters reset ends with
 ERROR. While ``hresetn`` is low the slave holds ``hreadyout`` high and takes no
-transfer. The slave follows its own reset synchronizer, so it stops within 3
-``hclk`` cycles after ``hresetn`` falls and answers from the third ``hclk``
-cycle after it rises. An IDLE or BUSY transfer gets a zero-wait OKAY response.
+transfer. The slave follows its own two-flop reset synchronizer, so it stops
+within 3 ``hclk`` cycles after ``hresetn`` falls, and its reset ends at the second
+rising edge of ``hclk`` after ``hresetn`` rises. The master must start its first
+transfer after that edge, in the third ``hclk`` cycle or later. A transfer
+started earlier meets a slave still in reset, which takes nothing and answers
+as during reset. An IDLE or BUSY transfer gets a zero-wait OKAY response.
 
 8 Register map
 ==============

@@ -134,6 +134,8 @@ set, and the wake decision acts only on the ways still in the mask. A park takes
 only a way that no operation in flight holds, so an allocation needs no clear.
 A park decides its way from the valid flops at the start of cycle F, with a
 bypass of the park before it, so a way freed in cycle F is not yet free to it.
+A way freed by an operation on the feed in cycle F is free to a park on the feed
+from cycle F + 5.
 Feed op codes 5 to 7 do nothing.
 
 A timeout operation is started only in a cycle in which ``feed_valid`` is low.
