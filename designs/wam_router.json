@@ -33,13 +33,25 @@
     "top": "wam_router_tb",
     "files": [
       "model/wam_router_model_pkg.sv",
+      "tb/wam_router_bank_pkg.sv",
       "tb/wam_router_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed"
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=overload +seed=3",
+      "+test=workload",
+      "+test=wakes",
+      "+test=storm +seed=6",
+      "+test=race +seed=4",
+      "+test=bist",
+      "+test=bist +fault_macro=36",
+      "+test=reset +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -181,7 +181,7 @@ bankB_wake_reason      in    8
 bankB_occupancy        in    64     Bank B occupied sets
 bankB_service_req      in    1      Bank B waits for a free feed cycle
 bist_hold              in    1      Hold parks and flush every set
-bist_drained           out   1      No warp parked, no flush or request in flight
+bist_drained           out   1      Hold set, and no warp parked, flush or request left
 bist_mode              in    1      Collars select the BIST bus; drop snoops
 bist_ce                in    1      Directory BIST bus (section 3.1)
 bist_we                in    1
@@ -221,6 +221,10 @@ directory in the cycle whose feed slot is kept, and waits one cycle more. Withou
 that rule a stream of parks and removals to one bank could starve its timeouts
 and flushes. Flush operations and free cycles alternate when a bank has both
 kinds of work.
+
+``bist_drained`` is a register, high only while ``bist_hold`` is high and no
+warp is parked, no flush bit is set, no request is buffered or in flight and no
+feed operation has been sent for 8 cycles.
 
 5 Top logic
 ===========
