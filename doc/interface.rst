@@ -35,8 +35,8 @@ hclk          in    1      Fabric clock, 2.500 ns, asynchronous to ``clk``
 hresetn       in    1      Fabric reset, active low, asynchronous input
 test_mode     in    1      Test mode: reset synchronizers bypassed by the reset pins
 scan_en       in    1      Scan shift enable; also the test enable of every clock gate
-scan_in       in    54     Scan chain inputs
-scan_out      out   54     Scan chain outputs
+scan_in       in    58     Scan chain inputs
+scan_out      out   58     Scan chain outputs
 ============  ====  =====  =========================================================
 
 Each reset pin passes a two-flop synchronizer in its own domain and a second

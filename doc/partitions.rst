@@ -162,8 +162,8 @@ Port                   Dir   Width  Description
 clk                    in    1      Core clock
 rst_sync_n             in    1      Synchronized core reset, active low
 scan_en                in    1      Scan shift enable and clock-gate test enable
-scan_in                in    18     Scan chain inputs
-scan_out               out   18     Scan chain outputs
+scan_in                in    22     Scan chain inputs
+scan_out               out   22     Scan chain outputs
 tap_valid              in    1      L2 channel first register: valid
 tap_op                 in    4      op
 tap_sector             in    44     sector

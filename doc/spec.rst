@@ -277,11 +277,13 @@ counts, which the RTL fixes in its scan ports.
 Level           Chains  Contents
 ==============  ======  ==============================================
 wam_bank        8       bank flops, clk
-wam_router      18      router flops, clk
+wam_router      22      router flops, clk
 wam_top own     3       L2 channel (704 flops) and top logic, clk
 wam_top own     1       AHB-Lite slave and fabric side of the handshake, hclk
 ==============  ======  ==============================================
 
-The top's ``scan_in`` and ``scan_out`` carry all 54 chains: bank b takes bits
-[8b+7:8b], the router bits [49:32] and the top bits [53:50]. Clock gates are ICG
+The top's ``scan_in`` and ``scan_out`` carry all 58 chains: bank b takes bits
+[8b+7:8b], the router bits [53:32] and the top bits [57:54]. The counts were set
+from the flop counts of the first synthesis and placement (3,568 flops a bank,
+12,385 in the router, 1,191 of the top's own), so that no chain exceeds 600. Clock gates are ICG
 cells behind the wrapper wam_clock_gate, with the test enable on ``scan_en``.

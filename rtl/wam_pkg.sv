@@ -35,7 +35,7 @@ package wam_pkg;
 
   // ---------------------------------------------------------------- scan chains
   localparam int BANK_CHAINS   = 8;
-  localparam int ROUTER_CHAINS = 18;
+  localparam int ROUTER_CHAINS = 22;
   localparam int TOP_CHAINS    = 4;
   localparam int SCAN_CHAINS   = BANKS * BANK_CHAINS + ROUTER_CHAINS + TOP_CHAINS;
 

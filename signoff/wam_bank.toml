@@ -23,6 +23,25 @@ sdc  = ["constraints/wam_bank/bist.sdc"]
 name = "shift"
 sdc  = ["constraints/wam_bank/shift.sdc"]
 
+# ---------------------------------------------------------------- port budgets
+# Flop to flop across the top: 0.300 ns launch, 0.250 ns top wire, 0.350 ns
+# capture and 0.100 ns margin, so 0.650 ns in and 0.700 ns out.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.70]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 65]
+output_pct = [0, 70]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram7_64x28"

@@ -23,6 +23,20 @@ sdc  = ["constraints/wam_top/bist.sdc"]
 name = "shift"
 sdc  = ["constraints/wam_top/shift.sdc"]
 
+# ---------------------------------------------------------------- scan ports
+# Scan ports take the SM ports' share of the period.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
 # ---------------------------------------------------------------- hardened partitions
 [[macro]]
 name = "wam_bank"

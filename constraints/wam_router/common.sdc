@@ -34,7 +34,7 @@ set outside [at_mean_arrival clk]
 
 set sm_inputs  [get_ports {sm*_snp_* sm*_park_valid sm*_park_op* sm*_park_warp* sm*_park_space sm*_park_width sm*_park_pred* sm*_park_addr* sm*_park_value* sm*_park_timeout* sm*_wake_credit*}]
 set sm_outputs [get_ports {sm*_park_ready sm*_wake_valid* sm*_wake_warp* sm*_wake_reason*}]
-set inner_inputs  [get_ports {tap_* bank*_wake_* bank*_occupancy* bank*_service_req bist_* rst_sync_n scan_en scan_in*}]
+set inner_inputs  [get_ports {tap_* bank*_wake_* bank*_occupancy* bank*_service_req bist_hold bist_mode bist_ce bist_we bist_addr* bist_wdata bist_cmp bist_exp bist_fail_clr bist_exit rst_sync_n scan_en scan_in*}]
 set inner_outputs [get_ports {bank*_feed_* bist_drained bist_fail stat_* scan_out*}]
 
 set_input_delay  {*}$outside -max [expr {0.65 * $clock_period}] $inner_inputs

@@ -12,8 +12,8 @@ module wam_xcheck_tb;
   logic          hresetn;
   logic          test_mode;
   logic          scan_en;
-  logic [53:0]   scan_in;
-  wire  [53:0]   scan_out;
+  logic [57:0]   scan_in;
+  wire  [57:0]   scan_out;
 
   logic [3:0]    snp_valid;
   logic [3:0]    park_valid;
