@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst: table of implementation runs
+.. ============================================================================
+
+==========================================
+Penpont-WAM runs
+==========================================
+
+1 Runs
+======
+
+The table below lists every run that decided something. Timing is setup at the
+SS corner with ideal clocks after placement, 30 ps of setup uncertainty, 5%
+derates (10% on the typical-only SRAM views) and scan flops and clock gates in.
+No run has reached clock tree synthesis or routing yet, so the hold, overflow
+and DRC columns are empty. Each record below the table gives the tool's lines.
+
+====  ============  ===============  ==========  =========  ==========  ======  ===========
+No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   Record
+====  ============  ===============  ==========  =========  ==========  ======  ===========
+1     all           synthesis        ---         ---        140,259     ---     first_synthesis
+2     wam_bank      placement        -0.129      -0.570     22,469      54.0%   trial_placement
+3     wam_router    placement        -0.012      -0.012     64,609      51.3%   trial_placement
+4     wam_top       placement        +0.210      0.000      11,086      4.4%    trial_placement
+====  ============  ===============  ==========  =========  ==========  ======  ===========
+
+Utilization is standard-cell area with taps over the core less the macros. The
+top's own logic fills little of its core, because the partitions take the rest.
