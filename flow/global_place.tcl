@@ -1,0 +1,61 @@
+# ============================================================================
+# global_place.tcl: scan flops, sign-in checks and global placement
+# ============================================================================
+
+source flow/scripts/read_kit.tcl
+source flow/scripts/report.tcl
+source flow/$level.tcl
+read_db $out_dir/2_2_pdn.odb
+
+# ---------------------------------------------------------------- constraints
+stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [concat $dont_use $place_dont_use]
+
+# ---------------------------------------------------------------- netlist
+# buffer_ports skips inputs under case analysis, so the mode ports are
+# released while it runs and the SDC is read again afterwards. Ports that go
+# straight to a block's pins (their nets bear the ports' names) keep the
+# block's own port buffers.
+source flow/scripts/scan_swap.tcl
+repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
+unset_case_analysis [get_ports $mode_ports]
+if {[llength $unbuffered_ports] > 0} {
+  set_dont_touch [get_nets $unbuffered_ports]
+}
+buffer_ports -inputs -outputs
+if {[llength $unbuffered_ports] > 0} {
+  unset_dont_touch [get_nets $unbuffered_ports]
+}
+global_connect
+stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
+
+# ---------------------------------------------------------------- macros
+check_macros
+
+# ---------------------------------------------------------------- global placement
+global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------- scan chains
+# Chains are stitched by the flops' global placement, 700 flops at most by
+# the chain rule and 600 by the plan.
+set scan_column      10.0
+set scan_chain_limit 700
+set scan_chain_plan  600
+source flow/scripts/scan_stitch.tcl
+global_connect
+
+# ---------------------------------------------------------------- sign-in checks
+stop_on {unconstrained endpoint|[Ww]arning} {check_setup -verbose -unconstrained_endpoints}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+check_supplies
+
+# ---------------------------------------------------------------- checkpoint
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_utilization $target_utilization
+write_db $out_dir/3_1_global_place.odb

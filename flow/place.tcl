@@ -1,0 +1,53 @@
+# ============================================================================
+# place.tcl: repair, legalization and detailed placement
+# ============================================================================
+
+source flow/scripts/read_kit.tcl
+source flow/scripts/report.tcl
+source flow/$level.tcl
+read_db $out_dir/3_1_global_place.odb
+
+# ---------------------------------------------------------------- constraints
+stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [concat $dont_use $place_dont_use]
+
+# ---------------------------------------------------------------- electrical repair
+# repair_design leaves nets under case analysis alone, so the mode ports'
+# trees (scan_en to every scan flop) are built with the ports released.
+unset_case_analysis [get_ports $mode_ports]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_connect
+stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
+
+# ---------------------------------------------------------------- legalization
+detailed_placement
+
+# ---------------------------------------------------------------- timing repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+global_connect
+
+# ---------------------------------------------------------------- detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_supplies
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out_dir/3_place_setup.rpt
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_flavours
+report_utilization $target_utilization
+
+# ---------------------------------------------------------------- checkpoint
+write_db $out_dir/3_place.odb

@@ -1,0 +1,69 @@
+# ============================================================================
+# wam_bank.tcl: floorplan and flow settings of the watch bank
+# ============================================================================
+
+# ---------------------------------------------------------------- floorplan
+# Cells: 2,729 um2 at the floorplan (WAYS = 4, taps included), and 10% more
+# once placed with scan flops (3,568 x 0.073 um2), port buffers and repair,
+# so 3,010 um2. At 54% they need 5,574 um2, and the macros take 2,154 um2,
+# so the core is 7,728 um2. Its height, 127.44 um (472 rows), is the bank
+# row of the top's 3:1 outline, so the core is 60.64 um wide.
+set target_utilization 0.54
+set die_width          62.802
+set die_height         129.6
+set core_margin_x      1.08
+set core_margin_y      1.08
+set block_sizes        {}
+
+# ---------------------------------------------------------------- macros
+# One column on the west edge, away from the router, with the 64x256 at the
+# bottom and each way's tag and record macros above it. MY puts the pins,
+# which are all on one edge, towards the logic.
+set macro_halo_x 2.0
+set macro_halo_y 1.08
+set soft_blockages {}
+set macro_stacks [list \
+  [list north $core_margin_x $core_margin_y 0.54 {
+    {fakeram7_64x256 MY}
+    {fakeram7_64x28 MY} {fakeram7_64x21 MY}
+    {fakeram7_64x28 MY} {fakeram7_64x21 MY}
+    {fakeram7_64x28 MY} {fakeram7_64x21 MY}
+    {fakeram7_64x28 MY} {fakeram7_64x21 MY}
+  }]]
+
+# ---------------------------------------------------------------- pins
+# The router faces the east edge. Feeds and returns stand level with the
+# tag and record macros, where the top crosses the bank on M6, at the
+# quarter of each slot to meet the router's pins. The rest faces the top
+# logic, lower down.
+set pin_length          0.3
+set pin_distance_tracks 2
+set pin_follows        {}
+set pin_groups {
+  {right 36 125 M4 0.25 {feed_* wake_* occupancy* service_req}}
+  {right 4  30  M4 0.5  {clk rst_sync_n tick scan_* bist_*}}
+}
+
+# ---------------------------------------------------------------- power grid
+# M1 and M2 rails, M5 straps that are also the supply pins. M4 carries no
+# straps, because one over the rails cuts their stacked vias to M5 (PDN-0179)
+# and M4 takes the macros' pin escapes and the feeds. The macros' own M4
+# supply bars lie under the M5 straps, which cross every macro (5.4 um pitch
+# against 5.51 um for the narrowest).
+set supply_pin_layers M5
+set core_straps {
+  {M5 0.12 0.072 5.4 0.3 POWER}
+}
+set core_connects {{{M1 M2}} {{M2 M5}}}
+set macro_grids [list \
+  [list macros $macro_masters {2.0 2.0 2.0 2.0} {{{M4 M5}}}]]
+
+# ---------------------------------------------------------------- placement
+set unbuffered_ports   {}
+set mode_ports         {scan_en bist_mode}
+set place_density      0.62
+set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
+set slew_margin        20
+set cap_margin         20
+set setup_margin       0
+set repair_tns_percent 100

@@ -1,0 +1,72 @@
+# ============================================================================
+# wam_router.tcl: floorplan and flow settings of the router
+# ============================================================================
+
+# ---------------------------------------------------------------- floorplan
+# Cells: 9,517 um2 placed with scan flops, port buffers and repair. At 52%
+# they need 18,303 um2, and the directory macro takes 351 um2, so the core
+# is 18,654 um2. The router stands in the bank row above the top logic: the
+# 129.6 um row less 27 um for that logic leaves a 102.6 um die and a
+# 100.44 um core (372 rows), so the core is 185.76 um wide.
+set target_utilization 0.52
+set die_width          187.92
+set die_height         102.6
+set core_margin_x      1.08
+set core_margin_y      1.08
+set block_sizes        {}
+
+# ---------------------------------------------------------------- macros
+# The directory stands at the middle of the south edge, away from the SM
+# and bank pins, with its pins (MY) facing the park controller to the east.
+set macro_halo_x 2.0
+set macro_halo_y 1.08
+set soft_blockages {}
+set directory_x  [expr {$die_width / 2 - 4.18}]
+set macro_stacks [list \
+  [list north $directory_x $core_margin_y 0.0 {
+    {fakeram7_256x32 MY}
+  }]]
+
+# ---------------------------------------------------------------- pins
+# SM ports on the north edge in SM order, a quarter of the edge each. Each
+# side's two banks share the span that faces the banks' own feed pins (36 to
+# 125 um on the bank, 27 um lower here, since the router's top is level with
+# the banks'), the near bank's pins at the quarter of each slot and the far
+# bank's at three quarters. Tap, BIST, statistics and test ports face the
+# top logic on the south edge, either side of the directory.
+set pin_length          0.3
+set pin_distance_tracks 2
+set pin_follows         {}
+set quarter [expr {($die_width - 4) / 4}]
+set pin_groups {}
+for {set sm 0} {$sm < 4} {incr sm} {
+  lappend pin_groups [list top [expr {2 + $sm * $quarter}] [expr {($sm + 1) * $quarter}] {M3 M5} 0.5 sm${sm}_*]
+}
+lappend pin_groups \
+  {left  9 98 M4 0.25 {bank1_*}} \
+  {left  9 98 M4 0.75 {bank0_*}} \
+  {right 9 98 M4 0.25 {bank2_*}} \
+  {right 9 98 M4 0.75 {bank3_*}} \
+  [list bottom 2 [expr {$directory_x - 4}] {M3 M5} 0.5 {tap_*}] \
+  [list bottom [expr {$directory_x + 14}] [expr {$die_width - 2}] {M3 M5} 0.5 \
+     {clk rst_sync_n scan_* bist_* stat_*}]
+
+# ---------------------------------------------------------------- power grid
+# As in the bank: M1 and M2 rails, M5 straps that are also the supply pins.
+set supply_pin_layers M5
+set core_straps {
+  {M5 0.12 0.072 5.4 0.3 POWER}
+}
+set core_connects {{{M1 M2}} {{M2 M5}}}
+set macro_grids [list \
+  [list macros $macro_masters {2.0 2.0 2.0 2.0} {{{M4 M5}}}]]
+
+# ---------------------------------------------------------------- placement
+set unbuffered_ports   {}
+set mode_ports         {scan_en bist_mode}
+set place_density      0.60
+set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
+set slew_margin        20
+set cap_margin         20
+set setup_margin       0
+set repair_tns_percent 100

@@ -1,0 +1,102 @@
+# ============================================================================
+# wam_top.tcl: floorplan and flow settings of the top
+# ============================================================================
+
+# ---------------------------------------------------------------- floorplan
+# Height: a 1.08 um margin, the 21.6 um channel strip, a 5.4 um channel, the
+# 129.6 um bank row and 2.16 um to the north edge make 159.84 um, so the 3:1
+# die is 479.52 um wide. Across, 2.16 um margins, four banks and the router
+# leave four equal channels between the blocks, each under 12 um.
+set target_utilization {}
+set die_width          479.52
+set die_height         159.84
+set core_margin_x      1.08
+set core_margin_y      1.08
+
+set bank_width    62.802
+set bank_height   129.6
+set router_width  187.92
+set router_height 102.6
+set row_x         2.16
+set row_y         28.08
+set channel       [expr {($die_width - 2 * $row_x - 4 * $bank_width - $router_width) / 4}]
+set block_sizes   [dict create wam_bank [list $bank_width $bank_height] \
+                               wam_router [list $router_width $router_height]]
+
+# ---------------------------------------------------------------- macros
+# bank0, bank1, router, bank2 and bank3 stand in one row, bank2 and bank3
+# mirrored (MY) so that their feed pins face the router. The router's top is
+# level with the banks', and the top logic fills the space below it.
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+set macro_stacks [list \
+  [list east $row_x $row_y $channel [list \
+    {wam_bank R0} \
+    {wam_bank R0} \
+    [list wam_router R0 [expr {$bank_height - $router_height}]] \
+    {wam_bank MY} \
+    {wam_bank MY}]]]
+
+# The channels between and around the blocks stay plain: soft blockages keep
+# the top's own logic out of them, while repair buffers may still go there.
+# The top logic has the space below the router and the strip.
+set router_x   [expr {$row_x + 2 * ($bank_width + $channel)}]
+set router_end [expr {$router_x + $router_width}]
+set foot       [expr {$row_y - 5.4}]
+set soft_blockages [list \
+  [list 0                              $foot $row_x     $die_height] \
+  [list [expr {$die_width - $row_x}]   $foot $die_width $die_height] \
+  [list 0                              $foot $router_x  $row_y] \
+  [list $router_end                    $foot $die_width $row_y]]
+set x $row_x
+foreach width [list $bank_width $bank_width $router_width $bank_width] {
+  set x [expr {$x + $width}]
+  lappend soft_blockages [list $x $row_y [expr {$x + $channel}] $die_height]
+  set x [expr {$x + $channel}]
+}
+
+# ---------------------------------------------------------------- pins
+# SM ports stand over the router's own SM pins. The L2 channel enters on the
+# west edge and leaves on the east edge beside the strip, and the AHB-Lite,
+# clock, reset and test pins sit at the middle of the south edge.
+set pin_length          0.3
+set pin_distance_tracks 2
+set pin_follows {
+  {top u_router {sm0_* sm1_* sm2_* sm3_*}}
+}
+set pin_groups {
+  {left   2   27  {M4 M6} 0.5 {l2_in_*}}
+  {right  2   27  {M4 M6} 0.5 {l2_out_*}}
+  {bottom 170 310 {M5 M7} 0.5 {clk rst_n hclk hresetn ahb_* test_mode scan_*}}
+}
+
+# ---------------------------------------------------------------- power grid
+# M1 and M2 rails for the top's own cells, M5 straps under them, and M8 and
+# M9 straps over the whole die, with supply pins on M9. Over the blocks the
+# M8 straps drop straight to the blocks' M5 supply pins. M6 and M7 carry no
+# straps, so that the feeds to the far banks keep their tracks.
+set supply_pin_layers M9
+set core_straps {
+  {M5 0.12 0.072 5.4  0.3  POWER}
+  {M8 1.6  1.6   10.8 1.0  POWER}
+  {M9 1.6  1.6   25.0 2.0  POWER}
+}
+# Cut pitches keep pdngen's via arrays at the deck's spacing on V6 and V8.
+set core_connects {
+  {{M1 M2}}
+  {{M2 M5}}
+  {{M5 M8} {0.078 0.078}}
+  {{M8 M9} {0.114 0.114}}
+}
+set macro_grids [list \
+  [list blocks {wam_bank wam_router} {1.08 1.08 1.08 1.08} {{{M5 M8} {0.078 0.078}}}]]
+
+# ---------------------------------------------------------------- placement
+set unbuffered_ports   {sm*}
+set mode_ports         {scan_en test_mode}
+set place_density      0.50
+set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
+set slew_margin        20
+set cap_margin         20
+set setup_margin       0
+set repair_tns_percent 100
