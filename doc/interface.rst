@@ -150,9 +150,9 @@ at L2 after every request presented on ``l2_in`` before cycle A - 1 (section
 
 A park or a removal takes one cycle of its bank. The four ports share one
 directory, so the cluster accepts at most one park or removal per cycle, and each
-port takes at most one request in every two cycles. A request waits at most five
-cycles for the directory, four behind the other ports and one more when its bank's
-feed slot is kept free for a timeout or flush.
+port takes at most one request in every two cycles. A request is chosen for the
+directory at most four cycles after it is accepted, or five when its bank's feed
+slot is kept free for a timeout or flush.
 
 4.3 Outcomes
 ------------

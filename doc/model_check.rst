@@ -266,12 +266,13 @@ loaded bank serves a set every 16 cycles. The cluster can sustain the stream,
 since the directory takes one request per cycle from the four ports and a
 removal of a warp that is not parked is legal.
 
-The fix proposed for the Penpont-WAM partition interfaces, section 4.2, is that
-the cycle left free for a bank is closed to parks and removals for that bank
-too. A park or removal that would reach the feed in that cycle is taken by the
-directory one cycle later, so a request can wait five cycles for the directory
-and the arming cycle becomes A = P + 7. Checks ``pipeline_reserved`` and
-``pipeline_flush`` pass with this rule.
+The Penpont-WAM partition interfaces, section 4.2, now close the cycle left
+free for a bank to parks and removals for that bank too. A park or removal that
+would reach the feed in that cycle is taken by the directory one cycle later, so
+a request is chosen at most five cycles after it is accepted. The arming cycle
+stays A = P + 6, because a snoop is seen once it is no earlier than the cycle in
+which its park is chosen (specification, section 3.2). Checks
+``pipeline_reserved`` and ``pipeline_flush`` pass with this rule.
 
 The testbench case below becomes the directed case service_starved. EPOCH is
 set to 64, and warps 0 to 7 of SM1 and SM2 first park on words of bank 0 and

@@ -287,3 +287,81 @@ The top's ``scan_in`` and ``scan_out`` carry all 58 chains: bank b takes bits
 from the flop counts of the first synthesis and placement (3,568 flops a bank,
 12,385 in the router, 1,191 of the top's own), so that no chain exceeds 600. Clock gates are ICG
 cells behind the wrapper wam_clock_gate, with the test enable on ``scan_en``.
+
+7 Floorplan
+===========
+
+The die is a 3:1 rectangle. The banks and the router stand in one row with the
+router in the middle, so that the SM pins on the north edge land on the router
+and every bank is one hop from it. Bank2 and bank3 are mirrored (MY) so that
+their feed pins face the router. The top's own logic sits below the router, and
+a strip along the south edge holds the L2 channel registers, which enter on the
+west edge and leave on the east edge.
+
+The table below gives the sizes of the first placement and how each was
+derived.
+
+==============  ====================  ===============================================
+Region          Size                  Derivation
+==============  ====================  ===============================================
+wam_bank        62.80 x 129.60 um     3,050 um2 of placed cells at 54% need 5,650 um2;
+                                      with 2,154 um2 of macros the core is 7,800 um2,
+                                      and its height is the bank row of the die
+wam_router      187.92 x 102.60 um    about 9,500 um2 of placed cells at 52% with the
+                                      351 um2 directory; 102.6 um tall, leaving room
+                                      for the top logic below it in the bank row
+die             479.52 x 159.84 um    height: 1.08 um margin, 21.6 um strip, 5.4 um
+                                      channel, 129.6 um bank row and 2.16 um; width
+                                      three times the height
+channels        8.4 um                the width left by four banks and the router
+                                      after 2.16 um margins, shared by four channels
+==============  ====================  ===============================================
+
+The bank's macros form one column on its west edge, away from the router, with
+the 64x256 at the bottom and each way's tag and record macros above it. Their
+pins, all on one edge, face the logic. The bank's feed, wake and occupancy pins
+stand on its east edge level with the tag and record macros, where the feeds of
+bank0 and bank3 cross bank1 and bank2 on M6. The router's SM pins are on its
+north edge on M3 and M5, its feeds to bank0 and bank1 on its west edge and to
+bank2 and bank3 on its east edge, and its tap and BIST pins on its south edge.
+
+Partitions route on M1 to M5 with supply pins on M5. The top routes signals up
+to M7. Utilization is the standard-cell area with taps over the core less the
+macros, and a plain channel holds only routing and repeaters.
+
+8 Power grid
+============
+
+Each partition has M1 and M2 rails and M5 straps at a 5.4 um pitch, which are
+also its supply pins. M4 carries no straps, because it takes the macros' pin
+escapes and the feeds, and one strap over the rails would cut their stacked vias
+to M5. The M5 straps cross every macro at a pitch below the narrowest macro's
+width (5.51 um), so each macro's own M4 supply bars are joined.
+
+The top has M1 and M2 rails for its own cells with M5 straps under them, and M8
+and M9 straps over the whole die with its supply pins on M9. Over the blocks the
+M8 straps drop straight to the blocks' M5 supply pins. M6 and M7 carry no
+straps, so the feeds to the far banks keep their tracks. The static drop of 3%
+is shared as 2% for the top and 1% for each partition, counting 3.0 mW for each
+64x256, 0.6 mW for each 64x28 and 64x21 and 1.2 mW for the 256x32. The drop has
+not been analysed yet.
+
+9 Budgets
+=========
+
+Every partition port is registered inside its partition, so each crossing is
+flop to flop. The Penpont-WAM partition interfaces give the budget of every
+port group, and each level's sign-off configuration carries them as its port
+limits.
+
+10 Verification
+===============
+
+The reference models (model/) come with the testbenches: an exact bank model
+that predicts every wake lane by lane, a router model and the cluster-level
+model that the top testbench's scoreboard follows. The park protocol and the
+bank pipeline are model-checked in Murphi, as the Penpont-WAM model check
+describes, and each counterexample is a case of the top testbench's races run.
+Each level has its own testbench, and the top testbench was written from the
+interface datasheet apart from the RTL. A four-state Icarus run of the top shows
+every control output known 20 cycles after reset.

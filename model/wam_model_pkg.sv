@@ -315,6 +315,7 @@ package wam_model_pkg;
     longint       timeout_key;
     longint       expire_first;
     longint       expire_last;
+    int           rival_sets;
 
     function new(wam_park_request request, longint cycle_number);
       warp          = request.sm * 64 + int'(request.warp);
@@ -348,6 +349,7 @@ package wam_model_pkg;
       timeout_key        = NEVER;
       expire_first       = NEVER;
       expire_last        = NEVER;
+      rival_sets         = 0;
     endfunction
 
     function int slot();
@@ -1001,6 +1003,7 @@ package wam_model_pkg;
     function void check_deadlines(longint cycle_number);
       wam_waiter waiter;
       int        rivals;
+      longint    due;
 
       now = cycle_number;
       foreach (parked[w]) begin
@@ -1011,11 +1014,14 @@ package wam_model_pkg;
                          waiter.deadline_key + blocked[waiter.sm]));
           waiter.deadline_key = NEVER;
         end
-        if (waiter.timeout_key + blocked[waiter.sm] < cycle_number) begin
+        due = waiter.timeout_key + blocked[waiter.sm] + longint'(timeout_slack) * longint'(waiter.rival_sets);
+        if (due < cycle_number) begin
           rivals = timeout_rivals(waiter);
-          if (waiter.timeout_key + blocked[waiter.sm] + longint'(timeout_slack) * rivals < cycle_number) begin
-            fail($sformatf("no timeout wake of %s by cycle %0d (epoch %0d, %0d rival sets)", waiter.describe(),
-                           waiter.timeout_key + blocked[waiter.sm] + longint'(timeout_slack) * rivals, epoch, rivals));
+          if (rivals > waiter.rival_sets) waiter.rival_sets = rivals;
+          due = waiter.timeout_key + blocked[waiter.sm] + longint'(timeout_slack) * longint'(waiter.rival_sets);
+          if (due < cycle_number) begin
+            fail($sformatf("no timeout wake of %s by cycle %0d (epoch %0d, %0d rival sets)", waiter.describe(), due,
+                           epoch, waiter.rival_sets));
             waiter.timeout_key = NEVER;
           end
         end

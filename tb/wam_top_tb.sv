@@ -2333,10 +2333,10 @@ module wam_top_tb;
 
   // Service starved: a stream of one park or removal a cycle into bank 0
   // must still leave the bank's kept feed cycle to its timeouts and flushes.
-  // SM0 warp 0 parks again and again with timeout 1, and each wake must come
-  // within SERVICE_BOUND cycles of the first tick counted after its park. The
-  // bench does not see the ticks, so it looks for one phase of the tick that
-  // places every wake that way.
+  // SM0 warp 0 parks again and again with timeout 1, at random phases of the
+  // epoch, and each wake must come within SERVICE_BOUND cycles of the first
+  // tick counted after its park. The bench does not see the ticks, so it
+  // looks for one phase of the tick that places every wake that way.
   task automatic service_starved();
     wam_park_request request;
     longint          park_at [$];
@@ -2376,7 +2376,7 @@ module wam_top_tb;
         wake_at.push_back(model.last_wake_cycle[0]);
         expect_reason(0, REASON_TIMEOUT, "SM0 warp 0 under the park stream");
         request    = null;
-        rest_until = cycle + 4;
+        rest_until = cycle + 4 + rng.below(STARVE_EPOCH);
       end
       if (request == null && cycle >= rest_until && cycle < stream_end - 200) begin
         request = park_shared(0, 0, 1'b0, PRED_EQ, shared_sector(0, 8, 10'h0C8), 3'd2, 64'h5, 1);
