@@ -81,6 +81,21 @@ dict for {master names} $unplaced {
   }
 }
 
+# ---------------------------------------------------------------- halos
+# Global placement ignores the cut rows, so a hard blockage over each macro
+# and its halo keeps cells out of the halo from the start.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+      [expr {max([$core xMin], [$box xMin] - round($macro_halo_x * $dbu))}] \
+      [expr {max([$core yMin], [$box yMin] - round($macro_halo_y * $dbu))}] \
+      [expr {min([$core xMax], [$box xMax] + round($macro_halo_x * $dbu))}] \
+      [expr {min([$core yMax], [$box yMax] + round($macro_halo_y * $dbu))}]
+  }
+}
+
 # ---------------------------------------------------------------- channels
 # Soft blockages keep global placement out of an area, and legalization may
 # still put repair buffers there.

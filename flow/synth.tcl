@@ -9,9 +9,10 @@ set out_dir [file normalize $::env(OUT_DIR)]
 source flow/kit.tcl
 
 # ---------------------------------------------------------------- libraries
-# ABC maps to one LVT library merged from the kit's five views, because it
-# crashed on the separate views. The merge restores the semicolon that the
-# INVBUF view leaves off its area lines. RVT is read for the clock gate cell.
+# ABC maps to one LVT library merged from the kit's five views, with the
+# semicolon restored that the INVBUF view leaves off its area lines. On the
+# separate views ABC lost the inverter and crashed. RVT is read for the clock
+# gate cell.
 set logic_liberty $out_dir/1_synth_lvt.lib
 set channel [open $logic_liberty w]
 puts $channel "library (asap7sc7p5t_LVT_SS) \{"
@@ -83,7 +84,7 @@ opt_clean -purge
 # ---------------------------------------------------------------- checks and netlist
 check -assert -mapped
 set stat_args {}
-foreach file [concat [kit_liberty SS {L R}]] {
+foreach file [kit_liberty SS {L R}] {
   lappend stat_args -liberty $file
 }
 foreach master $macro_masters {

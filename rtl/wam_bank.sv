@@ -289,6 +289,7 @@ module wam_bank
     .clk          (clk),
     .rst_n        (reset_n),
     .clear        (bist_exit_q),
+    .park         (park_request),
     .feed_set     (feed_set),
     .free_way     (free_way),
     .free_any     (free_any),

@@ -33,6 +33,7 @@ module wam_bank_timeout
   logic [SETS-1:0]                          set_waiting;
   logic [SETS-1:0]                          waiting_at_or_below;
   logic [SETS-1:0]                          pending_select;
+  logic                                     idle_q;
   logic [SETS-1:0]                          taken_select;
   logic [WAYS-1:0]                          taken_ways;
 
@@ -53,7 +54,7 @@ module wam_bank_timeout
       logic counting;
 
       assign loading  = load & (load_set == SET_W'(s)) & load_way[w];
-      assign taking   = taken_select[s] & taken_ways[w];
+      assign taking   = idle_q & taken_select[s] & taken_ways[w];
       assign counting = tick_q & valid[s][w] & (counter[s][w] != '0);
 
       // A freed way may keep its expiry flag. The flag is only read with the
@@ -127,16 +128,20 @@ module wam_bank_timeout
 
   assign pending_select = set_waiting & ~(waiting_at_or_below << 1);
 
+  // The offered set is taken if the feed was idle in its cycle. The idle
+  // bit has a register of its own, so the feed pin drives one flop and not
+  // the 64 set selects.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken_select <= '0;
+      idle_q <= 1'b0;
     end else begin
-      taken_select <= {SETS{idle}} & pending_select;
+      idle_q <= idle;
     end
   end
 
   always_ff @(posedge clk) begin
-    taken_ways <= pending_ways;
+    taken_select <= pending_select;
+    taken_ways   <= pending_ways;
   end
 
   // ---------------------------------------------------------------- service request

@@ -11,6 +11,7 @@ module wam_bank_valid
   input  logic                      rst_n,
   input  logic                      clear,
 
+  input  logic                      park,
   input  logic [SET_W-1:0]          feed_set,
   output logic [WAYS-1:0]           free_way,
   output logic                      free_any,
@@ -33,34 +34,32 @@ module wam_bank_valid
   localparam int HALF_W = SET_W / 2;
   localparam int GROUP  = 1 << HALF_W;
 
-  logic [SETS-1:0][WAYS-1:0] lost;
-  logic [SETS-1:0][WAYS-1:0] available;
-  logic [SETS-1:0][WAYS-1:0] lowest;
-  logic [SETS-1:0]           any;
-  logic [GROUP-1:0]          low_select;
-  logic [GROUP-1:0]          high_select;
-  logic [SETS-1:0]           set_select;
-  logic [WAYS-1:0]           selected_way;
-  logic                      selected_any;
-  logic [WAYS-1:0]           held_available;
-  logic [WAYS-1:0]           held_way;
-  logic                      held_any;
-  logic                      same_set;
-  logic [SETS-1:0][WAYS-1:0] valid_next;
-  logic [SETS-1:0][WAYS-1:0] lost_next;
+  logic [SETS-1:0][WAYS-1:0]  lost;
+  logic [SETS-1:0][WAYS-1:0]  valid_next;
+  logic [SETS-1:0][WAYS-1:0]  lost_next;
 
-  // ---------------------------------------------------------------- lowest free way
-  always_comb begin
-    for (int s = 0; s < SETS; s++) begin
-      available[s] = ~valid[s];
-      lowest[s]    = available[s] & ~(available[s] - 1'b1);
-      any[s]       = |available[s];
-    end
-  end
+  logic [SETS-1:0][WAYS-1:0]  first_free;
+  logic [SETS-1:0]            any_free;
+  logic [SETS-1:0][WAYS-1:0]  available;
+  logic [SETS-1:0][WAYS-1:0]  left_available;
+  logic [SETS-1:0]            park_here;
+  logic [SETS-1:0][WAYS-1:0]  first_next;
+  logic [SETS-1:0]            any_next;
 
-  // ---------------------------------------------------------------- feed set mux
-  // The feed set arrives late in the cycle, so it is predecoded in two
-  // halves and selects through an AND-OR rather than a mux tree.
+  logic [GROUP-1:0]           low_select;
+  logic [GROUP-1:0]           high_select;
+  logic [SETS-1:0]            set_select;
+  logic [GROUP-1:0][WAYS-1:0] group_way;
+  logic [GROUP-1:0]           group_any;
+
+  function automatic logic [WAYS-1:0] lowest(input logic [WAYS-1:0] ways);
+    lowest = ways & ~(ways - 1'b1);
+  endfunction
+
+  // ---------------------------------------------------------------- feed set select
+  // The lowest free way of every set waits in flops, so the feed set is the
+  // only late input here. It is predecoded in two halves and selects through
+  // a two-level AND-OR.
   for (genvar i = 0; i < GROUP; i++) begin : g_predecode
     assign low_select[i]  = feed_set[HALF_W-1:0] == HALF_W'(i);
     assign high_select[i] = feed_set[SET_W-1:HALF_W] == HALF_W'(i);
@@ -71,25 +70,24 @@ module wam_bank_valid
   end
 
   always_comb begin
-    selected_way = '0;
-    selected_any = 1'b0;
-    for (int s = 0; s < SETS; s++) begin
-      selected_way = selected_way | ({WAYS{set_select[s]}} & lowest[s]);
-      selected_any = selected_any | (set_select[s] & any[s]);
+    for (int j = 0; j < GROUP; j++) begin
+      group_way[j] = '0;
+      group_any[j] = 1'b0;
+      for (int i = 0; i < GROUP; i++) begin
+        group_way[j] = group_way[j] | ({WAYS{low_select[i]}} & first_free[GROUP*j+i]);
+        group_any[j] = group_any[j] | (low_select[i] & any_free[GROUP*j+i]);
+      end
     end
   end
 
-  // ---------------------------------------------------------------- placed park bypass
-  // The park in the feed input register sets its valid bit at the end of
-  // this cycle, so a park on the same set behind it chooses from this copy.
-  // The bypass keeps the 256 valid flops off the feed pins.
-  assign held_available = ~read_valid & ~placed_way;
-  assign held_way       = held_available & ~(held_available - 1'b1);
-  assign held_any       = |held_available;
-  assign same_set       = placed & (feed_set == placed_set);
-
-  assign free_way = same_set ? held_way : selected_way;
-  assign free_any = same_set ? held_any : selected_any;
+  always_comb begin
+    free_way = '0;
+    free_any = 1'b0;
+    for (int j = 0; j < GROUP; j++) begin
+      free_way = free_way | ({WAYS{high_select[j]}} & group_way[j]);
+      free_any = free_any | (high_select[j] & group_any[j]);
+    end
+  end
 
   // ---------------------------------------------------------------- mask read
   assign read_valid = valid[read_set];
@@ -119,6 +117,30 @@ module wam_bank_valid
     end else begin
       valid <= valid_next;
       lost  <= lost_next;
+    end
+  end
+
+  // ---------------------------------------------------------------- next free way
+  // The park on the feed sets its valid bit a cycle after the next one, so
+  // its way is taken out of its set here already. The park behind it then
+  // needs no bypass behind the feed pins. Both choices come from registers,
+  // and the feed set only picks one.
+  for (genvar s = 0; s < SETS; s++) begin : g_next
+    assign available[s]      = clear ? '1 : ~valid_next[s];
+    assign left_available[s] = available[s] & ~first_free[s];
+    assign park_here[s]      = park & set_select[s];
+
+    assign first_next[s] = park_here[s] ? lowest(left_available[s]) : lowest(available[s]);
+    assign any_next[s]   = park_here[s] ? |left_available[s] : |available[s];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_free <= {SETS{WAYS'(1)}};
+      any_free   <= '1;
+    end else begin
+      first_free <= first_next;
+      any_free   <= any_next;
     end
   end
 

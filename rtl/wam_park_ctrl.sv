@@ -5,7 +5,7 @@
 module wam_park_ctrl
   import wam_pkg::*;
 #(
-  parameter int TRACKED  = 8,
+  parameter int TRACKED  = 7,
   parameter int FIELDS_W = PF_TIMEOUT + TIMEOUT_W
 ) (
   input  logic                             clk,
@@ -24,6 +24,8 @@ module wam_park_ctrl
   input  logic [SMS-1:0][PARK_ADDR_W-1:0]  park_addr,
   input  logic [SMS-1:0][VALUE_W-1:0]      park_value,
   input  logic [SMS-1:0][TIMEOUT_W-1:0]    park_timeout,
+
+  input  logic [BANKS-1:0]                 kept,
 
   input  logic [WARPS-1:0]                 pending,
   input  logic [WARPS-1:0]                 woken,
@@ -84,6 +86,7 @@ module wam_park_ctrl
   logic [SMS-1:0]                  held_remove_ok;
   logic [SMS-1:0]                  held_op_bad;
   logic [SMS-1:0]                  held_is_park;
+  logic [SMS-1:0]                  held_deferred;
 
   logic [WARPS-1:0]                parked_q;
   logic [WARPS-1:0]                parking;
@@ -91,7 +94,9 @@ module wam_park_ctrl
   logic [SMS-1:0]                  rotate_q;
   logic [SMS-1:0]                  rotate_next;
   logic [SMS-1:0]                  upper;
+  logic [SMS-1:0]                  winner;
   logic [SMS-1:0]                  pick;
+  logic                            deferred;
 
   logic [1:0]                      chosen_port;
   logic [SM_WARP_W-1:0]            chosen_warp;
@@ -179,6 +184,8 @@ module wam_park_ctrl
     assign held_remove_ok[k] = held_op[k] == PARK_OP_REMOVE && held_parked[k];
     assign held_op_bad[k]    = held_op[k][1];
     assign held_is_park[k]   = held_op[k] == PARK_OP_PARK;
+    assign held_deferred[k]  = held_is_park[k] ? kept[held_addr[k][4:3]]
+                                               : held_remove_ok[k] && kept[held_bank[k]];
   end
 
   // ---------------------------------------------------------------- round robin over ports
@@ -187,18 +194,23 @@ module wam_park_ctrl
   always_comb begin
     logic [SMS-1:0] candidates;
     candidates = (|upper) ? upper : full;
-    pick = candidates & (~candidates + SMS'(1));
+    winner = candidates & (~candidates + SMS'(1));
   end
 
   always_comb begin
     rotate_next = '0;
     for (int i = 1; i < SMS; i++) begin
-      rotate_next[i] = rotate_next[i-1] | pick[i-1];
+      rotate_next[i] = rotate_next[i-1] | winner[i-1];
     end
   end
 
+  // A park or removal whose bank keeps its feed slot three cycles on is not
+  // chosen. Nobody else is chosen in its place, so it goes first in the next
+  // cycle and waits one cycle at most for the kept slot.
+  assign deferred  = |(winner & held_deferred);
+  assign pick      = deferred ? '0 : winner;
   assign taken     = pick;
-  assign requested = |full;
+  assign requested = |pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -388,8 +400,9 @@ module wam_park_ctrl
   end
 
   // ---------------------------------------------------------------- in-flight parks
-  // A park's set counts as occupied from the cycle after its selection until two
-  // cycles after its bank's occupancy must show it.
+  // A park's set counts as occupied from the cycle after its selection until the
+  // cycle in which the bank's occupancy register must show it, whatever the
+  // occupancy shows meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       delay_valid_q <= '0;

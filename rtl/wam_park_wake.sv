@@ -46,8 +46,8 @@ module wam_park_wake
   // ---------------------------------------------------------------- warp decode
   // A warp is parked at most once, so at most one lane names it in a cycle.
   for (genvar i = 0; i < WARPS; i++) begin : g_warp
-    logic [LANES-1:0] hit;
-    logic [1:0]       reason;
+    logic [LANES-1:0]    hit;
+    logic [REASON_W-1:0] reason;
 
     always_comb begin
       reason = '0;

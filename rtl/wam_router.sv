@@ -171,7 +171,7 @@ module wam_router
 
   localparam int SOURCES  = SMS + 1;
   localparam int TAP      = SMS;
-  localparam int TRACKED  = 8;
+  localparam int TRACKED  = 7;
   localparam int FIELDS_W = PF_TIMEOUT + TIMEOUT_W;
   localparam int ENTRY_W  = 1 + SET_W + PTAG_W + MASK_W + DATA_W;
   localparam int QUIET    = 8;
@@ -232,7 +232,7 @@ module wam_router
   logic [BANKS-1:0][MASK_W-1:0]                      feed_mask;
   logic [BANKS-1:0][DATA_W-1:0]                      feed_data;
   logic [BANKS-1:0]                                  flush_pending;
-  logic [BANKS-1:0]                                  state_op;
+  logic [BANKS-1:0]                                  kept;
 
   logic [SMS-1:0]                                    park_valid;
   logic [SMS-1:0]                                    park_ready;
@@ -578,6 +578,7 @@ module wam_router
       .clear         (bist_exit_q),
       .service_req   (service_req_q[b]),
       .flush_pending (flush_pending[b]),
+      .kept          (kept[b]),
       .feed_valid    (feed_valid[b]),
       .feed_op       (feed_op[b]),
       .feed_set      (feed_set[b]),
@@ -586,8 +587,6 @@ module wam_router
       .feed_data     (feed_data[b]),
       .lookup        (stat_lookups[b])
     );
-
-    assign state_op[b] = feed_valid[b] && feed_op[b] != FEED_WRITE && feed_op[b] != FEED_ATOMIC;
   end
 
   // ---------------------------------------------------------------- park controller
@@ -610,6 +609,7 @@ module wam_router
     .park_addr      (park_addr),
     .park_value     (park_value),
     .park_timeout   (park_timeout),
+    .kept           (kept),
     .pending        (pending),
     .woken          (woken),
     .op_valid       (op_valid),
@@ -652,13 +652,12 @@ module wam_router
   );
 
   // ---------------------------------------------------------------- BIST drain
-  // Lookups may continue during the drain, because no waiter is left for them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_q      <= '0;
       bist_drained <= 1'b0;
     end else begin
-      if (|state_op) begin
+      if (|feed_valid) begin
         quiet_q <= '0;
       end else if (quiet_q != 4'(QUIET)) begin
         quiet_q <= quiet_q + 4'd1;

@@ -33,6 +33,7 @@ module wam_router_arbiter
   input  logic                            clear,
   input  logic                            service_req,
   output logic                            flush_pending,
+  output logic                            kept,
 
   output logic                            feed_valid,
   output logic [FEED_OP_W-1:0]            feed_op,
@@ -44,6 +45,7 @@ module wam_router_arbiter
 );
 
   localparam logic [3:0] STARVE_LIMIT = 4'd15;
+  localparam logic [3:0] KEEP_AT      = STARVE_LIMIT - 4'd3;
 
   logic [SOURCES-1:0] rotate_q;
   logic [SOURCES-1:0] rotate_next;
@@ -51,7 +53,8 @@ module wam_router_arbiter
   logic [SOURCES-1:0] pick;
   logic [3:0]         starve_q;
   logic               prefer_free_q;
-  logic               need_q;
+  logic [2:0]         kept_q;
+  logic               keep_next;
   logic [SETS-1:0]    flush_q;
   logic [SETS-1:0]    flush_mark;
   logic [SETS-1:0]    flush_taken;
@@ -118,11 +121,15 @@ module wam_router_arbiter
   end
 
   // ---------------------------------------------------------------- slot decision
-  // After 15 cycles without a flush or empty feed cycle the bank gets the next
-  // slot back from the lookups. A park or removal still goes first. The need for
-  // such a slot is taken from a register, a cycle late, to keep the wide flush
-  // vector off the grant path.
-  assign block_lookups = need_q & (starve_q == STARVE_LIMIT);
+  // A slot is kept for the bank four cycles ahead, once 15 cycles without a
+  // flush or empty feed slot could pass before it. The park controller learns of
+  // it three cycles ahead and holds back parks and removals for this bank. When
+  // the slot comes, lookups are held back only if the bank still has timeout or
+  // flush work, so a slot kept for work that has since gone is not left idle.
+  // Bit 0 is the slot decided in this cycle.
+  assign keep_next     = (service_req | flush_pending) & ~(|kept_q) & (starve_q >= KEEP_AT);
+  assign kept          = kept_q[2];
+  assign block_lookups = kept_q[0] & (service_req | flush_pending);
 
   assign take_park   = op_valid & ~op_remove;
   assign take_remove = op_valid & op_remove;
@@ -137,9 +144,9 @@ module wam_router_arbiter
       rotate_q      <= '0;
       starve_q      <= '0;
       prefer_free_q <= 1'b0;
-      need_q        <= 1'b0;
+      kept_q        <= '0;
     end else begin
-      need_q <= service_req | flush_pending;
+      kept_q <= {keep_next, kept_q[2:1]};
 
       if (take_lookup) begin
         rotate_q <= rotate_next;

@@ -8,7 +8,7 @@ module wam_router_input
   parameter int         SECTOR_W = SHARED_SECTOR_W,
   parameter bit         GLOBAL   = 1'b0,
   parameter logic [1:0] SM       = 2'd0,
-  parameter int         TRACKED  = 8
+  parameter int         TRACKED  = 7
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -127,3 +127,32 @@ proc check_macros {} {
   }
   puts "macros: [llength $macros] fixed, inside the core, on grid and apart"
 }
+
+# ---------------------------------------------------------------- endpoints
+# check_setup also lists an endpoint that only a set_max_delay bounds (an
+# asynchronous reset into its synchronizer), although report_checks times
+# it. Such an endpoint passes when it has a finite slack. Any other
+# check_setup warning stops the flow.
+proc check_endpoints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set output [utl::teeStringEnd]
+  set open {}
+  set bounded 0
+  foreach line [split $output "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> pin]} {
+      set slack [get_property [get_pins $pin] slack_max]
+      if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        incr bounded
+      } else {
+        lappend open $pin
+      }
+    } elseif {[regexp {[Ww]arning} $line] && ![regexp {unconstrained endpoint} $line]} {
+      error "check failed: $line"
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] unconstrained endpoints, first [lrange $open 0 4]"
+  }
+  puts "endpoints: none unconstrained, $bounded bounded by path delays alone"
+}
