@@ -24,47 +24,50 @@ The table below lists the findings.
 ====  ==============================================  ========  ==============================================  ========================================
 No.   Failing case                                    Severity  Fix                                             Covered by
 ====  ==============================================  ========  ==============================================  ========================================
-R1    A park held back behind lookups on its set is   serious   Every operation keeps feed order with a way     pending
-      overtaken, and a flush reading a stale record             mask from its macro cycle, cleared by every
+R1    A park held back behind lookups on its set is   serious   Every operation keeps feed order with a way     Murphi pipeline model; bank bench
+      overtaken, and a flush reading a stale record             mask from its macro cycle, cleared by every     +test=hazards; top bench +test=races
       frees the park that took the way                          free on the set
-R2    The value word's read, merge and write takes    serious   A park writes the whole word with its value in  pending
-      two bank cycles, so a park can wait without               every lane and marks the set's other ways
-      bound                                                     value-lost
-R3    A removal accepted before the directory write   serious   The directory is written when the park is       pending
-      frees nothing, and the warp sleeps to its                 chosen, and the bank frees the way whose
-      timeout                                                   record holds the warp
-R4    One queue per source blocks at its head,        serious   One queue for each source and bank, parks       pending
-      giving 2.6 lookups a cycle against 4.0                    first, round robin over sources
-R5    BIST started with live parks leaves their tags  serious   BIST holds parks, flushes every set with        pending
-      cleared, so wakes are missed or misdirected               spurious wakes, then switches the collars;
+R2    The value word's read, merge and write takes    serious   A park writes the whole word with its value in  Murphi pipeline model (lane check); bank
+      two bank cycles, so a park can wait without               every lane and marks the set's other ways       bench +test=hazards; top bench
+      bound                                                     value-lost                                      +test=races (two parks in one set)
+R3    A removal accepted before the directory write   serious   The directory is written when the park is       Murphi protocol model; router bench
+      frees nothing, and the warp sleeps to its                 chosen, and the bank frees the way whose        +test=directed; top bench +test=races
+      timeout                                                   record holds the warp                           (removal behind its park)
+R4    One queue per source blocks at its head,        serious   One queue for each source and bank, parks       top bench +test=workload (400 lookups
+      giving 2.6 lookups a cycle against 4.0                    first, round robin over sources                 per 100 cycles); router bench
+                                                                                                                +test=workload
+R5    BIST started with live parks leaves their tags  serious   BIST holds parks, flushes every set with        top bench +test=bist (48 parked warps,
+      cleared, so wakes are missed or misdirected               spurious wakes, then switches the collars;      live snoops); router bench +test=bist
                                                                 exit clears state
-R6    A reset of one domain alone replays the last    serious   Each reset is synchronized into both domains    pending
-      register access                                           and clears both ends of the handshake; ERROR
+R6    A reset of one domain alone replays the last    serious   Each reset is synchronized into both domains    top bench +test=reset_sweep and
+      register access                                           and clears both ends of the handshake; ERROR    +test=reset_traffic
                                                                 in core reset
-R7    One wake a cycle per SM delays four waiters of  serious   Four wake lanes per SM, one credit each         pending
-      one word past the 13-cycle bound
-R8    The M6 band for bank0 and bank3's feeds over    minor     Reserve 28 um of M6 over the 64x28 and 64x21    pending
-      bank1 and bank2 is undercounted (440 tracks,              macros
+R7    One wake a cycle per SM delays four waiters of  serious   Four wake lanes per SM, one credit each         top bench +test=latency (four waiters of
+      one word past the 13-cycle bound                                                                          one SM, one cycle); router bench
+                                                                                                                +test=wakes
+R8    The M6 band for bank0 and bank3's feeds over    minor     Reserve 28 um of M6 over the 64x28 and 64x21    not yet: the M6 band is planned in the
+      bank1 and bank2 is undercounted (440 tracks,              macros                                          floorplan; no global route has been run
       not 320)
-R9    The kit's models of the SRAMs OR writes and     minor     The project's own models of all four macros     pending
-      read X without chip enable
-S1    A global store on l2_in just before a park      serious   The interface requires the cluster to order     pending
-      arms is missed by the monitor, and the SM's               the second read at L2 behind every request
-      second read can reach L2 ahead of it and                  presented on l2_in before the arming cycle
+R9    The kit's models of the SRAMs OR writes and     minor     The project's own models of all four macros     own models in sram/; bank bench
+      read X without chip enable                                                                                +test=bist; top bench +test=bist and
+                                                                                                                +test=bist_fault
+S1    A global store on l2_in just before a park      serious   The interface requires the cluster to order     interface datasheet, section 12
+      arms is missed by the monitor, and the SM's               the second read at L2 behind every request      (integration rule); top bench
+      second read can reach L2 ahead of it and                  presented on l2_in before the arming cycle      +test=latency (L2 store at A-1 is seen)
       return the old value
-S2    A forced timeout cycle of a bank collides with  serious   The bank starts a timeout only in an empty      pending
-      a feed operation, which the single-port macros            feed cycle, and the router keeps one cycle in
-      can't take, so a lookup or park is lost                   every 16 free while the bank's service request
+S2    A forced timeout cycle of a bank collides with  serious   The bank starts a timeout only in an empty      bank bench +test=timeout; router bench
+      a feed operation, which the single-port macros            feed cycle, and the router keeps one cycle in   +test=overload; top bench +test=races
+      can't take, so a lookup or park is lost                   every 16 free while the bank's service request  (service_starved)
                                                                 is up
-S3    The channel's valid flops, reset with the       serious   The pass-through registers have no reset; only  pending
-      core, drop stores presented during or just                the router's tapped copy is reset
-      after a core reset, and the channel has no
+S3    The channel's valid flops, reset with the       serious   The pass-through registers have no reset; only  top bench: l2_out checked against l2_in
+      core, drop stores presented during or just                the router's tapped copy is reset               in every cycle through every reset
+      after a core reset, and the channel has no                                                                (+test=reset_traffic)
       ready to refuse them
-M1    A park's in-flight hold ends when its set       serious   Each park holds its set in flight for a fixed   pending
-      shows as occupied by another waiter, whose                seven cycles, whatever the occupancy shows
+M1    A park's in-flight hold ends when its set       serious   Each park holds its set in flight for a fixed   Murphi protocol_hold; top bench
+      shows as occupied by another waiter, whose                seven cycles, whatever the occupancy shows      +test=races (filter_race, 105 cases)
       free then lets the filter drop a store that
       the new park needs
-M2    A stream of parks and removals to one bank      serious   The kept cycle is closed to parks and removals  pending
-      takes the feed cycle kept for timeouts and                of that bank, which wait one cycle more for
-      flushes, which then wait without bound                    the directory
+M2    A stream of parks and removals to one bank      serious   The kept cycle is closed to parks and removals  Murphi pipeline_reserved and
+      takes the feed cycle kept for timeouts and                of that bank, which wait one cycle more for     pipeline_flush; top bench +test=races
+      flushes, which then wait without bound                    the directory                                   (service_starved)
 ====  ==============================================  ========  ==============================================  ========================================
