@@ -3,13 +3,13 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- floorplan
-# Cells: 2,729 um2 at the floorplan (WAYS = 4, taps included), and 10% more
-# once placed with scan flops (3,568 x 0.073 um2), port buffers and repair,
-# so 3,010 um2. At 54% they need 5,574 um2, and the macros take 2,154 um2,
-# so the core is 7,728 um2. Its height, 127.44 um (472 rows), is the bank
-# row of the top's 3:1 outline, so the core is 60.64 um wide.
+# Cells: 2,965 um2 at the floorplan (WAYS = 4, taps included), and 12% more
+# once placed with scan flops (3,889 x 0.073 um2), port buffers and repair,
+# so 3,310 um2. At 54% they need 6,130 um2, and the macros take 2,154 um2,
+# so the core is 8,284 um2. Its height, 127.44 um (472 rows), is the bank
+# row of the top's 3:1 outline, so the core is 65.0 um wide.
 set target_utilization 0.54
-set die_width          62.802
+set die_width          67.176
 set die_height         129.6
 set core_margin_x      1.08
 set core_margin_y      1.08

@@ -13,7 +13,7 @@ set die_height         159.84
 set core_margin_x      1.08
 set core_margin_y      1.08
 
-set bank_width    62.802
+set bank_width    67.176
 set bank_height   129.6
 set router_width  187.92
 set router_height 102.6

@@ -22,6 +22,7 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 2     wam_bank      placement        -0.129      -0.570     22,469      54.0%   trial_placement
 3     wam_router    placement        -0.012      -0.012     64,609      51.3%   trial_placement
 4     wam_top       placement        +0.210      0.000      11,086      4.4%    trial_placement
+5     wam_bank      placement        -0.042      -4.396     24,560      59.4%   bank_free_way
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 Utilization is standard-cell area with taps over the core less the macros. The

@@ -18,8 +18,11 @@ banks and the router as placed partitions (blue), the L2 channel registers along
 the south strip and the top's own logic under the router.
 
 **Status: not signed off.** Every level is synthesized and placed at full size
-with its macros. Clock trees, routing, GDS and the full `signoff` run are not
-done yet. The bank's placed setup slack still misses the 1.000 ns period.
+with its macros, and each level's placed setup slack at SS is within 50 ps of
+the 1.000 ns period. The router's and the top's figures come from RTL before the
+router's last change (the kept feed cycle and 22 scan chains) and must be
+measured again. Clock trees, routing, GDS and the full `signoff` run are not
+done yet. One router testbench run fails and stands in signoff/pending.
 
 ## Targets and results
 
@@ -29,17 +32,18 @@ commit is the one that holds this README unless the row says otherwise.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, placed WNS at SS (bank) | >= -0.050 ns | -0.129 ns | run 2 | open |
+| Core clock, placed WNS at SS (bank) | >= -0.050 ns | -0.042 ns (TNS -4.4 ns) | run 5 | met at placement |
 | Core clock, placed WNS at SS (router) | >= -0.050 ns | -0.012 ns | run 3 | met at placement |
 | Core clock, placed WNS at SS (top own logic) | >= -0.050 ns | +0.210 ns | run 4 | met at placement |
+| Testbenches | every run passes | bank 12 of 12, router 10 of 11, top 12 of 12 | `make ci` | router reset run open |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 (11 from snoop ports, 12 from l2_in) | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
 | BIST cycles | < 10,000 | 2,685 | top bench, +test=bist | met in RTL simulation |
-| Utilization, banks | 54% | 54.0% | run 2 | met at placement |
+| Utilization, banks | 54% | 59.4% | run 5 | open: the core must grow about 10% |
 | Utilization, router | 52% | 51.3% | run 3 | met at placement |
 | Outline | 3:1 | 479.52 x 159.84 um (3.00:1) | run 4 | met at floorplan |
 | Plain top channels | <= 12 um | 8.4 um | run 4 | met at floorplan |
-| Scan chains | <= 700 flops, 600 planned | bank 446, router chains re-cut to 22 | run 2, run 3 | bank met; router being re-placed |
+| Scan chains | <= 700 flops, 600 planned | bank 487 (run 5); router 689 over 18 chains (run 3), now 22 chains | run 3, run 5 | bank met; router to be re-placed |
 | SLVT share | <= 25% of cells | 0% (SLVT kept out of placement) | runs 2 to 4 | met at placement |
 | Cells, all levels | about 123,000 | 140,259 at synthesis, WAYS = 4 | run 1 | open: see runs/first_synthesis.rst |
 | Macro paths | +60 ps setup slack | not yet measured apart | --- | open |
