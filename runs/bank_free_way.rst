@@ -48,3 +48,13 @@ enable. The TNS grew because many paths now end a few ps short, and the 321
 free-way flops and the repair buffers raised the utilization to 59.4%, over the
 54% target: the floorplan check fails on it, so the bank's core must grow by
 about 10% at the next floorplan. Hold and macro-path slack were not judged.
+
+4 Run 6: the widened core
+=========================
+
+The same RTL was placed on the widened core (8,285.6 um2) in a scratch build
+(build/bank_timing/final2, the flow of that hour). It gave a WNS of -36.1 ps and
+a TNS of -3.639 ns at 54.1% utilization. 240 of the 245 failing endpoints are
+the new free-way flops, which the feed pins also reach. The project build
+(build/wam_bank) has not been placed on the widened core yet, so this figure
+rests on a scratch build.

@@ -23,6 +23,7 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 3     wam_router    placement        -0.012      -0.012     64,609      51.3%   trial_placement
 4     wam_top       placement        +0.210      0.000      11,086      4.4%    trial_placement
 5     wam_bank      placement        -0.042      -4.396     24,560      59.4%   bank_free_way
+6     wam_bank      placement        -0.036      -3.639     ---         54.1%   bank_free_way
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 Utilization is standard-cell area with taps over the core less the macros. The

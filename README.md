@@ -39,7 +39,7 @@ commit is the one that holds this README unless the row says otherwise.
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 (11 from snoop ports, 12 from l2_in) | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
 | BIST cycles | < 10,000 | 2,685 | top bench, +test=bist | met in RTL simulation |
-| Utilization, banks | 54% | 59.4% | run 5 | open: the core must grow about 10% |
+| Utilization, banks | 54% | 54.1% on the widened core (scratch build) | run 6 | to be confirmed in the project build |
 | Utilization, router | 52% | 51.3% | run 3 | met at placement |
 | Outline | 3:1 | 479.52 x 159.84 um (3.00:1) | run 4 | met at floorplan |
 | Plain top channels | <= 12 um | 8.4 um | run 4 | met at floorplan |
