@@ -7,6 +7,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 BUILD      := build
 LEVELS     := wam_bank wam_router wam_top
@@ -35,14 +36,16 @@ SDC_wam_router ?= constraints/wam_router/func.sdc
 SDC_wam_top    ?= constraints/wam_top/func.sdc
 
 KIT := flow/kit.tcl flow/scripts/read_kit.tcl
+VIEWS_KIT := flow/kit.tcl flow/scripts/read_views.tcl flow/scripts/report.tcl
 
 # A level's SDC sources the files beside it, so all of them count as inputs.
 constraints = $(sort $(SDC_$(1)) $(wildcard $(dir $(SDC_$(1)))*.sdc))
 
 # ---------------------------------------------------------------- targets
-.PHONY: synth place clean FORCE
-synth: $(addprefix synth-,$(LEVELS))
-place: $(addprefix place-,$(LEVELS))
+.PHONY: synth place layout clean FORCE
+synth:  $(addprefix synth-,$(LEVELS))
+place:  $(addprefix place-,$(LEVELS))
+layout: $(addprefix gds-,$(LEVELS))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -71,6 +74,10 @@ endef
 FLOORPLAN_SECTIONS := floorplan,macros,pins,power_grid
 PDN_SECTIONS       := power_grid
 PLACE_SECTIONS     := placement
+CTS_SECTIONS       := placement,clock_tree
+GRT_SECTIONS       := placement,clock_tree,routing
+ROUTE_SECTIONS     := routing
+FINAL_SECTIONS     := fill
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) place-$(1)
@@ -109,25 +116,82 @@ $(call stage_rule,$(1),3_place,\
   $(call openroad_stage,$(1),place,3_place))
 endef
 
-# ---------------------------------------------------------------- block views
-# A placed partition enters the top as an abstract and a timing model for
+
+# ---------------------------------------------------------------- clock tree to GDS
+# Stages after placement load the slow and fast corners together, so that
+# hold is repaired where it is tightest.
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CELL_GDS     := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LAYOUT_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach master,64x28 64x21 64x256 256x32,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_$(master).lef)
+
+define layout_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1):   $(BUILD)/$(1)/4_cts.odb
+grt-$(1):   $(BUILD)/$(1)/5_1_grt.odb
+route-$(1): $(BUILD)/$(1)/5_2_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.odb
+gds-$(1):   $(BUILD)/$(1)/6_final.gds
+
+$(call stage_rule,$(1),4_cts,\
+  flow/cts.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
+  $(BUILD)/$(1)/3_place.odb,$(CTS_SECTIONS),,odb,\
+  $(call openroad_stage,$(1),cts,4_cts))
+
+$(call stage_rule,$(1),5_1_grt,\
+  flow/global_route.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
+  $(BUILD)/$(1)/4_cts.odb,$(GRT_SECTIONS),,odb,\
+  $(call openroad_stage,$(1),global_route,5_1_grt))
+
+$(call stage_rule,$(1),5_2_route,\
+  flow/detail_route.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(BUILD)/$(1)/5_1_grt.odb,\
+  $(ROUTE_SECTIONS),,odb,\
+  $(call openroad_stage,$(1),detail_route,5_2_route))
+
+$(call stage_rule,$(1),6_final,\
+  flow/final.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
+  $(BUILD)/$(1)/5_2_route.odb,$(FINAL_SECTIONS),,odb,\
+  $(call openroad_stage,$(1),final,6_final))
+
+# The GDS is streamed from the DEF with the kit's cells, the blocks' own GDS
+# and the SRAMs as empty cells, since the kit has no layout of them.
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(BLOCK_GDS_$(1))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(LAYOUT_LEFS) $(filter %.lef,$(BLOCK_VIEWS_$(1)))
+	GDS_ALLOW_EMPTY='fakeram7_.*' $(RUN) $(BUILD)/$(1)/6_gds.log klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$(1))" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py
+	@! grep -q '^\[ERROR\]' $(BUILD)/$(1)/6_gds.log || { grep '^\[ERROR\]' $(BUILD)/$(1)/6_gds.log; rm -f $$@; exit 1; }
+endef
+
+# ---------------------------------------------------------------- partition views
+# A routed partition enters the top as an abstract and a timing model for
 # each corner, each written in a session of its own.
-define abstract_rules
-.PHONY: abstract-$(1)
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_FF.lib
+define view_rules
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib \
+  $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib
 
-$(BUILD)/$(1)/4_abstract.sha256: flow/abstract.tcl $(KIT) $(call constraints,$(1)) $(BUILD)/$(1)/3_place.odb FORCE
-	@$(STAMP) $$@ "" flow/abstract.tcl $(KIT) $(call constraints,$(1)) $(BUILD)/$(1)/3_place.odb
+$(BUILD)/$(1)/7_views.sha256: flow/views.tcl $(VIEWS_KIT) $(call constraints,$(1)) $(BUILD)/$(1)/6_final.odb FORCE
+	@$(STAMP) $$@ "" flow/views.tcl $(VIEWS_KIT) $(call constraints,$(1)) $(BUILD)/$(1)/6_final.odb
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib &: $(BUILD)/$(1)/4_abstract.sha256
-	CORNER=SS $(call openroad_stage,$(1),abstract,4_abstract_SS)
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(BUILD)/$(1)/7_views.sha256
+	CORNER=SS $(call openroad_stage,$(1),views,7_views_slow)
 
-$(BUILD)/$(1)/$(1)_FF.lib: $(BUILD)/$(1)/4_abstract.sha256
-	CORNER=FF $(call openroad_stage,$(1),abstract,4_abstract_FF)
+$(BUILD)/$(1)/views/$(1)_typical.lib: $(BUILD)/$(1)/7_views.sha256
+	CORNER=TT $(call openroad_stage,$(1),views,7_views_typical)
+
+$(BUILD)/$(1)/views/$(1)_fast.lib: $(BUILD)/$(1)/7_views.sha256
+	CORNER=FF $(call openroad_stage,$(1),views,7_views_fast)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 
 # ---------------------------------------------------------------- checks
 include ci.mk
+include scan.mk

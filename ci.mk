@@ -6,8 +6,9 @@ CI_OUT    := $(BUILD)/ci
 SIGNOFF_J := 4
 
 # ---------------------------------------------------------------- function
-# Lock, design and bench at every level; mutants where every bench run passes.
-CI_CHECKS_wam_bank   := lock,design,bench,mutants
+# Lock, design and bench at every level, mutants where every bench run passes
+# and coverage where the bench meets its bars.
+CI_CHECKS_wam_bank   := lock,design,bench,mutants,coverage
 CI_CHECKS_wam_router := lock,design,bench
 CI_CHECKS_wam_top    := lock,design,bench
 

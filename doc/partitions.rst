@@ -31,6 +31,13 @@ partition or the top's own logic. A port that faces a top pin adds 0.100 ns of
 top wire, so the router's SM inputs carry 0.500 ns of input delay (0.400 ns
 outside, 0.100 ns top wire) and its SM outputs 0.500 ns of output delay.
 
+The router's feeds to the banks are split differently. The bank updates its
+free-way flops from the feed in the feed's first cycle, which takes about
+0.400 ns after placement, while the router drives each feed straight from its
+feed register. The router therefore launches a feed within 0.250 ns, the top's
+wire takes 0.200 ns, and the bank has 0.450 ns, with the same 0.100 ns of
+margin.
+
 The table below gives the budget of every port group.
 
 =====================  =========  ==============  ==============  ===================
@@ -40,14 +47,14 @@ smK_snp_*              router     0.500 ns        ---             top pins
 smK_park_*             router     0.500 ns        0.500 ns        top pins
 smK_wake_*             router     0.500 ns        0.500 ns        top pins
 tap_*                  router     0.650 ns        ---             top L2 register
-bankB_feed_*           router     ---             0.700 ns        bank B
+bankB_feed_*           router     ---             0.750 ns        bank B
 bankB_wake_*           router     0.650 ns        ---             bank B
 bankB_occupancy        router     0.650 ns        ---             bank B
 bankB_service_req      router     0.650 ns        ---             bank B
 bist_*                 router     0.650 ns        0.700 ns        top BIST controller
 stat_*                 router     ---             0.700 ns        top register file
 rst_sync_n             all        0.650 ns        ---             top reset logic
-feed_*                 bank       0.650 ns        ---             router
+feed_*                 bank       0.550 ns        ---             router
 wake_*                 bank       ---             0.700 ns        router
 occupancy              bank       ---             0.700 ns        router
 service_req            bank       ---             0.700 ns        router

@@ -67,3 +67,23 @@ set slew_margin        20
 set cap_margin         20
 set setup_margin       0
 set repair_tns_percent 100
+
+# ---------------------------------------------------------------- clock tree
+# Clock wires are estimated on M5, the layer that the tree's trunks take.
+set clock_layer            M5
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set hold_margin            10
+set hold_buffer_percent    20
+
+# ---------------------------------------------------------------- routing
+set bottom_layer      M2
+set top_layer         M5
+set layer_adjustments {{M2-M5 0.25}}
+set route_iterations  64
+
+# ---------------------------------------------------------------- fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

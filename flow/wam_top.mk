@@ -15,8 +15,10 @@ RTL_wam_top := \
   rtl/wam_top.sv
 
 # The partitions enter synthesis as black boxes with their netlists' ports,
-# and placement as blocks with their abstracts and timing models.
+# and placement as routed blocks with their abstracts and timing models.
 BLOCK_NETLISTS_wam_top := $(BUILD)/wam_bank/1_synth.v $(BUILD)/wam_router/1_synth.v
 
 BLOCK_VIEWS_wam_top := $(foreach block,wam_bank wam_router,\
-  $(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_SS.lib)
+  $(BUILD)/$(block)/views/$(block).lef $(BUILD)/$(block)/views/$(block)_slow.lib)
+
+BLOCK_GDS_wam_top := $(BUILD)/wam_bank/6_final.gds $(BUILD)/wam_router/6_final.gds

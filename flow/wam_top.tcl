@@ -15,8 +15,8 @@ set core_margin_y      1.08
 
 set bank_width    67.176
 set bank_height   129.6
-set router_width  187.92
-set router_height 102.6
+set router_width  162.108
+set router_height 118.8
 set row_x         2.16
 set row_y         28.08
 set channel       [expr {($die_width - 2 * $row_x - 4 * $bank_width - $router_width) / 4}]
@@ -100,3 +100,23 @@ set slew_margin        20
 set cap_margin         20
 set setup_margin       0
 set repair_tns_percent 100
+
+# ---------------------------------------------------------------- clock tree
+# Clock wires are estimated on M7, the layer that the tree's trunks take.
+set clock_layer            M7
+set clock_root_buffer      BUFx24_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+set hold_margin            10
+set hold_buffer_percent    20
+
+# ---------------------------------------------------------------- routing
+set bottom_layer      M2
+set top_layer         M7
+set layer_adjustments {{M2-M7 0.25}}
+set route_iterations  64
+
+# ---------------------------------------------------------------- fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -24,6 +24,20 @@ name = "shift"
 sdc  = ["constraints/wam_bank/shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
+# The feed takes 0.450 ns inside the bank, because it updates the free-way
+# flops in its first cycle; the router launches it within 0.250 ns.
+[[timing.port]]
+name     = ["feed_*"]
+modes    = ["func", "bist"]
+input_ns = [0.0, 0.55]
+driver   = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["feed_*"]
+modes     = ["shift"]
+input_pct = [0, 55]
+driver    = "BUFx4_ASAP7_75t_R"
+
 # Flop to flop across the top: 0.300 ns launch, 0.250 ns top wire, 0.350 ns
 # capture and 0.100 ns margin, so 0.650 ns in and 0.700 ns out.
 [[timing.port]]

@@ -42,6 +42,20 @@ output_pct = [0, 50]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
+# The feeds leave their registers within 0.250 ns, so that the bank has
+# 0.450 ns for its free-way update.
+[[timing.port]]
+name      = ["bank*_feed_*"]
+modes     = ["func", "bist"]
+output_ns = [0.0, 0.75]
+load_ff   = 5.0
+
+[[timing.port]]
+name       = ["bank*_feed_*"]
+modes      = ["shift"]
+output_pct = [0, 75]
+load_ff    = 5.0
+
 # Flop to flop across the top: 0.300 ns launch, 0.250 ns top wire, 0.350 ns
 # capture and 0.100 ns margin, so 0.650 ns in and 0.700 ns out.
 [[timing.port]]

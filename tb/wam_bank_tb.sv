@@ -1078,6 +1078,36 @@ module wam_bank_tb;
     end
   endtask
 
+  // An idle feed gives a timeout operation to one expired set in every
+  // cycle, so the sets' wakes must fill consecutive cycles, one set each.
+  task automatic expect_back_to_back(int first_warp, int sets, string what);
+    longint first;
+    longint last;
+    longint at;
+    bit     taken [longint];
+
+    first = woken_cycle[first_warp];
+    last = first;
+    for (int k = 0; k < sets; k++) begin
+      at = woken_cycle[first_warp + WAYS * k];
+      for (int w = 1; w < WAYS; w++) begin
+        if (woken_cycle[first_warp + WAYS * k + w] != at) begin
+          fail($sformatf("%s: warps %0d and %0d of one set woke in cycles %0d and %0d", what,
+                         first_warp + WAYS * k, first_warp + WAYS * k + w, at, woken_cycle[first_warp + WAYS * k + w]));
+        end
+      end
+      if (taken.exists(at)) begin
+        fail($sformatf("%s: two sets woke in cycle %0d", what, at));
+      end
+      taken[at] = 1'b1;
+      first = at < first ? at : first;
+      last = at > last ? at : last;
+    end
+    if (last - first != sets - 1) begin
+      fail($sformatf("%s: %0d expired sets took %0d cycles of an idle feed", what, sets, last - first + 1));
+    end
+  endtask
+
   task automatic test_timeout();
     int     timeouts [5];
     longint free_cycle;
@@ -1173,6 +1203,7 @@ module wam_bank_tb;
       end
     end
     $display("FIGURE timeout_burst_cycles %0d", worst);
+    expect_back_to_back(64, 16, "burst of expiries");
 
     // ---------------------------------------------------------------- ticks racing a park
     for (int distance = -2; distance <= 2; distance++) begin
@@ -1285,6 +1316,86 @@ module wam_bank_tb;
     expect_woken(5, REASON_WRITE, "park and write after BIST");
     expect_waiting(4, "untouched waiter after BIST");
     check_balance("bist");
+
+    // ---------------------------------------------------------------- compare of one differing bit
+    collar_walk();
+  endtask
+
+  // Parks write tag and record words that differ from the BIST expectation
+  // in one bit, so each bit of the collars' compare trees must set its fail
+  // flag alone. Tag bits 0 to 26 are read against ones, the valid bit and the
+  // record bits against zeros. The pad of the record word and the value
+  // word's repeated lanes cannot hold a single differing bit.
+  localparam int TAG_BITS     = 28;
+  localparam int RECORD_BITS  = 13;
+  localparam int RECORD_FIRST = TAG_BITS;
+
+  task automatic collar_read(int addr, bit expected, logic [BANK_MACROS-1:0] mismatch);
+    next_bist.ce = 1'b1;
+    next_bist.we = 1'b0;
+    next_bist.addr = SET_W'(addr);
+    next_bist.cmp = 1'b1;
+    next_bist.exp = expected;
+    next_mismatch = mismatch;
+    output_known = 1'b0;
+    advance();
+    idle(4);
+    bist_clear();
+    idle(4);
+  endtask
+
+  task automatic collar_walk();
+    feed_t             feed;
+    logic [PTAG_W-1:0] tag;
+    logic [2:0]        offset;
+    bit                wide;
+    bit                top;
+
+    // ---------------------------------------------------------------- tag words
+    for (int b = 0; b < TAG_BITS; b++) begin
+      top = b == TAG_BITS - 1;
+      tag = top ? '0 : '1;
+      offset = top ? '0 : '1;
+      wide = !top;
+      if (b == 0) begin
+        wide = 1'b0;
+      end else if (b <= OFFSET_W) begin
+        offset[b - 1] = 1'b0;
+      end else if (!top) begin
+        tag[b - OFFSET_W - 1] = 1'b0;
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        feed = feed_word::park(b, tag, top ? 0 : WAYS * b + w, PRED_EQ, wide, offset, top ? '0 : '1, 0);
+        feed.data[PF_SPACE] = 1'b0;
+        issue(feed);
+      end
+    end
+
+    // ---------------------------------------------------------------- record words
+    for (int b = 0; b < RECORD_BITS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        feed = feed_word::park(RECORD_FIRST + b, PTAG_W'($urandom), b < WARP_W ? 1 << b : 0, PRED_W'(0), 1'($urandom),
+                               $urandom_range(7), '0, 0);
+        if (b >= WARP_W && b < WARP_W + PRED_W) begin
+          feed.data[PF_PRED + b - WARP_W] = 1'b1;
+        end
+        feed.data[PF_SPACE] = b == RECORD_BITS - 1;
+        issue(feed);
+      end
+    end
+    idle(6);
+
+    // ---------------------------------------------------------------- reads against the single bit
+    // Macros 0 to 3 hold the tags, 4 to 7 the records and 8 the values.
+    enter_bist();
+    for (int b = 0; b < TAG_BITS - 1; b++) begin
+      collar_read(b, 1'b1, 9'h0ff);
+    end
+    collar_read(TAG_BITS - 1, 1'b0, 9'h00f);
+    for (int b = 0; b < RECORD_BITS; b++) begin
+      collar_read(RECORD_FIRST + b, 1'b0, 9'h0ff);
+    end
+    leave_bist();
   endtask
 
   task automatic test_bist_fault();
@@ -1339,6 +1450,7 @@ module wam_bank_tb;
     for (int i = 0; i < SETS * WAYS; i++) begin
       expect_woken(i, REASON_TIMEOUT, "timeout 31 in every way");
     end
+    expect_back_to_back(0, SETS, "timeout 31 in every way");
 
     // ---------------------------------------------------------------- timeout 0 in every way
     fill_all(0, 1'b0);
@@ -1380,18 +1492,53 @@ module wam_bank_tb;
         for (int s = 0; s < SETS / 2; s++) begin
           issue(feed_word::remove(SETS / 2 * half + s, WAYS * s + way));
         end
+        // The second park follows in the next cycle, so it finds the set
+        // full through the way choice of the park ahead of it.
         for (int s = 0; s < SETS / 2; s++) begin
           issue(feed_word::park(SETS / 2 * half + s, PTAG_W'($urandom), 160 + s, PRED_EQ, 1'b0, 0, 64'd1, 0));
+          issue(feed_word::park(SETS / 2 * half + s, PTAG_W'($urandom), 192 + s, PRED_EQ, 1'b0, 0, 64'd1, 0));
         end
         for (int s = 0; s < SETS / 2; s++) begin
-          issue(feed_word::park(SETS / 2 * half + s, PTAG_W'($urandom), 192 + s, PRED_EQ, 1'b0, 0, 64'd1, 0));
+          issue(feed_word::park(SETS / 2 * half + s, PTAG_W'($urandom), 224 + s, PRED_EQ, 1'b0, 0, 64'd1, 0));
         end
         drain();
         for (int s = 0; s < SETS / 2; s++) begin
           expect_woken(128 + s, REASON_SPURIOUS, "park on a full set");
           expect_woken(WAYS * s + way, REASON_REMOVED, "removal of one way");
           expect_waiting(160 + s, $sformatf("park into the only free way %0d", way));
-          expect_woken(192 + s, REASON_SPURIOUS, "park on a refilled set");
+          expect_woken(192 + s, REASON_SPURIOUS, "park right behind the refill");
+          expect_woken(224 + s, REASON_SPURIOUS, "park on a refilled set");
+        end
+        flush_sets(SETS / 2 * half, SETS / 2);
+      end
+    end
+
+    // ---------------------------------------------------------------- two free ways and parks back to back
+    // The first park takes the lower free way and leaves the upper one as
+    // the only choice for the park right behind it.
+    for (int upper = 1; upper < WAYS; upper++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int s = 0; s < SETS / 2; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            issue(feed_word::park(SETS / 2 * half + s, PTAG_W'($urandom), WAYS * s + w, PRED_EQ, 1'b0, w, 64'd1, 0));
+          end
+        end
+        for (int s = 0; s < SETS / 2; s++) begin
+          issue(feed_word::remove(SETS / 2 * half + s, WAYS * s + upper - 1));
+          issue(feed_word::remove(SETS / 2 * half + s, WAYS * s + upper));
+        end
+        for (int s = 0; s < SETS / 2; s++) begin
+          issue(feed_word::park(SETS / 2 * half + s, PTAG_W'($urandom), 128 + s, PRED_EQ, 1'b0, 0, 64'd1, 0));
+          issue(feed_word::park(SETS / 2 * half + s, PTAG_W'($urandom), 160 + s, PRED_EQ, 1'b0, 0, 64'd1, 0));
+          issue(feed_word::park(SETS / 2 * half + s, PTAG_W'($urandom), 192 + s, PRED_EQ, 1'b0, 0, 64'd1, 0));
+        end
+        drain();
+        for (int s = 0; s < SETS / 2; s++) begin
+          expect_woken(WAYS * s + upper - 1, REASON_REMOVED, "removal of the lower way");
+          expect_woken(WAYS * s + upper, REASON_REMOVED, "removal of the upper way");
+          expect_waiting(128 + s, $sformatf("park into free way %0d of two", upper - 1));
+          expect_waiting(160 + s, $sformatf("park right behind into free way %0d", upper));
+          expect_woken(192 + s, REASON_SPURIOUS, "third park back to back");
         end
         flush_sets(SETS / 2 * half, SETS / 2);
       end

@@ -35,5 +35,10 @@ set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max [expr {0.65 * $clock_period}] $data_inputs
 set_input_delay  {*}$outside -min 0 $data_inputs
+
+# The feed updates the free-way flops in its first cycle, so it takes 450 ps
+# here: the router drives it from its feed registers within 250 ps, which
+# leaves 200 ps of top wire and 100 ps of margin.
+set_input_delay  {*}$outside -max [expr {0.55 * $clock_period}] [get_ports feed_*]
 set_output_delay {*}$outside -max [expr {0.70 * $clock_period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -42,6 +42,10 @@ set_input_delay  {*}$outside -min 0 $inner_inputs
 set_output_delay {*}$outside -max [expr {0.70 * $clock_period}] $inner_outputs
 set_output_delay {*}$outside -min 0 $inner_outputs
 
+# The feeds leave their registers within 250 ps, so that the bank has 450 ps
+# for the free-way update in the feed's first cycle.
+set_output_delay {*}$outside -max [expr {0.75 * $clock_period}] [get_ports bank*_feed_*]
+
 # ---------------------------------------------------------------- SM ports
 # The SM pins of the top lead straight here: 400 ps outside and 100 ps of top
 # wire each way.

@@ -1,0 +1,129 @@
+# ============================================================================
+# cts.tcl: clock tree, then setup and hold repair
+# ============================================================================
+
+set corners {SS FF}
+source flow/scripts/read_views.tcl
+source flow/scripts/report.tcl
+source flow/$level.tcl
+read_db $out_dir/3_place.odb
+
+# ---------------------------------------------------------------- constraints
+stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_dont_use [concat $dont_use $place_dont_use]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- macro clock pins
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the flops. Their clock pins leave the net while the register
+# tree is built and then join the leaf net of the nearest clock buffer.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $macro_masters [$master getName]] >= 0} {
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] eq $clock_net} {
+      lappend macro_clocks [list $iterm $clock_net]
+      $iterm disconnect
+    }
+  }
+}
+
+# ---------------------------------------------------------------- clock tree
+set_propagated_clock [all_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# ---------------------------------------------------------------- macro leaves
+# Leaf nets are found by walking the ungated tree from the clock port
+# through buffers alone, so that no SRAM lands behind a clock gate.
+set leaf_buffers {}
+set nets [list $clock_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads 0
+  foreach sink [$net getITerms] {
+    if {[$sink getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$sink getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 && $net ne $clock_net} {
+    lappend leaf_buffers [list [[$net getFirstOutput] getInst] $net]
+  }
+}
+foreach pair $macro_clocks {
+  lassign $pair iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  set best_distance 1e30
+  foreach leaf $leaf_buffers {
+    lassign $leaf buffer net
+    lassign [[$net getFirstOutput] getAvgXY] found bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    $iterm connect $root
+    puts "macro clock: [[$iterm getInst] getName] stays on [$root getName]"
+  } else {
+    $iterm connect $best
+    puts [format "macro clock: %s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+repair_clock_nets
+detailed_placement
+
+# ---------------------------------------------------------------- timing repair
+# The SDC is read again once the tree is built, so that the port budgets
+# count from the registers' mean clock arrival. Hold is repaired at the fast
+# corner, with the mode ports released so that shift paths get their
+# buffers too.
+set ::clock_tree_built 1
+stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+unset_case_analysis [get_ports $mode_ports]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
+set_propagated_clock [all_clocks]
+global_connect
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 -corner FF > $out_dir/4_cts_hold.rpt
+report_clock_skew
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_flavours
+report_utilization $target_utilization
+
+# ---------------------------------------------------------------- checkpoint
+write_db $out_dir/4_cts.odb

@@ -1,0 +1,25 @@
+# ============================================================================
+# detail_route.tcl: detailed routing on the global guides
+# ============================================================================
+
+set corners {SS FF}
+source flow/scripts/read_views.tcl
+source flow/scripts/report.tcl
+source flow/$level.tcl
+read_db $out_dir/5_1_grt.odb
+
+# ---------------------------------------------------------------- detailed route
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $out_dir/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# ---------------------------------------------------------------- checks
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations left"
+if {$violations > 0} {
+  write_db $out_dir/5_2_route_failed.odb
+  error "detailed route left $violations violations (see $out_dir/5_2_route_drc.rpt)"
+}
+
+# ---------------------------------------------------------------- checkpoint
+write_db $out_dir/5_2_route.odb

@@ -1,0 +1,62 @@
+# ============================================================================
+# global_route.tcl: global routing and repair on its parasitics
+# ============================================================================
+
+set corners {SS FF}
+source flow/scripts/read_views.tcl
+source flow/scripts/report.tcl
+source flow/$level.tcl
+read_db $out_dir/4_cts.odb
+
+# ---------------------------------------------------------------- constraints
+set ::clock_tree_built 1
+stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
+set_propagated_clock [all_clocks]
+source $kit_dir/setRC.tcl
+set_dont_use [concat $dont_use $place_dont_use]
+
+# ---------------------------------------------------------------- layers
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+foreach adjustment $layer_adjustments {
+  set_global_routing_layer_adjustment {*}$adjustment
+}
+
+# ---------------------------------------------------------------- global route
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
+
+# ---------------------------------------------------------------- repair
+# Each round of repair is legalized and its moved nets routed again.
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+unset_case_analysis [get_ports $mode_ports]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
+set_propagated_clock [all_clocks]
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_timing.rpt
+check_placement -verbose
+check_supplies
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out_dir/5_1_grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 -corner FF > $out_dir/5_1_grt_hold.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_flavours
+report_utilization $target_utilization
+
+# ---------------------------------------------------------------- checkpoint
+write_db $out_dir/5_1_grt.odb
