@@ -195,3 +195,5 @@ $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 # ---------------------------------------------------------------- checks
 include ci.mk
 include scan.mk
+include gatelevel.mk
+include signoff.mk

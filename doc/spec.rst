@@ -294,26 +294,26 @@ cells behind the wrapper wam_clock_gate, with the test enable on ``scan_en``.
 The die is a 3:1 rectangle. The banks and the router stand in one row with the
 router in the middle, so that the SM pins on the north edge land on the router
 and every bank is one hop from it. Bank2 and bank3 are mirrored (MY) so that
-their feed pins face the router. The top's own logic sits below the router, and
-a strip along the south edge holds the L2 channel registers, which enter on the
-west edge and leave on the east edge.
+their feed pins face the router. A strip along the south edge holds the L2
+channel registers, which enter on the west edge and leave on the east edge, and
+the top's own logic, which also takes the channel below the router.
 
-The table below gives the sizes of the first placement and how each was
-derived.
+The table below gives the sizes and how each was derived.
 
 ==============  ====================  ===============================================
 Region          Size                  Derivation
 ==============  ====================  ===============================================
-wam_bank        62.80 x 129.60 um     3,050 um2 of placed cells at 54% need 5,650 um2;
-                                      with 2,154 um2 of macros the core is 7,800 um2,
+wam_bank        67.176 x 129.60 um    3,310 um2 of placed cells at 54% need 6,130 um2;
+                                      with 2,154 um2 of macros the core is 8,284 um2,
                                       and its height is the bank row of the die
-wam_router      187.92 x 102.60 um    about 9,500 um2 of placed cells at 52% with the
-                                      351 um2 directory; 102.6 um tall, leaving room
-                                      for the top logic below it in the bank row
-die             479.52 x 159.84 um    height: 1.08 um margin, 21.6 um strip, 5.4 um
+wam_router      148.446 x 129.60 um   about 9,500 um2 of placed cells at 52% with the
+                                      351 um2 directory; as tall as the bank row, so
+                                      that the crossbar's horizontal and vertical
+                                      wiring balance
+die             466.56 x 155.52 um    height: 1.08 um margin, 17.28 um strip, 5.4 um
                                       channel, 129.6 um bank row and 2.16 um; width
                                       three times the height
-channels        8.4 um                the width left by four banks and the router
+channels        11.27 um              the width left by four banks and the router
                                       after 2.16 um margins, shared by four channels
 ==============  ====================  ===============================================
 
@@ -327,7 +327,8 @@ bank2 and bank3 on its east edge, and its tap and BIST pins on its south edge.
 
 Partitions route on M1 to M5 with supply pins on M5. The top routes signals up
 to M7. Utilization is the standard-cell area with taps over the core less the
-macros, and a plain channel holds only routing and repeaters.
+macros. The channels between the blocks are plain: hard blockages keep every
+cell out of them, so they hold only the top's wires.
 
 8 Power grid
 ============

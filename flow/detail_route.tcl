@@ -10,7 +10,7 @@ read_db $out_dir/5_1_grt.odb
 
 # ---------------------------------------------------------------- detailed route
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route \
   -output_drc $out_dir/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ---------------------------------------------------------------- checks

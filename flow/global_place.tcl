@@ -38,7 +38,7 @@ check_macros
 # ---------------------------------------------------------------- global placement
 # The timing-driven passes leave their last buffers on the driver pins, some
 # inside macro halos, so the checkpoint is legalized for the checks below.
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 detailed_placement
 
 # ---------------------------------------------------------------- scan chains

@@ -62,6 +62,7 @@ set macro_grids [list \
 set unbuffered_ports   {}
 set mode_ports         {scan_en bist_mode}
 set place_density      0.68
+set place_options      {}
 set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
 set slew_margin        20
 set cap_margin         20

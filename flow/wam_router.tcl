@@ -5,38 +5,41 @@
 # ---------------------------------------------------------------- floorplan
 # Cells: 9,517 um2 placed with scan flops, port buffers and repair. At 52%
 # they need 18,303 um2, and the directory macro takes 351 um2, so the core
-# is 18,654 um2. The router stands in the bank row over a 10.8 um band of
-# top logic, so the die is 118.8 um high and the core 116.64 um (432 rows)
-# and 159.95 um wide. A 188 um wide, 100 um high router overflowed M2 and M4
-# at global route (97% and 95% used against 72% and 45% on M3 and M5), since
-# the crossbar's wires run mostly across it, so it stands as tall as the row
-# allows.
+# is 18,654 um2. The crossbar's wires run across the router from the SM pins
+# to the bank pins, so horizontal demand grows with the width and vertical
+# demand with the height. A router 188 um wide and 100 um high used 96% of
+# M2 and M4 against 58% of M3 and M5 at global route, and the two balance
+# near 146 by 129 um. The router therefore takes the full height of the bank
+# row: a 127.44 um core (472 rows), 146.37 um wide.
 set target_utilization 0.52
-set die_width          162.108
-set die_height         118.8
+set die_width          148.446
+set die_height         129.6
 set core_margin_x      1.08
 set core_margin_y      1.08
 set block_sizes        {}
 
 # ---------------------------------------------------------------- macros
-# The directory stands at the middle of the south edge, away from the SM
-# and bank pins, with its pins (MY) facing the park controller to the east.
+# The directory stands in the south-east corner, its pins facing the park
+# controller to the west. At the middle of the south edge it cut M2 to M4
+# across the lower third of the router, and the crossbar's wires crowded
+# over it (24,138 overflows at global route).
 set macro_halo_x 2.0
 set macro_halo_y 1.08
 set soft_blockages {}
-set directory_x  [expr {$die_width / 2 - 4.18}]
+set directory_x  [expr {$die_width - $core_margin_x - 8.36 - 2.0}]
 set macro_stacks [list \
   [list north $directory_x $core_margin_y 0.0 {
-    {fakeram7_256x32 MY}
+    {fakeram7_256x32 R0}
   }]]
 
 # ---------------------------------------------------------------- pins
 # SM ports on the north edge in SM order, a quarter of the edge each. Each
 # side's two banks share the span that faces the banks' own feed pins (36 to
-# 125 um on the bank, 10.8 um lower here, since the router's top is level
-# with the banks'), the near bank's pins at the quarter of each slot and the
-# far bank's at three quarters. Tap, BIST, statistics and test ports face the
-# top logic on the south edge, either side of the directory.
+# 125 um, since router and banks stand on one row), the near bank's pins at
+# the quarter of each slot and the far bank's at three quarters. On the east
+# edge the span starts at 46 um, clear of the directory. Tap, BIST,
+# statistics and test ports face the top logic on the south edge, west of
+# the directory.
 set pin_length          0.3
 set pin_distance_tracks 2
 set pin_follows         {}
@@ -46,13 +49,12 @@ for {set sm 0} {$sm < 4} {incr sm} {
   lappend pin_groups [list top [expr {2 + $sm * $quarter}] [expr {($sm + 1) * $quarter}] {M3 M5} 0.5 sm${sm}_*]
 }
 lappend pin_groups \
-  {left  25.2 114.2 M4 0.25 {bank1_*}} \
-  {left  25.2 114.2 M4 0.75 {bank0_*}} \
-  {right 25.2 114.2 M4 0.25 {bank2_*}} \
-  {right 25.2 114.2 M4 0.75 {bank3_*}} \
-  [list bottom 2 [expr {$directory_x - 4}] {M3 M5} 0.5 {tap_*}] \
-  [list bottom [expr {$directory_x + 14}] [expr {$die_width - 2}] {M3 M5} 0.5 \
-     {clk rst_sync_n scan_* bist_* stat_*}]
+  {left  36 125 M4 0.25 {bank1_*}} \
+  {left  36 125 M4 0.75 {bank0_*}} \
+  {right 46 125 M4 0.25 {bank2_*}} \
+  {right 46 125 M4 0.75 {bank3_*}} \
+  {bottom 2 62 {M3 M5} 0.5 {tap_*}} \
+  [list bottom 64 [expr {$directory_x - 4}] {M3 M5} 0.5 {clk rst_sync_n scan_* bist_* stat_*}]
 
 # ---------------------------------------------------------------- power grid
 # As in the bank: M1 and M2 rails, M5 straps that are also the supply pins.
@@ -68,6 +70,7 @@ set macro_grids [list \
 set unbuffered_ports   {}
 set mode_ports         {scan_en bist_mode}
 set place_density      0.60
+set place_options      {-routability_driven}
 set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
 set slew_margin        20
 set cap_margin         20

@@ -3,47 +3,47 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- floorplan
-# Height: a 1.08 um margin, the 21.6 um channel strip, a 5.4 um channel, the
-# 129.6 um bank row and 2.16 um to the north edge make 159.84 um, so the 3:1
-# die is 479.52 um wide. Across, 2.16 um margins, four banks and the router
-# leave four equal channels between the blocks, each under 12 um.
+# Height: a 1.08 um margin, the 17.28 um strip, a 5.4 um channel, the 129.6 um
+# bank row and 2.16 um to the north edge make 155.52 um, so the 3:1 die is
+# 466.56 um wide. Across, 2.16 um margins, four banks and the router leave
+# four equal channels between the blocks, each under 12 um.
 set target_utilization {}
-set die_width          479.52
-set die_height         159.84
+set die_width          466.56
+set die_height         155.52
 set core_margin_x      1.08
 set core_margin_y      1.08
 
 set bank_width    67.176
 set bank_height   129.6
-set router_width  162.108
-set router_height 118.8
+set router_width  148.446
+set router_height 129.6
 set row_x         2.16
-set row_y         28.08
+set row_y         23.76
 set channel       [expr {($die_width - 2 * $row_x - 4 * $bank_width - $router_width) / 4}]
 set block_sizes   [dict create wam_bank [list $bank_width $bank_height] \
                                wam_router [list $router_width $router_height]]
 
 # ---------------------------------------------------------------- macros
 # bank0, bank1, router, bank2 and bank3 stand in one row, bank2 and bank3
-# mirrored (MY) so that their feed pins face the router. The router's top is
-# level with the banks', and the top logic fills the space below it.
+# mirrored (MY) so that their feed pins face the router.
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 set macro_stacks [list \
   [list east $row_x $row_y $channel [list \
     {wam_bank R0} \
     {wam_bank R0} \
-    [list wam_router R0 [expr {$bank_height - $router_height}]] \
+    {wam_router R0} \
     {wam_bank MY} \
     {wam_bank MY}]]]
 
-# The channels between and around the blocks stay plain: soft blockages keep
-# the top's own logic out of them, while repair buffers may still go there.
-# The top logic has the space below the router and the strip.
+# The channels between and around the blocks stay plain. Hard blockages keep
+# every cell out of them, since a soft one let legalization put the top's
+# BIST flops in their mouths. The top logic has the strip and the channel
+# below the router.
 set router_x   [expr {$row_x + 2 * ($bank_width + $channel)}]
 set router_end [expr {$router_x + $router_width}]
 set foot       [expr {$row_y - 5.4}]
-set soft_blockages [list \
+set hard_blockages [list \
   [list 0                              $foot $row_x     $die_height] \
   [list [expr {$die_width - $row_x}]   $foot $die_width $die_height] \
   [list 0                              $foot $router_x  $row_y] \
@@ -51,9 +51,10 @@ set soft_blockages [list \
 set x $row_x
 foreach width [list $bank_width $bank_width $router_width $bank_width] {
   set x [expr {$x + $width}]
-  lappend soft_blockages [list $x $row_y [expr {$x + $channel}] $die_height]
+  lappend hard_blockages [list $x $row_y [expr {$x + $channel}] $die_height]
   set x [expr {$x + $channel}]
 }
+set soft_blockages {}
 
 # ---------------------------------------------------------------- pins
 # SM ports stand over the router's own SM pins. The L2 channel enters on the
@@ -65,8 +66,8 @@ set pin_follows {
   {top u_router {sm0_* sm1_* sm2_* sm3_*}}
 }
 set pin_groups {
-  {left   2   27  {M4 M6} 0.5 {l2_in_*}}
-  {right  2   27  {M4 M6} 0.5 {l2_out_*}}
+  {left   2   23  {M4 M6} 0.5 {l2_in_*}}
+  {right  2   23  {M4 M6} 0.5 {l2_out_*}}
   {bottom 170 310 {M5 M7} 0.5 {clk rst_n hclk hresetn ahb_* test_mode scan_*}}
 }
 
@@ -95,6 +96,7 @@ set macro_grids [list \
 set unbuffered_ports   {sm*}
 set mode_ports         {scan_en test_mode}
 set place_density      0.50
+set place_options      {}
 set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
 set slew_margin        20
 set cap_margin         20
