@@ -9,8 +9,8 @@ SIGNOFF_J := 4
 # Lock, design and bench at every level, mutants where every bench run passes
 # and coverage where the bench meets its bars.
 CI_CHECKS_wam_bank   := lock,design,bench,mutants,coverage
-CI_CHECKS_wam_router := lock,design,bench
-CI_CHECKS_wam_top    := lock,design,bench
+CI_CHECKS_wam_router := lock,design,bench,mutants,coverage
+CI_CHECKS_wam_top    := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early ci-floorplan xcheck model
 ci: ci-function ci-early ci-floorplan xcheck

@@ -73,10 +73,10 @@
       "+test=bist",
       "+test=bist_fault +fault_macro=22",
       "+test=bist_fault +fault_macro=36 +fault_bit=5 +fault_value=0",
-      "+test=registers",
+      "+test=registers +fault_macro=31 +fault_bit=20",
       "+test=wake_port",
       "+test=races",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +fault_macro=9 +fault_bit=27 +fault_value=1",
       "+test=random +seed=2 +mix=heavy",
       "+test=reset_traffic +seed=3 +hclk_ppm=3000",
       "+test=reset_sweep +hclk_ppm=1700"

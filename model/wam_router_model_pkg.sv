@@ -21,6 +21,7 @@ package wam_router_model_pkg;
   localparam int FLUSH_LAST       = 5;
   localparam int LOOKUP_STAT_LAST = 2;
   localparam int FREE_PERIOD      = 16;
+  localparam int DRAIN_QUIET      = 8;
   localparam int CREDIT_FAST      = 1;
   localparam int CREDIT_SLOW      = 3;
   localparam int STARVE_LIMIT     = 12;
@@ -1586,6 +1587,27 @@ package wam_router_model_pkg;
         end
         if (all_quiet && drained_log[index(c)] !== 1'b1) begin
           fail($sformatf("cycle %0d: bist_drained low during bist_hold with no warp parked and no request or flush in flight", c));
+          break;
+        end
+      end
+
+      // The register in cycle c also needs bist_hold in cycle c - 2 and no
+      // feed operation in the eight cycles up to c - 2. The reset clears that
+      // count, so the cycles before the release count as busy.
+      for (int c = base; c <= last; c++) begin
+        bit idle;
+        if (drained_log[index(c)] !== 1'b1) begin
+          continue;
+        end
+        idle = c - DRAIN_QUIET - 1 > base && hold_log[index(c - 2)];
+        for (int t = c - DRAIN_QUIET - 1; t <= c - 2 && idle; t++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            idle &= !feed_at(b, t).valid;
+          end
+        end
+        if (!idle) begin
+          fail($sformatf("cycle %0d: bist_drained high without bist_hold in cycle %0d or within %0d cycles of a feed operation or the release (cycle %0d)",
+                         c, c - 2, DRAIN_QUIET, base));
           break;
         end
       end

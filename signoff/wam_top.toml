@@ -86,3 +86,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "wam_ahb_slave"
+text   = ["default: begin"]
+reason = "state holds one of the five codes of state_t, and no input leads to the other three"
+
+[[coverage.exclude]]
+module = "wam_bist_ctrl"
+text   = ["default: begin"]
+reason = "state holds one of the seven codes of state_t, and no input leads to the eighth"
+
+[[coverage.exclude]]
+module = "wam_bist_ctrl"
+text   = ["if (cycles != '1) begin"]
+reason = "a run ends within 4,000 cycles in functional mode (interface datasheet, section 9), so BIST_CYCLES never reaches 65,535 and the saturating arm is never taken"

@@ -38,6 +38,7 @@ package wam_router_bank_pkg;
     int            show_delay_min;
     int            show_delay_max;
     int            free_delay_max;
+    int            way_turn;
     bit            touch_wakes;
     router_checker scoreboard;
     random_source  random;
@@ -48,6 +49,7 @@ package wam_router_bank_pkg;
     bit            stale       [SETS];
     wake_group_t   schedule    [$];
     int            timeout_ops;
+    int            refused_at  [WARPS];
 
     function new(int bank, router_checker scoreboard, random_source random);
       this.bank      = bank;
@@ -57,8 +59,12 @@ package wam_router_bank_pkg;
       show_delay_min = 2;
       show_delay_max = 3;
       free_delay_max = 3;
+      way_turn       = -1;
       touch_wakes    = 1'b1;
       timeout_ops    = 0;
+      for (int w = 0; w < WARPS; w++) begin
+        refused_at[w] = -1;
+      end
       for (int s = 0; s < SETS; s++) begin
         for (int w = 0; w < MAX_WAYS; w++) begin
           way[s][w].valid     = 1'b0;
@@ -164,6 +170,10 @@ package wam_router_bank_pkg;
                 free = (start + i) % ways;
               end
             end
+            // A sweep steers each warp to way (warp + way_turn) mod ways.
+            if (way_turn >= 0 && !way[set][(int'(feed.data[PF_WARP +: 8]) + way_turn) % ways].valid) begin
+              free = (int'(feed.data[PF_WARP +: 8]) + way_turn) % ways;
+            end
             last_park[set] = cycle;
             if (free >= 0) begin
               way[set][free].valid     = 1'b1;
@@ -177,6 +187,7 @@ package wam_router_bank_pkg;
               way[set][free].life      = scoreboard.note_life(cycle, bank, feed.set, feed.data[PF_WARP +: 8], 1'b1);
             end else begin
               void'(scoreboard.note_life(cycle, bank, feed.set, feed.data[PF_WARP +: 8], 1'b0));
+              refused_at[int'(feed.data[PF_WARP +: 8])] = cycle;
               add_wake(group, 0, feed.data[PF_WARP +: 8], REASON_SPURIOUS);
             end
           end

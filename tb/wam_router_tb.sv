@@ -1021,6 +1021,19 @@ module wam_router_tb;
     end
   endtask
 
+  task automatic wait_all_idle(int limit);
+    int waited;
+    waited = 0;
+    while ((parked_warps(0) + parked_warps(1) + parked_warps(2) + parked_warps(3) > 0
+            || scoreboard.waiting_wakes() > 0) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    expect_that(waited < limit, $sformatf("%0d warps still parked and %0d wakes waiting after %0d cycles",
+                                          parked_warps(0) + parked_warps(1) + parked_warps(2) + parked_warps(3),
+                                          scoreboard.waiting_wakes(), limit));
+  endtask
+
   task automatic wait_idle(int k, int warp, int limit);
     int waited;
     waited = 0;
@@ -1045,6 +1058,14 @@ module wam_router_tb;
     wait_cycles(20);
     for (int b = 0; b < BANKS; b++) begin
       expect_that(banks[b].valid_ways(5 + b) == 1, $sformatf("park of SM%0d warp 0 not placed in bank %0d", b, b));
+    end
+
+    // The round robin starts at port 0 after a reset, and the four parks
+    // above were taken in one cycle, so they reach the feeds in port order.
+    for (int b = 1; b < BANKS; b++) begin
+      expect_that(banks[b].last_park[5 + b] == banks[b - 1].last_park[4 + b] + 1,
+                  $sformatf("first parks after reset: SM%0d on its feed in cycle %0d, SM%0d in cycle %0d", b - 1,
+                            banks[b - 1].last_park[4 + b], b, banks[b].last_park[5 + b]));
     end
 
     // every source to every bank
@@ -1295,6 +1316,43 @@ module wam_router_tb;
     end
     for (int k = 0; k < SMS; k++) begin
       credit_mode[k] = CREDIT_PROMPT;
+    end
+
+    // every warp through every bank lane
+    // Each warp is woken by a timeout and by a removal from every way of every
+    // bank, so each of the 16 lanes carries each warp with both values of both
+    // reason bits.
+    wait_all_idle(400);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int turn = 0; turn < MAX_WAYS; turn++) begin
+        banks[b].way_turn = turn;
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int k = 0; k < SMS; k++) begin
+            for (int w = 0; w < 64; w++) begin
+              plan[k].push_back(make_park(w, 1'b1, sector_of(b, (64 * k + w) / 4, 36'h5A), w % 8, 1'b0, PRED_EQ,
+                                          64'd0, 0));
+            end
+          end
+          wait_plans(400);
+          wait_cycles(12);
+          expect_that(banks[b].occupied_sets() == SETS, $sformatf("lane sweep: bank %0d holds waiters in %0d of 64 sets",
+                                                                  b, banks[b].occupied_sets()));
+          if (pass == 0) begin
+            for (int s = 0; s < SETS; s++) begin
+              banks[b].expire_set(s);
+            end
+          end else begin
+            for (int k = 0; k < SMS; k++) begin
+              for (int w = 0; w < 64; w++) begin
+                plan[k].push_back(make_other(w, PARK_OP_REMOVE));
+              end
+            end
+            wait_plans(400);
+          end
+          wait_all_idle(300);
+        end
+      end
+      banks[b].way_turn = -1;
     end
 
     // all SMs under traffic
@@ -1557,7 +1615,7 @@ module wam_router_tb;
         break;
       end
     end
-    expect_that(drained_cycle >= 0, "bist_drained not high offset 2000 cycles of bist_hold");
+    expect_that(drained_cycle >= 0, "bist_drained not high after 2000 cycles of bist_hold");
     random_on = 1'b0;
     wait_cycles(6);
     for (int b = 0; b < BANKS; b++) begin
@@ -1633,6 +1691,10 @@ module wam_router_tb;
   task automatic test_reset();
     int earlier [$];
     int taken;
+    int parks_from;
+    int kept;
+    int refused;
+    int waited;
 
     // resets in the middle of heavy traffic
     for (int round = 0; round < 2; round++) begin
@@ -1660,6 +1722,21 @@ module wam_router_tb;
     wait_cycles(2);
     credit_mode[2] = CREDIT_PROMPT;
 
+    // bist_hold right after the release
+    // The hold reaches the router's register in cycle R + 7 after a release in
+    // cycle R, one cycle before its feed-quiet count can first read 8.
+    wait_cycles(4);
+    hold_request = 1'b1;
+    waited = 0;
+    while (waited < 400 && !(waited > 8 && bist_drained === 1'b1)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    expect_that(bist_drained === 1'b1, "bist_drained not high after 400 cycles of bist_hold after the reset");
+    wait_cycles(4);
+    hold_request = 1'b0;
+    wait_cycles(10);
+
     // credits after reset
     credit_mode[0] = CREDIT_HOLD;
     taken = received[0];
@@ -1682,13 +1759,43 @@ module wam_router_tb;
       plan[1].push_back(make_other(earlier[i], PARK_OP_REMOVE));
     end
     wait_plans(200);
+
+    // SM3 fills bank 0 set 61, and the first of the warps parks there again.
+    for (int w = 0; w < MAX_WAYS; w++) begin
+      plan[3].push_back(make_park(60 + w, 1'b0, sector_of(0, 61, 36'h3D), w, 1'b0, PRED_EQ, 64'd0, 0));
+    end
+    wait_plans(100);
+    wait_cycles(12);
+    parks_from = cycle;
     foreach (earlier[i]) begin
-      plan[1].push_back(random_park(1, earlier[i]));
+      plan[1].push_back((i == 0) ? make_park(earlier[i], 1'b0, sector_of(0, 61, 36'h3D), 4, 1'b0, PRED_EQ, 64'd0, 0)
+                                 : random_park(1, earlier[i]));
     end
     wait_plans(200);
     wait_cycles(30);
-    expect_that(parked_warps(1) == earlier.size(), $sformatf("SM1 has %0d of %0d warps parked again",
-                                                             parked_warps(1), earlier.size()));
+
+    // A park that meets a full set is woken at once, so only the others must
+    // still be parked, and each of them held by its bank.
+    kept    = 0;
+    refused = 0;
+    foreach (earlier[i]) begin
+      logic [7:0] warp;
+      bit         held;
+      warp = {2'd1, 6'(earlier[i])};
+      held = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        held |= banks[b].holds(warp);
+        if (banks[b].refused_at[warp] >= parks_from) begin
+          refused++;
+        end
+      end
+      kept += int'(warp_state[1][earlier[i]] == WARP_PARKED && held);
+    end
+    $display("SM1 parks %0d warps again after the reset: %0d held, %0d turned away", earlier.size(), kept, refused);
+    expect_that(earlier.size() == 0 || refused > 0, "park of SM1 on the full bank 0 set 61 not turned away");
+    expect_that(kept + refused == earlier.size(),
+                $sformatf("SM1 has %0d of %0d warps parked again and held by a bank, %0d turned away by a full set",
+                          kept, earlier.size(), refused));
     set_random(35, 35, 30, 60, 10, -1);
     wait_cycles(1500);
   endtask

@@ -1442,17 +1442,23 @@ module wam_top_tb;
   endtask
 
   task automatic test_bist_fault();
-    logic [31:0] data;
-    logic [31:0] status;
-    longint      written;
-    longint      done_cycle;
-    int          macro;
+    int macro;
 
     macro = 22;
     void'($value$plusargs("fault_macro=%d", macro));
     model.contention_slack = SLACK_DIRECTED;
     traffic(1'b1, 20, 10, 0, 0, 0);
     step(40);
+    bist_expect_fault(macro);
+  endtask
+
+  // One BIST run that must find the planted fault in the given macro alone.
+  task automatic bist_expect_fault(int macro);
+    logic [31:0] data;
+    logic [31:0] status;
+    longint      written;
+    longint      done_cycle;
+
     bist_start(written);
     bist_wait_done(written + 6000, done_cycle, status);
     traffic(1'b0);
@@ -1937,6 +1943,42 @@ module wam_top_tb;
     wait_queues_empty();
     wait_all_woken(200);
     for (int j = 0; j < 8; j++) expect_wake_count(192 + j, previous[j] + 1, "removal racing a timeout");
+
+    // ---------------------------------------------------------------- every timeout counter loads for its own way
+    // All 256 warps fill one bank, set by set, with timed waiters in every
+    // other set. A counter that also loaded for another set's park would take
+    // that park's timeout, so a timed waiter would never expire or an untimed
+    // one would. The second round swaps the kinds and the order of the sets.
+    reg_write(REG_EPOCH, 32'd64);
+    step(20);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < SETS; i++) begin
+          int set;
+          set = round == 0 ? i : SETS - 1 - i;
+          for (int k = 0; k < SMS; k++) begin
+            void'(park_shared(k, set, 1'b0, PRED_EQ, shared_sector(bank, set, 10'h2E0 + bank), 3'(k), 64'h9,
+                              set % 2 == round ? 7 : 0));
+          end
+        end
+        wait_queues_empty();
+        count = 0;
+        for (int waited = 0; waited < 1000 && count < WARPS / 2; waited++) begin
+          step(1);
+          count = 0;
+          for (int w = 0; w < WARPS; w++) if (w % 2 == round && !model.is_parked(w)) count++;
+        end
+        step(40);
+        for (int w = 0; w < WARPS; w++) begin
+          if ((w % 2 == round) == model.is_parked(w)) begin
+            fail($sformatf("timeout counters of bank %0d: warp %0d (timeout %0d) %s", bank, w, w % 2 == round ? 7 : 0,
+                           model.is_parked(w) ? "still parked" : "woken"));
+            break;
+          end
+        end
+        drain(400);
+      end
+    end
     reg_write(REG_EPOCH, EPOCH_RESET);
     step(20);
   endtask
@@ -1954,6 +1996,7 @@ module wam_top_tb;
     logic [43:0]     l2_sector;
     int              previous;
     int              previous_other;
+    longint          first;
 
     model.contention_slack = SLACK_DIRECTED;
 
@@ -2165,6 +2208,72 @@ module wam_top_tb;
     for (int j = 0; j < ways; j++) expect_parked((j % 4) * 64 + 55, "waiter of a full set");
     drain(200);
     requests.delete();
+
+    // ---------------------------------------------------------------- a full set in every group of eight
+    // The bank looks up a set's free way in groups of eight sets, so a full
+    // set of every group in every bank gets a fifth park, at a different place
+    // in the group each time.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int group = 0; group < 8; group++) begin
+        sector = shared_sector(bank, 8 * group + (group + 3 * bank) % 8, 10'h2B0 + bank);
+        for (int j = 0; j < ways; j++) requests.push_back(park_shared(j % 4, 32 + group, 1'b0, PRED_EQ, sector, 3'(j),
+                                                                      64'h1));
+      end
+      foreach (requests[i]) wait_accepted(requests[i]);
+      step(30);
+      for (int group = 0; group < 8; group++) begin
+        sector   = shared_sector(bank, 8 * group + (group + 3 * bank) % 8, 10'h2B0 + bank);
+        previous = model.wakes[(group % 4) * 64 + 56];
+        request  = park_shared(group % 4, 56, 1'b0, PRED_EQ, sector, 3'd7, 64'h1);
+        wait_accepted(request);
+        wait_woken((group % 4) * 64 + 56, previous, 30);
+        expect_reason((group % 4) * 64 + 56, REASON_SPURIOUS, $sformatf("park on full set %0d of bank %0d",
+                                                                          8 * group + (group + 3 * bank) % 8, bank));
+      end
+      drain(200);
+      requests.delete();
+    end
+
+    // ---------------------------------------------------------------- a write behind a stream into its bank
+    // SM0 writes a set of the bank in every cycle. Round robin over the
+    // sources must still take a write of SM3, or one from l2_in, within a few
+    // cycles, although SM0 always has the next write queued.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int source = 3; source <= SMS; source++) begin
+        busy_sector = shared_sector(bank, 53, 10'h1D4 + bank);
+        requests.push_back(park_shared(0, 58, 1'b0, PRED_EQ, busy_sector, 3'd0, 64'h5));
+        if (source < SMS) begin
+          sector  = shared_sector(bank, 52, 10'h1D0 + bank);
+          request = park_shared(3, 58, 1'b0, PRED_EQ, sector, 3'd3, 64'h77);
+        end else begin
+          l2_sector = global_sector(bank, 52, 32'h00C0_5000 + bank);
+          request   = park_global(1, 58, 1'b0, PRED_EQ, l2_sector, 3'd3, 64'h77);
+        end
+        foreach (requests[i]) wait_armed(requests[i]);
+        wait_armed(request);
+        step(4);
+        previous = model.wakes[request.sm * 64 + 58];
+        for (int t = 0; t < 80; t++) begin
+          stage_snoop(0, 1'b0, busy_sector, 32'hFFFF_FFF0, rng.wide());
+          if (t == 10 && source < SMS) begin
+            stage_snoop(3, 1'b0, sector, '1, sector_with(1'b0, 3'd3, 64'h77));
+          end else if (t == 10) begin
+            stage_l2_write(L2_OP_STORE, l2_sector, '1, sector_with(1'b0, 3'd3, 64'h77));
+          end
+          if (t == 10) first = cycle;
+          step(1);
+        end
+        step(20);
+        expect_wake_count(request.sm * 64 + 58, previous + 1, $sformatf("write of source %0d behind a stream into bank %0d",
+                                                                         source, bank));
+        if (model.last_wake_cycle[request.sm * 64 + 58] > first + WAKE_BOUND + 1 + 8) begin
+          fail($sformatf("write of source %0d behind a stream into bank %0d woke its waiter after %0d cycles", source,
+                         bank, model.last_wake_cycle[request.sm * 64 + 58] - first));
+        end
+        drain(200);
+        requests.delete();
+      end
+    end
 
     // ---------------------------------------------------------------- flush racing parks into the set
     sector = shared_sector(1, 48, 10'h0BB);
@@ -2850,12 +2959,46 @@ module wam_top_tb;
     step(2);
   endtask
 
+  // A core reset that falls shortly before a write's address phase reaches
+  // the slave before that phase, in the cycle after it or while the write
+  // waits. Each case must end with ERROR, and the write is lost with the
+  // register file's contents.
+  task automatic reset_before_write(real lead_ns);
+    wam_ahb_result result;
+    realtime       phase_edge;
+    int            id;
+
+    @(posedge hclk);
+    phase_edge = $realtime + 5 * hclk_period;
+    fork
+      begin
+        wait_time(phase_edge - lead_ns);
+        rst_n = 1'b0;
+      end
+      begin
+        wait_time(phase_edge - hclk_period + 0.1);
+        id = ahb.post(REG_EPOCH, 1'b1, 32'h0000_0321, 3'd2, 2'd2, 1'b1);
+      end
+    join
+    ahb.wait_result(id, result);
+    if (!result.error || result.aborted) begin
+      fail($sformatf("write with the core reset falling %.1f ns before its address phase answered %s", lead_ns,
+                     choose(result.aborted, "nothing", "OKAY")));
+    end
+    wait_time(phase_edge - lead_ns + hclk_period * RESET_HCLK);
+    rst_n = 1'b1;
+    wait_ready(40);
+    wait_register_okay(6);
+    reg_expect(REG_EPOCH, EPOCH_RESET, $sformatf("EPOCH after a core reset %.1f ns before a write", lead_ns));
+  endtask
+
   task automatic test_reset_sweep();
     model.contention_slack = SLACK_DIRECTED;
     early_writes = '{0, 0};
     for (int offset = 0; offset < 12; offset++) sweep_once(0, offset);
     for (int offset = 0; offset < 26; offset++) sweep_once(1, offset);
     for (int offset = 0; offset < 12; offset++) sweep_once(2, offset);
+    for (int lead = 1; lead <= 24; lead++) reset_before_write(0.5 * lead);
     $display("NOTE reset sweep: %0d writes not taken in the first hclk cycle after hresetn, %0d in the second",
              early_writes[1], early_writes[2]);
     drain(200);
@@ -2864,6 +3007,8 @@ module wam_top_tb;
   // ============================================================================
   // Run
   // ============================================================================
+
+  int planted;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -2938,6 +3083,13 @@ module wam_top_tb;
     endcase
     step(20);
     if (test_name != "bist_fault") drain(2000);
+
+    // Other runs may carry a fault on a macro bit that no function reads, and
+    // end with a BIST run that must find it.
+    if (test_name != "bist_fault" && $value$plusargs("fault_macro=%d", planted)) begin
+      bist_expect_fault(planted);
+      step(20);
+    end
 
     $display("SUMMARY parks %0d removals %0d wakes %0d (write %0d timeout %0d removed %0d spurious %0d) cycles %0d",
              model.park_total, model.removal_total, model.wake_total, model.reason_count[0], model.reason_count[1],
