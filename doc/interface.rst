@@ -286,7 +286,7 @@ Offset    Name          Acc   Reset        Fields
 0x008     STATUS        RW1C  0x00000000   [0] PARK_ERR, [1] OP_ERR
 0x00C     ERR_WARP      RO    0x00000000   [7:0] warp of the last park or op error
 0x010     BIST_CTRL     WO    ---          [0] START
-0x014     BIST_STATUS   RO    0x00000000   [0] BUSY, [1] DONE, [2] PASS, [3] FAIL_SEEN, [13:8] FIRST_FAIL
+0x014     BIST_STATUS   RO    0x00000000   [0] BUSY, [1] DONE, [2] PASS, [3] FAIL_SEEN, [4] DRAIN_TIMEOUT, [13:8] FIRST_FAIL
 0x018     BIST_FAIL0    RO    0x00000000   [31:0] fail mask of macros 0 to 31
 0x01C     BIST_FAIL1    RO    0x00000000   [4:0] fail mask of macros 32 to 36
 0x020     BIST_CYCLES   RO    0x00000000   [15:0] core cycles of the last run
@@ -321,6 +321,13 @@ A run follows these steps:
 4. The collars switch back, the banks' valid and value-lost flops and the
    router's in-flight and flush bits are cleared, the results are written to the
    registers and ``ready`` returns.
+
+A faulty record macro can give the flush wake of step 2 a wrong warp number,
+so that a parked warp is never woken and the router never reports the banks
+drained. Step 3 therefore starts at the latest 1,024 cycles after step 1, and
+``BIST_STATUS.DRAIN_TIMEOUT`` is then set until the next run starts. A warp whose wake was
+lost in this way stays parked until the next core reset, and its park port
+treats a new park from it as a protocol error.
 
 Pending wakes keep leaving on the wake ports throughout. With a lightly loaded
 feed a run takes under 3,000 cycles. Under full snoop load a bank flushes one

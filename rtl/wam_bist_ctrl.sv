@@ -13,6 +13,7 @@ module wam_bist_ctrl
   output logic                           done,
   output logic                           pass,
   output logic                           fail_seen,
+  output logic                           drain_timeout,
   output logic [5:0]                     first_fail,
   output logic [MACROS-1:0]              fail_mask,
   output logic [15:0]                    cycles,
@@ -51,6 +52,11 @@ module wam_bist_ctrl
   localparam logic [4:0] COMPARE_CYCLES = 5'd16;
   localparam logic [4:0] RELEASE_CYCLES = 5'd4;
 
+  // A faulty record macro can wake the wrong warp at BIST entry, so the
+  // router never drains. The run then goes on after 1,024 cycles, so that
+  // the fault is still reported.
+  localparam logic [9:0] DRAIN_LIMIT    = 10'd1023;
+
   typedef enum logic [2:0] {
     IDLE,
     DRAIN,
@@ -70,6 +76,8 @@ module wam_bist_ctrl
   logic              collecting;
 
   logic              drained_q;
+  logic [9:0]        drain_count;
+  logic              drain_expired;
   logic [MACROS-1:0] fail_q;
   logic [5:0]        lowest_fail;
 
@@ -118,7 +126,7 @@ module wam_bist_ctrl
         end
       end
       DRAIN: begin
-        if (wait_over && drained_q) begin
+        if (wait_over && (drained_q || drain_expired)) begin
           state_next = SETTLE;
         end
       end
@@ -168,6 +176,19 @@ module wam_bist_ctrl
       end else if (!wait_over) begin
         wait_count <= wait_count - 5'd1;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- drain limit
+  assign drain_expired = (drain_count == DRAIN_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+    end else if (state != DRAIN) begin
+      drain_count <= '0;
+    end else if (!drain_expired) begin
+      drain_count <= drain_count + 10'd1;
     end
   end
 
@@ -282,24 +303,29 @@ module wam_bist_ctrl
   // partition registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy       <= 1'b0;
-      done       <= 1'b0;
-      pass       <= 1'b0;
-      fail_seen  <= 1'b0;
-      first_fail <= '0;
-      fail_mask  <= '0;
-      cycles     <= '0;
+      busy          <= 1'b0;
+      done          <= 1'b0;
+      pass          <= 1'b0;
+      fail_seen     <= 1'b0;
+      drain_timeout <= 1'b0;
+      first_fail    <= '0;
+      fail_mask     <= '0;
+      cycles        <= '0;
     end else if (accepted) begin
-      busy       <= 1'b1;
-      done       <= 1'b0;
-      pass       <= 1'b0;
-      fail_seen  <= 1'b0;
-      first_fail <= '0;
-      fail_mask  <= '0;
-      cycles     <= '0;
+      busy          <= 1'b1;
+      done          <= 1'b0;
+      pass          <= 1'b0;
+      fail_seen     <= 1'b0;
+      drain_timeout <= 1'b0;
+      first_fail    <= '0;
+      fail_mask     <= '0;
+      cycles        <= '0;
     end else if (busy) begin
       if (cycles != '1) begin
         cycles <= cycles + 16'd1;
+      end
+      if (state == DRAIN && wait_over && drain_expired && !drained_q) begin
+        drain_timeout <= 1'b1;
       end
       if (collecting) begin
         fail_mask <= fail_mask | fail_q;

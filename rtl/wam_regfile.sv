@@ -26,6 +26,7 @@ module wam_regfile
   input  logic                bist_done,
   input  logic                bist_pass,
   input  logic                bist_fail_seen,
+  input  logic                bist_drain_timeout,
   input  logic [5:0]          bist_first_fail,
   input  logic [MACROS-1:0]   bist_fail_mask,
   input  logic [15:0]         bist_cycles,
@@ -202,7 +203,7 @@ module wam_regfile
       INDEX_EPOCH:       access_rdata = {16'd0, epoch};
       INDEX_STATUS:      access_rdata = {30'd0, status};
       INDEX_ERR_WARP:    access_rdata = {24'd0, err_warp};
-      INDEX_BIST_STATUS: access_rdata = {18'd0, bist_first_fail, 4'd0, bist_fail_seen, bist_pass, bist_done, bist_busy};
+      INDEX_BIST_STATUS: access_rdata = {18'd0, bist_first_fail, 3'd0, bist_drain_timeout, bist_fail_seen, bist_pass, bist_done, bist_busy};
       INDEX_BIST_FAIL0:  access_rdata = bist_fail_mask[31:0];
       INDEX_BIST_FAIL1:  access_rdata = {27'd0, bist_fail_mask[MACROS-1:32]};
       INDEX_BIST_CYCLES: access_rdata = {16'd0, bist_cycles};

@@ -207,6 +207,7 @@ module wam_top
   logic              bist_done;
   logic              bist_pass;
   logic              bist_fail_seen;
+  logic              bist_drain_timeout;
   logic [5:0]        bist_first_fail;
   logic [MACROS-1:0] bist_fail_mask;
   logic [15:0]       bist_cycles;
@@ -606,28 +607,29 @@ module wam_top
 
   // ---------------------------------------------------------------- register file
   wam_regfile u_regfile (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .access_valid    (access_valid),
-    .access_write    (access_write),
-    .access_index    (access_index),
-    .access_wdata    (access_wdata),
-    .access_rdata    (access_rdata),
-    .stat_lookups    (stat_lookups),
-    .stat_drops      (stat_drops),
-    .stat_overflows  (stat_overflows),
-    .stat_park_err   (stat_park_err),
-    .stat_op_err     (stat_op_err),
-    .stat_err_warp   (stat_err_warp),
-    .bist_start      (bist_start),
-    .bist_busy       (bist_busy),
-    .bist_done       (bist_done),
-    .bist_pass       (bist_pass),
-    .bist_fail_seen  (bist_fail_seen),
-    .bist_first_fail (bist_first_fail),
-    .bist_fail_mask  (bist_fail_mask),
-    .bist_cycles     (bist_cycles),
-    .bank_tick       (bank_tick)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .access_valid       (access_valid),
+    .access_write       (access_write),
+    .access_index       (access_index),
+    .access_wdata       (access_wdata),
+    .access_rdata       (access_rdata),
+    .stat_lookups       (stat_lookups),
+    .stat_drops         (stat_drops),
+    .stat_overflows     (stat_overflows),
+    .stat_park_err      (stat_park_err),
+    .stat_op_err        (stat_op_err),
+    .stat_err_warp      (stat_err_warp),
+    .bist_start         (bist_start),
+    .bist_busy          (bist_busy),
+    .bist_done          (bist_done),
+    .bist_pass          (bist_pass),
+    .bist_fail_seen     (bist_fail_seen),
+    .bist_drain_timeout (bist_drain_timeout),
+    .bist_first_fail    (bist_first_fail),
+    .bist_fail_mask     (bist_fail_mask),
+    .bist_cycles        (bist_cycles),
+    .bank_tick          (bank_tick)
   );
 
   // ---------------------------------------------------------------- BIST controller
@@ -639,6 +641,7 @@ module wam_top
     .done            (bist_done),
     .pass            (bist_pass),
     .fail_seen       (bist_fail_seen),
+    .drain_timeout   (bist_drain_timeout),
     .first_fail      (bist_first_fail),
     .fail_mask       (bist_fail_mask),
     .cycles          (bist_cycles),
