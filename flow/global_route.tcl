@@ -22,7 +22,8 @@ foreach adjustment $layer_adjustments {
 }
 
 # ---------------------------------------------------------------- global route
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $congestion_iterations {*}$route_options \
+  -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
 
 # ---------------------------------------------------------------- repair
 # Each round of repair is legalized and its moved nets routed again.

@@ -55,8 +55,11 @@ set core_straps {
   {M5 0.12 0.072 5.4 0.3 POWER}
 }
 set core_connects {{{M1 M2}} {{M2 M5}}}
+# The macro grid's halo stays inside the placement halo, so that the rows
+# beside a macro keep their vias to the straps. With a 2 um halo the row
+# over each tag macro lost them and dropped 1.9% on 14 um of bare rails.
 set macro_grids [list \
-  [list macros $macro_masters {2.0 2.0 2.0 2.0} {{{M4 M5}}}]]
+  [list macros $macro_masters {1.0 0.5 1.0 0.5} {{{M4 M5}}}]]
 
 # ---------------------------------------------------------------- placement
 set unbuffered_ports   {}
@@ -80,11 +83,15 @@ set hold_margin            10
 set hold_buffer_percent    20
 
 # ---------------------------------------------------------------- routing
-set bottom_layer      M2
-set top_layer         M5
-set layer_adjustments {{M2-M5 0.25}}
-set route_iterations  64
+set bottom_layer          M2
+set top_layer             M5
+set layer_adjustments     {{M2-M5 0.25}}
+set congestion_iterations 100
+set route_options         {}
+set route_iterations      64
 
 # ---------------------------------------------------------------- fill
+# The clock gates are RVT, so their rows need RVT fillers beside the LVT ones.
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

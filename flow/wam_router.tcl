@@ -69,7 +69,7 @@ set macro_grids [list \
 # ---------------------------------------------------------------- placement
 set unbuffered_ports   {}
 set mode_ports         {scan_en bist_mode}
-set place_density      0.60
+set place_density      0.53
 set place_options      {-routability_driven}
 set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
 set slew_margin        20
@@ -88,11 +88,19 @@ set hold_margin            10
 set hold_buffer_percent    20
 
 # ---------------------------------------------------------------- routing
-set bottom_layer      M2
-set top_layer         M5
-set layer_adjustments {{M2-M5 0.25}}
-set route_iterations  64
+# The crossbar fills M2 to M5 to about 77% of their tracks at a 25%
+# adjustment (run 8), so M3 to M5 keep 15% back and M2, which also takes the
+# cells' pin access, 25%. Global routing stops after ten rounds of
+# congestion repair and leaves what overflow remains to the detailed router.
+set bottom_layer          M2
+set top_layer             M5
+set layer_adjustments     {{M2 0.25} {M3-M5 0.15}}
+set congestion_iterations 10
+set route_options         {-allow_congestion}
+set route_iterations      64
 
 # ---------------------------------------------------------------- fill
+# The clock gates are RVT, so their rows need RVT fillers beside the LVT ones.
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

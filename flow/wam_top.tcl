@@ -114,11 +114,15 @@ set hold_margin            10
 set hold_buffer_percent    20
 
 # ---------------------------------------------------------------- routing
-set bottom_layer      M2
-set top_layer         M7
-set layer_adjustments {{M2-M7 0.25}}
-set route_iterations  64
+set bottom_layer          M2
+set top_layer             M7
+set layer_adjustments     {{M2-M7 0.25}}
+set congestion_iterations 100
+set route_options         {}
+set route_iterations      64
 
 # ---------------------------------------------------------------- fill
+# The clock gates are RVT, so their rows need RVT fillers beside the LVT ones.
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+                DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
