@@ -47,9 +47,12 @@ package wam_model_pkg;
   localparam int BIST_BUSY       = 0;
   localparam int BIST_DONE       = 1;
   localparam int BIST_PASS       = 2;
-  localparam int BIST_FAIL_SEEN  = 3;
-  localparam int BIST_RUN_CYCLES = 3000;
-  localparam int BIST_DIR_CYCLES = 2560;
+  localparam int BIST_FAIL_SEEN     = 3;
+  localparam int BIST_DRAIN_TIMEOUT = 4;
+  localparam int BIST_RUN_CYCLES    = 3000;
+  localparam int BIST_LOADED_CYCLES = 4000;
+  localparam int BIST_DIR_CYCLES    = 2560;
+  localparam int BIST_DRAIN_LIMIT   = 1024;
 
   typedef struct {
     logic [31:0] rdata;
@@ -304,6 +307,7 @@ package wam_model_pkg;
     longint       removal_cycle;
     bit           expect_spurious;
     bit           bist_flush;
+    bit           lost;
 
     // Deadlines are kept minus the SM's blocked-cycle count at creation, so
     // that wake-port stalls widen them one cycle each.
@@ -341,6 +345,7 @@ package wam_model_pkg;
       removal_cycle      = -1;
       expect_spurious    = 1'b0;
       bist_flush         = 1'b0;
+      lost               = 1'b0;
       deadline_key       = NEVER;
       deadline_cause     = "";
       strict_event_cycle = -1;
@@ -483,6 +488,11 @@ package wam_model_pkg;
     longint    bist_request_cycle;
     longint    bist_end_cycle;
 
+    // ---------------------------------------------------------------- faulty record macro
+    int        record_fault_bank;
+    int        renamed_open;
+    int        renamed_total;
+
     // ---------------------------------------------------------------- registers
     bit        park_err;
     bit        op_err;
@@ -511,6 +521,8 @@ package wam_model_pkg;
         last_wake_cycle[w]  = -1;
         last_wake_reason[w] = -1;
       end
+      record_fault_bank = -1;
+      renamed_total     = 0;
       memory = new();
       in_reset = 1'b1;
       clear_core(0);
@@ -558,6 +570,7 @@ package wam_model_pkg;
       bist_active        = 1'b0;
       bist_request_cycle = -1;
       bist_end_cycle     = -1;
+      renamed_open       = 0;
       park_err           = 1'b0;
       op_err             = 1'b0;
       err_warp_allowed   = '{0};
@@ -587,6 +600,27 @@ package wam_model_pkg;
       count = 0;
       foreach (parked[w]) if (parked[w] != null) count++;
       return count;
+    endfunction
+
+    // A null test and a member access joined by && are not short-circuited
+    // in Verilator, so the test stands alone.
+    function bit is_lost(int warp);
+      if (parked[warp] == null) return 1'b0;
+      return parked[warp].lost;
+    endfunction
+
+    function int lost_count();
+      int count;
+
+      count = 0;
+      foreach (parked[w]) if (is_lost(w)) count++;
+      return count;
+    endfunction
+
+    // A warp that is parked for good keeps the router from draining, so every
+    // BIST run from then on ends its drain on the limit.
+    function bit drain_blocked();
+      return lost_count() > 0;
     endfunction
 
     // Other sets of the bank whose timeout operation may be served ahead of
@@ -686,7 +720,7 @@ package wam_model_pkg;
       if (request.op == PARK_OP_REMOVE) begin
         removal_total++;
         open_request_window(warp, cycle_number, -1);
-        if (parked[warp] != null) begin
+        if (parked[warp] != null && !is_lost(warp)) begin
           if (parked[warp].removal_cycle < 0) begin
             parked[warp].removal_cycle = cycle_number;
             add_deadline(parked[warp], cycle_number + REQUEST_WAKE_LAST, "removal", cycle_number, 1'b0);
@@ -922,7 +956,12 @@ package wam_model_pkg;
           grace_parked[warp] = 1'b0;
           return;
         end
+        if (renamed_wake(reason)) return;
         fail($sformatf("wake (%s) of warp %0d, which is not parked", reason_name(reason), warp));
+        return;
+      end
+      if (waiter.lost) begin
+        fail($sformatf("wake (%s) of %s, whose BIST flush wake was lost", reason_name(reason), waiter.describe()));
         return;
       end
       wake_total++;
@@ -1032,7 +1071,7 @@ package wam_model_pkg;
     function void epoch_written(logic [31:0] value, longint cycle_number);
       epoch = int'(value[15:0]);
       foreach (parked[w]) begin
-        if (parked[w] != null) set_timeout_window(parked[w], cycle_number, 1'b1);
+        if (parked[w] != null && !is_lost(w)) set_timeout_window(parked[w], cycle_number, 1'b1);
       end
     endfunction
 
@@ -1062,7 +1101,7 @@ package wam_model_pkg;
       now         = cycle_number;
       bist_active = 1'b1;
       foreach (parked[w]) begin
-        if (parked[w] != null) parked[w].bist_flush = 1'b1;
+        if (parked[w] != null && !is_lost(w)) parked[w].bist_flush = 1'b1;
       end
     endfunction
 
@@ -1070,10 +1109,18 @@ package wam_model_pkg;
       now = cycle_number;
       foreach (parked[w]) begin
         if (parked[w] == null) continue;
-        if (parked[w].bist_flush) begin
+        if (parked[w].bist_flush && parked[w].bank == record_fault_bank && renamed_open > 0) begin
+          renamed_open--;
+          lose_waiter(parked[w]);
+        end else if (parked[w].bist_flush) begin
           fail($sformatf("%s still parked when BIST ended", parked[w].describe()));
           parked[w].bist_flush = 1'b0;
         end
+      end
+      if (renamed_open > 0) begin
+        fail($sformatf("%0d BIST flush wakes of warps that were not parked, and no warp of bank %0d left parked",
+                       renamed_open, record_fault_bank));
+        renamed_open = 0;
       end
       bist_active  = 1'b0;
       bist_allowed = 1'b0;
@@ -1084,6 +1131,47 @@ package wam_model_pkg;
         flush_marks[s].delete();
       end
       for (int b = 0; b < BANKS; b++) disturbed_until[b] = -100;
+    endfunction
+
+    // ---------------------------------------------------------------- faulty record macro
+    // A stuck bit in a record macro of this bank can give a BIST flush wake
+    // the wrong warp number. Such a wake names a warp that is not parked, and
+    // one flushed warp of the bank is then left parked until a core reset.
+    // Only the count is matched, because the wake port does not tell which
+    // bank sent a wake, and which warp is lost is settled when BIST ends.
+    function void plant_record_fault(int bank);
+      record_fault_bank = bank;
+    endfunction
+
+    function bit renamed_wake(int reason);
+      int held;
+
+      if (record_fault_bank < 0 || !(bist_allowed || bist_active) || reason != REASON_SPURIOUS) return 1'b0;
+      held = 0;
+      foreach (parked[w]) begin
+        if (parked[w] == null || is_lost(w)) continue;
+        if (parked[w].bank == record_fault_bank) held++;
+      end
+      if (renamed_open >= held) return 1'b0;
+      renamed_open++;
+      renamed_total++;
+      return 1'b1;
+    endfunction
+
+    function void lose_waiter(wam_waiter waiter);
+      int slot;
+
+      slot = waiter.slot();
+      foreach (set_warps[slot][i]) begin
+        if (set_warps[slot][i] == waiter.warp) begin
+          set_warps[slot].delete(i);
+          break;
+        end
+      end
+      waiter.lost         = 1'b1;
+      waiter.bist_flush   = 1'b0;
+      waiter.deadline_key = NEVER;
+      waiter.timeout_key  = NEVER;
     endfunction
 
   endclass

@@ -1025,6 +1025,51 @@ module wam_top_tb;
       if (done_cycle < 0 && !bist_window) step(1);
     end
     if (done_cycle < 0) fail("BIST did not finish");
+    else if (status[BIST_DRAIN_TIMEOUT] !== model.drain_blocked()) begin
+      fail($sformatf("BIST_STATUS 0x%08h at the end of a run: DRAIN_TIMEOUT %0d, expected %0d", status,
+                     status[BIST_DRAIN_TIMEOUT], model.drain_blocked()));
+    end
+  endtask
+
+  // Polls BIST_STATUS from the START of a run until DRAIN_TIMEOUT is seen,
+  // the run ends or the drain limit has long passed. Returns the end of the
+  // first poll that showed it (or -1) and the start of the last that did not.
+  // A read samples the register after its start, so a poll that started after
+  // the limit and still read 0 proves the limit missed.
+  task automatic bist_wait_drain_timeout(longint written, output longint seen, output longint clear_start);
+    logic [31:0] status;
+    longint      start;
+
+    seen        = -1;
+    clear_start = -1;
+    while (seen < 0 && bist_window && cycle < written + BIST_DRAIN_LIMIT + 200) begin
+      start = cycle;
+      reg_read(REG_BIST_STATUS, status);
+      if (!bist_window) break;
+      if (clear_start < 0 && status[BIST_DRAIN_TIMEOUT]) begin
+        fail($sformatf("BIST_STATUS 0x%08h at the start of a run", status));
+      end
+      if (!status[BIST_BUSY] || status[BIST_DONE]) begin
+        fail($sformatf("BIST_STATUS 0x%08h while the run is going, expected BUSY without DONE", status));
+      end
+      if (status[BIST_DRAIN_TIMEOUT]) seen = cycle;
+      else clear_start = start;
+    end
+  endtask
+
+  task automatic bist_check_drain_timeout(bit expected, longint seen, longint clear_start);
+    if (expected && seen < 0) begin
+      fail($sformatf("DRAIN_TIMEOUT not seen within %0d cycles of the START write", BIST_DRAIN_LIMIT + 200));
+    end else if (!expected && seen >= 0) begin
+      fail("DRAIN_TIMEOUT set during a run in which no wake can be lost");
+    end else if (seen >= 0) begin
+      $display("NOTE DRAIN_TIMEOUT 0 in a poll started %0d cycles after park ready went low, 1 in one ended %0d after",
+               clear_start - bist_ready_low, seen - bist_ready_low);
+      if (clear_start > bist_ready_low + BIST_DRAIN_LIMIT) begin
+        fail($sformatf("DRAIN_TIMEOUT still 0 in a poll started %0d cycles after park ready went low, limit %0d",
+                       clear_start - bist_ready_low, BIST_DRAIN_LIMIT));
+      end
+    end
   endtask
 
   // ============================================================================
@@ -1396,6 +1441,7 @@ module wam_top_tb;
              ended - written, done_cycle - written);
 
     // ---------------------------------------------------------------- results
+    if (status[BIST_DRAIN_TIMEOUT]) fail("DRAIN_TIMEOUT set after a clean run whose parked warps were all flushed");
     if ((status & ~32'h3F00) !== 32'h6) fail($sformatf("BIST_STATUS 0x%08h after a clean run", status));
     reg_expect(REG_BIST_FAIL0, 32'h0, "fail mask after a clean run");
     reg_expect(REG_BIST_FAIL1, 32'h0, "fail mask after a clean run");
@@ -1441,37 +1487,156 @@ module wam_top_tb;
     if ((status & ~32'h3F00) !== 32'h6) fail($sformatf("BIST_STATUS 0x%08h after the second run", status));
   endtask
 
+  // A record word keeps the warp number in its low bits, so a stuck bit there
+  // renames the wake of the warp held in that way. Ways fill from way 0, so
+  // the last of way + 1 parks on an empty set lands in the faulty way.
   task automatic test_bist_fault();
-    int macro;
+    wam_park_request parks [$];
+    wam_park_request again;
+    int              usable [SMS][$];
+    int              lost [$];
+    int              macro;
+    int              fault_bit;
+    int              fault_value;
+    int              bank;
+    int              way;
+    int              warp;
+    int              sm;
+    bit              renaming;
+    logic [31:0]     data;
+    longint          written;
+    longint          seen;
+    longint          clear_start;
 
-    macro = 22;
+    macro       = 22;
+    fault_bit   = 0;
+    fault_value = 1;
     void'($value$plusargs("fault_macro=%d", macro));
+    void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("fault_value=%d", fault_value));
     model.contention_slack = SLACK_DIRECTED;
+    way      = macro % BANK_MACROS - 4;
+    renaming = macro < DIR_MACRO && way >= 0 && way < ways && fault_bit < WARP_W;
+    bank     = macro < DIR_MACRO ? macro / BANK_MACROS : 0;
+    if (way < 0 || way >= ways) way = 0;
+
+    // ---------------------------------------------------------------- warps with the stuck bit inverted
+    // No renamed wake can then name a warp that is parked.
+    for (int j = 0; j < 64; j++) begin
+      for (int k = 0; k < SMS; k++) begin
+        warp = k * 64 + j;
+        if (fault_bit >= WARP_W || warp[fault_bit] != fault_value[0]) usable[k].push_back(j);
+      end
+    end
+
+    // ---------------------------------------------------------------- parked warps at BIST entry
+    for (int i = 0; i < 6; i++) begin
+      sm = i % SMS;
+      while (usable[sm].size() < MAX_WAYS + 1) sm = (sm + 1) % SMS;
+      for (int n = 0; n < way + 1 + i / 4 && n < ways; n++) begin
+        parks.push_back(park_shared(sm, usable[sm].pop_front(), 1'b0, PRED_EQ,
+                                    shared_sector(bank, 40 + i, 10'h2A0 + n), 3'(n), 64'h600D_0000 + i));
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (b == bank) continue;
+      sm = b;
+      while (usable[sm].size() == 0) sm = (sm + 1) % SMS;
+      parks.push_back(park_global(sm, usable[sm].pop_front(), 1'b1, PRED_GE_U, global_sector(b, 40, 32'h2A_0000),
+                                  3'd2, 64'hFFFF_FFFF_FFFF_FFF0));
+    end
+    wait_queues_empty();
+    step(20);
+    foreach (parks[i]) expect_parked(parks[i].sm * 64 + int'(parks[i].warp), "park before BIST");
+
+    // ---------------------------------------------------------------- run with live snoops
     traffic(1'b1, 20, 10, 0, 0, 0);
     step(40);
-    bist_expect_fault(macro);
+    bist_start(written);
+    bist_wait_drain_timeout(written, seen, clear_start);
+    bist_check_drain_timeout(renaming, seen, clear_start);
+    bist_check_fault(macro, written);
+    traffic(1'b0);
+
+    // ---------------------------------------------------------------- warps left parked
+    foreach (parks[i]) begin
+      warp = parks[i].sm * 64 + int'(parks[i].warp);
+      if (model.is_lost(warp)) lost.push_back(warp);
+    end
+    $display("NOTE BIST flush wakes renamed %0d, warps left parked %0d: %p", model.renamed_total, lost.size(), lost);
+    if (renaming && lost.size() == 0) fail($sformatf("no parked warp lost its wake to the fault in macro %0d", macro));
+    if (lost.size() != model.lost_count()) fail("a warp left parked by BIST was not parked by this test");
+    step(200);
+    reg_read(REG_BIST_STATUS, data);
+    if (data[BIST_DRAIN_TIMEOUT] !== model.drain_blocked()) begin
+      fail($sformatf("BIST_STATUS 0x%08h 200 cycles after the run, DRAIN_TIMEOUT expected %0d", data,
+                     model.drain_blocked()));
+    end
+
+    // ---------------------------------------------------------------- a lost warp parks again
+    if (lost.size() > 0) begin
+      again = park_shared(lost[0] / 64, lost[0] % 64, 1'b0, PRED_EQ, shared_sector((bank + 1) % BANKS, 50, 10'h2B0),
+                          3'd0, 64'h1);
+      wait_accepted(again);
+      step(20);
+      check_status("park of a warp whose BIST flush wake was lost");
+      if (!model.park_err) fail("the model took the park of a lost warp as no protocol error");
+      reg_write(REG_STATUS, 32'h1);
+      check_status("STATUS cleared");
+    end
+
+    // ---------------------------------------------------------------- the next run clears DRAIN_TIMEOUT at its start
+    bist_start(written);
+    bist_wait_drain_timeout(written, seen, clear_start);
+    bist_check_drain_timeout(model.drain_blocked(), seen, clear_start);
+    bist_check_fault(macro, written);
+
+    // ---------------------------------------------------------------- a core reset frees the lost warps
+    if (lost.size() > 0) begin
+      hold_reset(1'b1, 1'b0, hclk_period * (RESET_HCLK + 2));
+      wait_ready(40);
+      wait_register_okay(6);
+      reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset");
+      again = park_shared(lost[0] / 64, lost[0] % 64, 1'b0, PRED_EQ, shared_sector((bank + 1) % BANKS, 50, 10'h2B0),
+                          3'd0, 64'h1);
+      wait_armed(again);
+      expect_parked(lost[0], "park after the core reset");
+      stage_snoop(lost[0] / 64, 1'b0, shared_sector((bank + 1) % BANKS, 50, 10'h2B0), '1,
+                  sector_with(1'b0, 3'd0, 64'h1));
+      wait_woken(lost[0], model.wakes[lost[0]], 40);
+      expect_reason(lost[0], REASON_WRITE, "park after the core reset");
+      check_status("park after the core reset");
+    end
   endtask
 
   // One BIST run that must find the planted fault in the given macro alone.
   task automatic bist_expect_fault(int macro);
-    logic [31:0] data;
-    logic [31:0] status;
-    longint      written;
-    longint      done_cycle;
+    longint written;
 
     bist_start(written);
+    bist_check_fault(macro, written);
+  endtask
+
+  task automatic bist_check_fault(int macro, longint written);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] expected;
+    longint      done_cycle;
+    int          limit;
+
     bist_wait_done(written + 6000, done_cycle, status);
     traffic(1'b0);
     $display("NOTE BIST with a fault in macro %0d: DONE seen %0d cycles after START", macro, done_cycle - written);
-    if (status !== (32'h0000_000A | (32'(macro) << 8))) begin
-      fail($sformatf("BIST_STATUS 0x%08h with a fault in macro %0d, expected 0x%08h", status, macro,
-                     32'h0000_000A | (32'(macro) << 8)));
+    expected = 32'h0000_000A | (32'(macro) << 8) | (32'(model.drain_blocked()) << BIST_DRAIN_TIMEOUT);
+    if (status !== expected) begin
+      fail($sformatf("BIST_STATUS 0x%08h with a fault in macro %0d, expected 0x%08h", status, macro, expected));
     end
     reg_expect(REG_BIST_FAIL0, macro < 32 ? 32'h1 << macro : 32'h0, "fail mask 0");
     reg_expect(REG_BIST_FAIL1, macro >= 32 ? 32'h1 << (macro - 32) : 32'h0, "fail mask 1");
     reg_read(REG_BIST_CYCLES, data);
     $display("NOTE BIST_CYCLES %0d, park ready low for %0d cycles", data, bist_ready_high - bist_ready_low);
-    if (data < BIST_DIR_CYCLES || data >= BIST_RUN_CYCLES) fail($sformatf("BIST_CYCLES %0d", data));
+    limit = model.drain_blocked() ? BIST_LOADED_CYCLES : BIST_RUN_CYCLES;
+    if (data < BIST_DIR_CYCLES || data >= limit) fail($sformatf("BIST_CYCLES %0d, limit %0d", data, limit));
     if (longint'(data) > bist_ready_high - bist_ready_low + 2 ||
         longint'(data) < bist_ready_high - bist_ready_low - 2) begin
       fail($sformatf("BIST_CYCLES %0d against %0d cycles of park ready low", data, bist_ready_high - bist_ready_low));
@@ -3019,6 +3184,8 @@ module wam_top_tb;
     void'($value$plusargs("ways=%d", ways));
     rng   = new(64'(seed));
     model = new(ways);
+    if ($value$plusargs("fault_macro=%d", planted) && planted < DIR_MACRO && planted % BANK_MACROS >= 4 &&
+        planted % BANK_MACROS < 8) model.plant_record_fault(planted / BANK_MACROS);
     cycle = 0;
     bench_failures = 0;
     rst_seen_low   = 1'b0;
