@@ -20,7 +20,7 @@ define signoff_rules
 .PHONY: signoff-$(1)
 signoff-$(1): $(BUILD)/$(1)/6_final.gds $(foreach block,$(SIGNOFF_BLOCKS_$(1)),signoff-$(block))
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_RUNJ) > $(SIGNOFF_OUT)/$(1).log 2>&1 || true
+	signoff run signoff/$(1).toml -j $(SIGNOFF_RUNJ) --record > $(SIGNOFF_OUT)/$(1).log 2>&1 || true
 	@tail -n 3 $(SIGNOFF_OUT)/$(1).log
 endef
 

@@ -13,8 +13,9 @@ The plan was reviewed before design work by reading it against the
 requirements. Each finding below was shown with a failing case, and the plan was
 fixed before the RTL was written. A second reading of the plan added the cases
 S1 to S3, and the Murphi models of the protocol and of the bank pipeline found
-M1 and M2 in the specification. The table gives each finding, its severity, the
-fix, and the test or run that covers it.
+M1 and M2 in the specification. B1 and B2 came from gate-level BIST runs and a
+probe of the top testbench after the RTL was written. The table gives each
+finding, its severity, the fix, and the test or run that covers it.
 
 2 Findings
 ==========
@@ -70,4 +71,13 @@ M1    A park's in-flight hold ends when its set       serious   Each park holds 
 M2    A stream of parks and removals to one bank      serious   The kept cycle is closed to parks and removals  Murphi pipeline_reserved and
       takes the feed cycle kept for timeouts and                of that bank, which wait one cycle more for     pipeline_flush; top bench +test=races
       flushes, which then wait without bound                    the directory                                   (service_starved)
+B1    BIST started with warps parked in a bank whose  serious   BIST goes on 1,024 cycles after entry without   top bench +test=bist_fault
+      record macro is faulty: the flush wake names              the drained flag and reports DRAIN_TIMEOUT;     +fault_macro=22 (six warps lost,
+      the wrong warp, the router never drains and               a lost warp stays parked until a core reset     FIRST_FAIL 22, DRAIN_TIMEOUT)
+      BIST never reports the fault
+B2    BIST started under continuous snoop traffic:    serious   open: the router's drained flag should wait     no test in the benches yet: a scratch
+      the router reports drained only after 8 cycles            for parks, removals and flushes alone, and the  probe of the top bench fails on the
+      without any feed operation, so the run ends on            flush rate under load must meet the interface   present RTL (signoff/pending)
+      the drain limit, and under full load warps are            datasheet
+      left parked and later woken twice
 ====  ==============================================  ========  ==============================================  ========================================

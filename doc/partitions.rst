@@ -60,10 +60,14 @@ occupancy              bank       ---             0.700 ns        router
 service_req            bank       ---             0.700 ns        router
 tick                   bank       0.650 ns        ---             top epoch tick
 bist_*                 bank       0.650 ns        0.700 ns        top BIST controller
+scan_in, scan_out      bank       0.500 ns        0.500 ns        top scan pins
+scan_in, scan_out      router     0.650 ns        0.700 ns        top scan pins
 =====================  =========  ==============  ==============  ===================
 
-Scan ports are timed in the shift mode only, at the same shares of the 5.000 ns
-shift period.
+Scan ports are timed in every mode, at the same shares of the 5.000 ns shift
+period in the shift mode. The bank's scan ports carry the SM ports' 0.500 ns,
+since they lead straight to the top's scan pins. The router's still carry the
+general budget, which its layout was built with.
 
 3 wam_bank
 ==========

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 set_propagated_clock [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr $clock_ndr -repair_clock_nets
 
 # ---------------------------------------------------------------- macro leaves
 # Leaf nets are found by walking the ungated tree from the clock port

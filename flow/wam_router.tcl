@@ -84,6 +84,7 @@ set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
+set clock_ndr              root_only
 set hold_margin            10
 set hold_buffer_percent    20
 

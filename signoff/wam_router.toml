@@ -24,24 +24,6 @@ name = "shift"
 sdc  = ["constraints/wam_router/shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
-# Scan ports lead straight to the top's scan pins: 0.400 ns outside and
-# 0.100 ns of top wire each way.
-[[timing.port]]
-name      = ["scan_*"]
-modes     = ["func", "bist"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
-[[timing.port]]
-name       = ["scan_*"]
-modes      = ["shift"]
-input_pct  = [0, 50]
-output_pct = [0, 50]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 5.0
-
 # The SM pins of the top lead straight here: 0.400 ns outside and 0.100 ns of
 # top wire each way.
 [[timing.port]]

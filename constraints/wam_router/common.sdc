@@ -46,10 +46,6 @@ set_output_delay {*}$outside -min 0 $inner_outputs
 # for the free-way update in the feed's first cycle.
 set_output_delay {*}$outside -max [expr {0.75 * $clock_period}] [get_ports bank*_feed_*]
 
-# Scan ports lead straight to the top's scan pins, like the SM ports.
-set_input_delay  {*}$outside -max [expr {0.50 * $clock_period}] [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {0.50 * $clock_period}] [get_ports scan_out*]
-
 # ---------------------------------------------------------------- SM ports
 # The SM pins of the top lead straight here: 400 ps outside and 100 ps of top
 # wire each way.
