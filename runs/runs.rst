@@ -12,8 +12,8 @@ Penpont-WAM runs
 The table below lists every run that decided something. Timing is setup at the
 SS corner with ideal clocks after placement, 30 ps of setup uncertainty, 5%
 derates (10% on the typical-only SRAM views) and scan flops and clock gates in.
-No run has reached clock tree synthesis or routing yet, so the hold, overflow
-and DRC columns are empty. Each record below the table gives the tool's lines.
+From run 9 on, timing after the clock tree has propagated clocks, and hold is
+judged at FF. Each record below the table gives the tool's lines.
 
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   Record
@@ -24,7 +24,23 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 4     wam_top       placement        +0.210      0.000      11,086      4.4%    trial_placement
 5     wam_bank      placement        -0.042      -4.396     24,560      59.4%   bank_free_way
 6     wam_bank      placement        -0.036      -3.639     ---         54.1%   bank_free_way
+7     wam_router    global route     ---         ---        63,867      51.5%   router_congestion
+8     wam_router    global route     +0.006      0.000      63,713      51.5%   router_congestion
+9     wam_bank      clock tree       -0.071      -12.590    26,899      57.4%   bank_route
+10    wam_bank      routed           -0.011      -0.023     25,569      ---     bank_route
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
+
+The table below adds hold, overflow and DRC figures for the runs that reached
+them.
+
+====  =============  ===================  ===========  ============================================
+No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
+====  =============  ===================  ===========  ============================================
+7     ---            24,138 (30 rounds)   ---          ---
+8     ---            14,804 (3 rounds)    ---          ---
+9     +0.010         ---                  ---          ---
+10    +0.003         0                    0            FAIL: ir, slack, clocks, electrical, record
+====  =============  ===================  ===========  ============================================
 
 Utilization is standard-cell area with taps over the core less the macros. The
 top's own logic fills little of its core, because the partitions take the rest.
