@@ -239,6 +239,18 @@ hclk   AHB-Lite slave                             2.500 ns    2.500 ns    5.000 
 The two clocks are asynchronous. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps in every mode.
 
+Each partition builds its own tree for ``clk`` from its clock pin, with LVT
+buffers (BUFx12 at the root, BUFx4 to BUFx12 below) and clock wires estimated
+on M5. The SRAMs' clock pins are taken off the net while the tree is built and
+then joined to the leaf net of the nearest buffer of the ungated tree, so that
+the macros are clocked with the flops around them rather than on an early tree
+of their own. The tree's root nets are routed on a double-width rule, and in
+the bank the leaves hold at most 10 sinks within 20 um, to keep the clock slew
+at the registers under 60 ps at TT. The top's tree reads each partition's
+insertion delay from its timing model (the clock pin's clock-tree-path arcs,
+187 to 267 ps for the bank at SS) and drives the partitions' clock pins that
+much ahead of its own flops.
+
 5.2 Resets
 ----------
 
@@ -334,7 +346,9 @@ cell out of them, so they hold only the top's wires.
 ============
 
 Each partition has M1 and M2 rails and M5 straps at a 5.4 um pitch, which are
-also its supply pins. M4 carries no straps, because it takes the macros' pin
+also its supply pins. The grid over each macro keeps a halo of 1.0 um across
+and 0.5 um along the rows, inside the placement halo, so that the first row
+beside a macro keeps its vias to the straps. M4 carries no straps, because it takes the macros' pin
 escapes and the feeds, and one strap over the rails would cut their stacked vias
 to M5. The M5 straps cross every macro at a pitch below the narrowest macro's
 width (5.51 um), so each macro's own M4 supply bars are joined.
@@ -344,8 +358,8 @@ and M9 straps over the whole die with its supply pins on M9. Over the blocks the
 M8 straps drop straight to the blocks' M5 supply pins. M6 and M7 carry no
 straps, so the feeds to the far banks keep their tracks. The static drop of 3%
 is shared as 2% for the top and 1% for each partition, counting 3.0 mW for each
-64x256, 0.6 mW for each 64x28 and 64x21 and 1.2 mW for the 256x32. The drop has
-not been analysed yet.
+64x256, 0.6 mW for each 64x28 and 64x21 and 1.2 mW for the 256x32. The
+sign-off figures are in the run table.
 
 9 Budgets
 =========

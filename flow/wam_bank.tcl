@@ -75,14 +75,15 @@ set repair_tns_percent 100
 # ---------------------------------------------------------------- clock tree
 # Clock wires are estimated on M5, the layer that the tree's trunks take.
 # Leaves of 20 sinks over 40 um reached 132 ps of slew at TT, over the 60 ps
-# limit, so leaves are half as large and every clock net is routed twice as
-# wide and apart.
+# limit, so leaves are half as large. A double-width rule on every clock net
+# stalled incremental global routing for over 40 minutes, so only the root
+# keeps it.
 set clock_layer            M5
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size     10
 set clock_cluster_diameter 20
-set clock_ndr              full
+set clock_ndr              root_only
 set hold_margin            10
 set hold_buffer_percent    20
 
