@@ -97,16 +97,8 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- channels
-# Hard blockages keep every cell out of an area. Soft ones keep global
-# placement out, and legalization may still put repair buffers there.
-if {![info exists hard_blockages]} {
-  set hard_blockages {}
-}
-foreach area $hard_blockages {
-  lassign $area x0 y0 x1 y1
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-}
+# Soft blockages keep global placement out of an area, and legalization may
+# still put repair buffers there.
 foreach area $soft_blockages {
   lassign $area x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

@@ -78,13 +78,16 @@ set setup_margin       0
 set repair_tns_percent 100
 
 # ---------------------------------------------------------------- clock tree
+# No clock net takes a double-width rule: global routing dropped the rule
+# again net by net on the crowded crossbar, each time with a new round of
+# congestion repair, and was not done after 50 minutes.
 # Clock wires are estimated on M5, the layer that the tree's trunks take.
 set clock_layer            M5
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
-set clock_ndr              root_only
+set clock_ndr              none
 set hold_margin            10
 set hold_buffer_percent    20
 

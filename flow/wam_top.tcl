@@ -36,14 +36,15 @@ set macro_stacks [list \
     {wam_bank MY} \
     {wam_bank MY}]]]
 
-# The channels between and around the blocks stay plain. Hard blockages keep
-# every cell out of them, since a soft one let legalization put the top's
-# BIST flops in their mouths. The top logic has the strip and the channel
-# below the router.
+# The channels between and around the blocks stay plain: soft blockages keep
+# the top's own logic out of them, while repair buffers may still go there.
+# Hard blockages left taps in the blocked rows, and with those rows cut
+# pdngen could not repair the channels (PDN-0179). The top logic has the
+# strip and the channel below the router.
 set router_x   [expr {$row_x + 2 * ($bank_width + $channel)}]
 set router_end [expr {$router_x + $router_width}]
 set foot       [expr {$row_y - 5.4}]
-set hard_blockages [list \
+set soft_blockages [list \
   [list 0                              $foot $row_x     $die_height] \
   [list [expr {$die_width - $row_x}]   $foot $die_width $die_height] \
   [list 0                              $foot $router_x  $row_y] \
@@ -51,10 +52,9 @@ set hard_blockages [list \
 set x $row_x
 foreach width [list $bank_width $bank_width $router_width $bank_width] {
   set x [expr {$x + $width}]
-  lappend hard_blockages [list $x $row_y [expr {$x + $channel}] $die_height]
+  lappend soft_blockages [list $x $row_y [expr {$x + $channel}] $die_height]
   set x [expr {$x + $channel}]
 }
-set soft_blockages {}
 
 # ---------------------------------------------------------------- pins
 # SM ports stand over the router's own SM pins. The L2 channel enters on the
@@ -66,8 +66,8 @@ set pin_follows {
   {top u_router {sm0_* sm1_* sm2_* sm3_*}}
 }
 set pin_groups {
-  {left   2   23  {M4 M6} 0.5 {l2_in_*}}
-  {right  2   23  {M4 M6} 0.5 {l2_out_*}}
+  {left   2   27  {M4 M6} 0.5 {l2_in_*}}
+  {right  2   27  {M4 M6} 0.5 {l2_out_*}}
   {bottom 170 310 {M5 M7} 0.5 {clk rst_n hclk hresetn ahb_* test_mode scan_*}}
 }
 
