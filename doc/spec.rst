@@ -244,9 +244,10 @@ buffers (BUFx12 at the root, BUFx4 to BUFx12 below) and clock wires estimated
 on M5. The SRAMs' clock pins are taken off the net while the tree is built and
 then joined to the leaf net of the nearest buffer of the ungated tree, so that
 the macros are clocked with the flops around them rather than on an early tree
-of their own. The tree's root nets are routed on a double-width rule, and in
-the bank the leaves hold at most 10 sinks within 20 um, to keep the clock slew
-at the registers under 60 ps at TT. The top's tree reads each partition's
+of their own. In the bank the leaves hold at most 10 sinks within 20 um, to
+keep the clock slew at the registers under 60 ps at TT. No clock net takes a
+wider routing rule, because global routing then dropped the rule net by net,
+each time with a new round of congestion repair, and stalled. The top's tree reads each partition's
 insertion delay from its timing model (the clock pin's clock-tree-path arcs,
 187 to 267 ps for the bank at SS) and drives the partitions' clock pins that
 much ahead of its own flops.

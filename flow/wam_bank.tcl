@@ -75,15 +75,15 @@ set repair_tns_percent 100
 # ---------------------------------------------------------------- clock tree
 # Clock wires are estimated on M5, the layer that the tree's trunks take.
 # Leaves of 20 sinks over 40 um reached 132 ps of slew at TT, over the 60 ps
-# limit, so leaves are half as large. A double-width rule on every clock net
-# stalled incremental global routing for over 40 minutes, so only the root
-# keeps it.
+# limit, so leaves are half as large. No clock net takes a double-width
+# rule: global routing dropped it again net by net, each time with a new
+# round of congestion repair, and stalled for over 20 minutes.
 set clock_layer            M5
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size     10
 set clock_cluster_diameter 20
-set clock_ndr              root_only
+set clock_ndr              none
 set hold_margin            10
 set hold_buffer_percent    20
 
