@@ -64,3 +64,43 @@ unit's flops by location showed why: the placer gathered the 20 source-and-bank
 queues of all four banks (6,169 flops) into one cluster at about (40, 84) um,
 since each queue's inputs come from the same five source registers. The feeds
 of bank2 and bank3 then cross the whole router from that cluster.
+
+4 Run 12: the router at a lower placement density
+=================================================
+
+Two scratch experiments followed. Placement regions that held each side's
+queues, arbiters and feed registers next to its banks could not be legalized:
+the global placer keeps a region's members inside it but lets other cells in,
+and the detailed placer then refused those cells (44 to 356 of them in three
+tries), so the idea was set aside. A target density of 0.53 in place of 0.60
+spread the cluster a little: with three rounds the overflow fell to 12,901, and
+with 30 rounds to 3,671.
+
+.. code-block:: text
+
+   M2              443374        376777           84.98%             3 /  0 / 1216
+   M3              651214        563240           86.49%             1 /  4 / 576
+   M4              499646        367510           73.55%             4 /  0 / 1354
+   M5              479956        283148           58.99%             1 /  3 / 525
+   Total          2074190       1590675           76.69%             9 /  7 / 3671
+
+The project build took that density (placed WNS +10.8 ps at 51.6%), keeps 15%
+of M3 to M5 back instead of 25%, and lets global routing end after ten rounds
+with its overflow left to the detailed router. The clock tree then met hold
+within 2.3 ps (991 hold buffers) and missed setup by 36.4 ps at 61.2%
+utilization; its skew between a queue's clock gate and the arbiter registers
+was 253 ps. The first global route of this run overflowed 18,721 times
+(M2 85%, M3 83%, M4 77%, M5 56%) on 1.20 mm of wire.
+
+A double-width rule on the clock tree's root nets stalled global routing: the
+router dropped the rule net by net, each time with a new round of congestion
+repair, and had not finished after 50 minutes. No clock net takes the rule
+now.
+
+5 Open
+======
+
+The queues' cluster is the cause, and the next step is in the RTL or the
+floorplan: feeds grouped so that each side's queues can be placed by their
+banks, or a router that takes more of the die. Whether the detailed router
+clears the remaining overflow is shown in the run table.

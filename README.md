@@ -13,43 +13,49 @@ AHB-Lite register slave and the memory BIST controller.
 
 ![wam_top after placement](runs/wam_top_placed.png)
 
-The picture shows wam_top after placement (run 4 of the run table): the four
-banks and the router as placed partitions (blue), the L2 channel registers along
-the south strip and the top's own logic under the router.
+The picture shows wam_top after placement in the rehearsal of run 13 (made by
+scripts/layout_boxes.tcl and scripts/layout_picture.py): the four banks and the
+router as partitions in one row (blue), and the L2 channel registers and the
+top's own logic in the strip along the south edge.
 
-**Status: not signed off.** Every level is synthesized and placed at full size
-with its macros, and each level's placed setup slack at SS is within 50 ps of
-the 1.000 ns period. The router's and the top's figures come from RTL before the
-router's last change (the kept feed cycle and 22 scan chains) and must be
-measured again. Clock trees, routing, GDS and the full `signoff` run are not
-done yet. One router testbench run fails and stands in signoff/pending.
+**Status: not signed off.** The bank is routed to GDS and judged by `signoff`;
+its remaining misses are listed in signoff/pending. The router is placed and
+its clock tree built, but its crossbar overflows global routing, and its
+detailed routing has not finished. The top is not routed: a rehearsal of its
+flow on the partitions' earlier views placed it, and its clock tree then ran
+out of hold buffers (runs 12 and 13). The RTL is not frozen, because BIST
+entry under continuous snoop traffic needs a router change (design review B2).
 
 ## Targets and results
 
 The table below sets each target against the latest measured figure, with the
-run that gave it. Runs are listed in [runs/runs.rst](runs/runs.rst); the
-commit is the one that holds this README unless the row says otherwise.
+run that gave it. Runs are listed in [runs/runs.rst](runs/runs.rst). Timing
+figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, placed WNS at SS (bank) | >= -0.050 ns | -0.042 ns (TNS -4.4 ns) | run 5 | met at placement |
-| Core clock, placed WNS at SS (router) | >= -0.050 ns | -0.012 ns | run 3 | met at placement |
-| Core clock, placed WNS at SS (top own logic) | >= -0.050 ns | +0.210 ns | run 4 | met at placement |
-| Testbenches | every run passes | bank 12 of 12, router 10 of 11, top 12 of 12 | `make ci` | router reset run open |
-| Snoop-to-wake latency, uncontended | <= 13 cycles | 12 (11 from snoop ports, 12 from l2_in) | top bench, +test=latency | met in RTL simulation |
+| Placed WNS at SS, bank | >= -0.050 ns | +0.024 ns | run 11 | met |
+| Placed WNS at SS, router | >= -0.050 ns | +0.011 ns | run 12 | met |
+| Placed WNS at SS, top own logic | >= -0.050 ns | +0.139 ns (rehearsal on earlier partition views) | run 13 | met in a scratch build |
+| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | see runs/bank_route.rst | run 11 | see signoff/pending |
+| Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
+| Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 29/30 and 20/20 | `make ci` | met |
+| Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
+| Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
-| BIST cycles | < 10,000 | 2,685 | top bench, +test=bist | met in RTL simulation |
-| Utilization, banks | 54% | 54.1% on the widened core (scratch build) | run 6 | to be confirmed in the project build |
-| Utilization, router | 52% | 51.3% | run 3 | met at placement |
-| Outline | 3:1 | 479.52 x 159.84 um (3.00:1) | run 4 | met at floorplan |
-| Plain top channels | <= 12 um | 8.4 um | run 4 | met at floorplan |
-| Scan chains | <= 700 flops, 600 planned | bank 487 (run 5); router 689 over 18 chains (run 3), now 22 chains | run 3, run 5 | bank met; router to be re-placed |
-| SLVT share | <= 25% of cells | 0% (SLVT kept out of placement) | runs 2 to 4 | met at placement |
+| BIST cycles | < 10,000 | 2,685 (RTL), 2,690 (placed netlists of all levels) | top bench, +test=bist; `make bist-netlist` | met |
+| Utilization, banks | 54% | 53.4% placed | run 11 | met |
+| Utilization, router | 52% | 51.6% placed | run 12 | met |
+| Outline | 3:1 | 466.56 x 155.52 um (3.00:1) | floorplan settings | met at floorplan |
+| Plain top channels | <= 12 um | 11.27 um | floorplan settings | met at floorplan |
+| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 | `make scan-order` on placed databases | met |
+| Scan shift | every chain shifts | bank, router and top pass | `make scan` on placed databases | met |
+| SLVT share | <= 25% of cells | 0% | `make targets` | met |
+| Macro paths | +60 ps setup slack | bank +292 ps, router +436 ps at placement | `make targets` | met at placement |
 | Cells, all levels | about 123,000 | 140,259 at synthesis, WAYS = 4 | run 1 | open: see runs/first_synthesis.rst |
-| Macro paths | +60 ps setup slack | not yet measured apart | --- | open |
-| Static IR drop, hold, DRC, LVS, sign-off | per the specification | not run | --- | open |
-
-Timing figures rest on the SRAMs' typical-only Liberty views and are estimates.
+| Static IR drop | 1% a partition, 2% top | bank 1.92% in run 10, fixed in run 11 | runs 10, 11 | see runs/bank_route.rst |
+| DRC, LVS | no marker | bank: pass | run 10 | bank met |
+| Flat timing across both levels | budgets met | not run on routed views | --- | open |
 
 ## Layout of the repository
 
@@ -63,7 +69,7 @@ Timing figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | constraints/ | SDC by level and mode (func, bist, shift), in ps and fF |
 | flow/ | Yosys and OpenROAD flow, one script per stage |
 | designs/, signoff/ | Design descriptions and sign-off configurations; the `*.limits.toml` files are locked |
-| scripts/ | Own checks: four-state reset check, floorplan and scan targets, layout picture |
+| scripts/ | Own checks: four-state reset check, floorplan and target checks, scan order and shift simulation, BIST on the netlists, flat timing, layout picture |
 | tests/ | Inputs of the own checks |
 | doc/ | Specification, interface and partition datasheets, design review, model check |
 | runs/ | Run table, run records and the layout picture |
@@ -80,9 +86,16 @@ Debian's rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants (bank, router) or bench (top) in `signoff`; the bank through global placement; early sign-off of every level; the floorplan and scan check; the four-state reset check |
+| `make ci` | The test command: lock, design, bench, mutants and coverage in `signoff` at every level; the bank through global placement; early sign-off of every level; the floorplan and scan check; the four-state reset check |
 | `make place` | Synthesis, floorplan, power grid and placement of every level |
-| `make synth-wam_bank`, `make place-wam_router`, ... | One stage of one level |
+| `make layout` | Every level to GDS: clock tree, global and detailed routing, fill, extraction and the GDS |
+| `make views-wam_bank`, `make views-wam_router` | A partition's abstract and its timing views, one corner a session |
+| `make synth-wam_bank`, `make cts-wam_router`, `make gds-wam_top`, ... | One stage of one level |
+| `make signoff` | Every level to GDS, `signoff` on each, then the own checks on the routed databases |
+| `make scan`, `make scan-order`, `make targets` | Scan shift simulation, scan chain order files and the own target checks (SCAN_STAGE picks the database) |
+| `make scan-selftest` | The own scan and target checks on their bad inputs, which must fail |
+| `make bist-netlist` | The top bench's BIST runs on the netlists of all levels (GATE_STAGE picks the database) |
+| `make flat-timing` | Flat timing across both levels, one mode and corner a session |
 | `make model` | The Murphi models (outside CI) |
 | `make xcheck` | The four-state reset check alone |
 
