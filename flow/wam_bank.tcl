@@ -88,12 +88,14 @@ set hold_margin            10
 set hold_buffer_percent    20
 
 # ---------------------------------------------------------------- routing
+# The detailed router reached its last four spacing markers on M3 by the
+# 15th round and cleared none of them in the next ten, so it stops at 20.
 set bottom_layer          M2
 set top_layer             M5
 set layer_adjustments     {{M2-M5 0.25}}
 set congestion_iterations 100
 set route_options         {}
-set route_iterations      64
+set route_iterations      20
 
 # ---------------------------------------------------------------- fill
 # The clock gates are RVT, so their rows need RVT fillers beside the LVT ones.
