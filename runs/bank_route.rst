@@ -58,6 +58,43 @@ the top's scan pins.
 ===============
 
 The macro grid's halo shrank to 1.0 um across and 0.5 um along the rows,
-inside the placement halo, leaves to 10 sinks over 20 um with every clock net
-on a double-width rule, and the partitions' scan ports got the 0.500 ns that
-the SM ports carry. The run's figures follow in the run table.
+inside the placement halo, leaves to 10 sinks over 20 um, and the bank's scan
+ports got the 0.500 ns that the SM ports carry. A double-width rule on the
+clock nets, first on every net and then on the root alone, stalled global
+routing each time (the router dropped the rule net by net, with a new round of
+congestion repair after each), so no clock net takes one.
+
+The table below follows the bank through the stages of run 11 (flow logs in
+build/wam_bank, then ``signoff run signoff/wam_bank.toml --record``).
+
+===============  ==============  ==============  ===========
+Stage            Setup WNS (ps)  Hold WNS (ps)   Utilization
+===============  ==============  ==============  ===========
+placement        +23.5           ---             53.4%
+clock tree       -2.7            +1.7            57.2%
+global route     -1.8            +1.8            57.6%
+routed (flow)    -14.2           +4.4            ---
+sign-off         -14.2           +2.1            ---
+===============  ==============  ==============  ===========
+
+Detailed routing reached four spacing markers on M3 by its 15th round and
+cleared none in the next ten, so it stops at 20 rounds and keeps the database.
+Sign-off passed drc, lvs, equiv, gatesim, coverage, mutants, ir (0.92% on VDD,
+6.4 mV), power (43.8 mW, 33.3 mW of it in the macros) and 17 more checks. It
+failed four, each listed in signoff/pending:
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/M3: 4 in routing/violations.txt: VDD and net213 at 60.833 32.670 um, ...
+   fail output_setup/func/SS: -0.014213 ns (at least 0), g_read[0].u_extract.sector[129]_reg/QN to scan_out[7]
+   fail setup/func/SS: -0.00535 ns (at least 0), feed_set[2] to g_way3.u_record3.u_collar.we_reg/D; 3 of 8304 endpoints miss
+   fail slew/func/TT: 65.897 ps (at most 60), u_timeout.counter[202]_reg/CLK; 15 of 3889 pins over
+   fail slew/func/SS: 9 pins over; worst _29914_/A 0.3415 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+
+4 Open
+======
+
+The four markers and the last setup misses are the work of an ECO stage on
+the routed database, which the flow does not have yet. The clock slew needs
+smaller leaves or stronger leaf buffers once more.

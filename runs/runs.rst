@@ -28,6 +28,9 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 8     wam_router    global route     +0.006      0.000      63,713      51.5%   router_congestion
 9     wam_bank      clock tree       -0.071      -12.590    26,899      57.4%   bank_route
 10    wam_bank      routed           -0.011      -0.023     25,569      ---     bank_route
+11    wam_bank      routed           -0.014      -0.020     25,786      53.4%   bank_route
+12    wam_router    global route     -0.036      -0.220     85,854      51.6%   router_congestion
+13    wam_top       clock tree       +0.137      0.000      10,482      ---     top_rehearsal
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -40,7 +43,15 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 8     ---            14,804 (3 rounds)    ---          ---
 9     +0.010         ---                  ---          ---
 10    +0.003         0                    0            FAIL: ir, slack, clocks, electrical, record
+11    +0.002         0                    4            OPEN: routing, slack, clocks, electrical
+12    -0.002         18,721 (10 rounds)   ---          ---
+13    -0.094         ---                  ---          ---
 ====  =============  ===================  ===========  ============================================
+
+Run 11's WNS and TNS are sign-off's; its utilization is the placed figure.
+Run 12's WNS and hold are after the clock tree and its cell count includes the
+clock and hold buffers. Run 13's WNS is at placement and its hold figure is
+where hold repair stopped.
 
 Utilization is standard-cell area with taps over the core less the macros. The
 top's own logic fills little of its core, because the partitions take the rest.

@@ -18,8 +18,10 @@ scripts/layout_boxes.tcl and scripts/layout_picture.py): the four banks and the
 router as partitions in one row (blue), and the L2 channel registers and the
 top's own logic in the strip along the south edge.
 
-**Status: not signed off.** The bank is routed to GDS and judged by `signoff`;
-its remaining misses are listed in signoff/pending. The router is placed and
+**Status: not signed off.** The bank is routed to GDS, and `signoff` gives it
+SIGNOFF OPEN (run 11): 23 checks pass, among them drc, lvs, equiv, gatesim, ir
+and mutants, and the misses in routing, slack, clocks and electrical are
+listed in signoff/pending. The router is placed and
 its clock tree built, but its crossbar overflows global routing, and its
 detailed routing has not finished. The top is not routed: a rehearsal of its
 flow on the partitions' earlier views placed it, and its clock tree then ran
@@ -37,7 +39,7 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | Placed WNS at SS, bank | >= -0.050 ns | +0.024 ns | run 11 | met |
 | Placed WNS at SS, router | >= -0.050 ns | +0.011 ns | run 12 | met |
 | Placed WNS at SS, top own logic | >= -0.050 ns | +0.139 ns (rehearsal on earlier partition views) | run 13 | met in a scratch build |
-| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | see runs/bank_route.rst | run 11 | see signoff/pending |
+| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup -14.2 ps (scan_out[7]), hold +2.1 ps | run 11 | open: signoff/pending |
 | Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 29/30 and 20/20 | `make ci` | met |
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
@@ -48,13 +50,14 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | Utilization, router | 52% | 51.6% placed | run 12 | met |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1) | floorplan settings | met at floorplan |
 | Plain top channels | <= 12 um | 11.27 um | floorplan settings | met at floorplan |
-| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 | `make scan-order` on placed databases | met |
-| Scan shift | every chain shifts | bank, router and top pass | `make scan` on placed databases | met |
+| Scan chains | <= 700 flops, 600 planned | bank 487, router 564 (placed, runs 11 and 12); top 564 on its earlier placement | `make scan-order` | met |
+| Scan shift | every chain shifts | bank and router pass on their placed databases; top passed on its earlier placement | `make scan` | met at placement |
 | SLVT share | <= 25% of cells | 0% | `make targets` | met |
-| Macro paths | +60 ps setup slack | bank +292 ps, router +436 ps at placement | `make targets` | met at placement |
+| Macro paths | +60 ps setup slack | bank +290 ps, router +394 ps at placement | `make targets` | met at placement |
 | Cells, all levels | about 123,000 | 140,259 at synthesis, WAYS = 4 | run 1 | open: see runs/first_synthesis.rst |
-| Static IR drop | 1% a partition, 2% top | bank 1.92% in run 10, fixed in run 11 | runs 10, 11 | see runs/bank_route.rst |
-| DRC, LVS | no marker | bank: pass | run 10 | bank met |
+| Static IR drop | 1% a partition, 2% top | bank 0.92% (1.92% in run 10) | run 11 | bank met |
+| DRC, LVS | no marker | bank: drc and lvs pass; 4 router spacing markers on M3 | run 11 | open: signoff/pending |
+| Clock slew at registers, TT | <= 60 ps | bank 65.9 ps on 15 of 3,889 pins (132 ps in run 10) | run 11 | open: signoff/pending |
 | Flat timing across both levels | budgets met | not run on routed views | --- | open |
 
 ## Layout of the repository
