@@ -64,6 +64,14 @@ clock nets, first on every net and then on the root alone, stalled global
 routing each time (the router dropped the rule net by net, with a new round of
 congestion repair after each), so no clock net takes one.
 
+The placement's own lines (build/wam_bank/3_place.log):
+
+.. code-block:: text
+
+   worst slack max 23.5
+   tns max 0.0
+   utilization 53.4% (target 54%): 24265 cells of 3272.1 um2, core 8285.6 um2, macros 2154.1 um2
+
 The table below follows the bank through the stages of run 11 (flow logs in
 build/wam_bank, then ``signoff run signoff/wam_bank.toml --record``).
 

@@ -84,7 +84,16 @@ with 30 rounds to 3,671.
    M5              479956        283148           58.99%             1 /  3 / 525
    Total          2074190       1590675           76.69%             9 /  7 / 3671
 
-The project build took that density (placed WNS +10.8 ps at 51.6%), keeps 15%
+The project build took that density and placed as follows
+(build/wam_router/3_place.log):
+
+.. code-block:: text
+
+   worst slack max 10.8
+   tns max 0.0
+   utilization 51.6% (target 52%): 63793 cells of 9434.8 um2, core 18642.7 um2, macros 351.1 um2
+
+It keeps 15%
 of M3 to M5 back instead of 25%, and lets global routing end after ten rounds
 with its overflow left to the detailed router. The clock tree then met hold
 within 2.3 ps (991 hold buffers) and missed setup by 36.4 ps at 61.2%

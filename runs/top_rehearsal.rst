@@ -18,7 +18,15 @@ blockages over the channels left taps in the blocked rows, while cutting those
 rows left channels that pdngen could not repair (PDN-0179), so the channels
 stay on soft blockages.
 
-The top then placed with a WNS of +136.6 ps at SS. Its clock tree stopped:
+The top then placed at SS with ideal clocks:
+
+.. code-block:: text
+
+   worst slack max 136.6
+   tns max 0.0
+   utilization 5.8% (no target): 10482 cells of 994.4 um2, core 71220.4 um2, macros 54062.6 um2
+
+Its clock tree stopped:
 
 .. code-block:: text
 
