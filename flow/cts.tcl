@@ -13,6 +13,9 @@ stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use [concat $dont_use $place_dont_use]
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- macro clock pins

@@ -47,6 +47,9 @@ detailed_placement
 set scan_column      10.0
 set scan_chain_limit 700
 set scan_chain_plan  600
+if {![info exists scan_by_clock_net]} {
+  set scan_by_clock_net 0
+}
 source flow/scripts/scan_stitch.tcl
 global_connect
 

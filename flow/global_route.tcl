@@ -14,6 +14,9 @@ stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 set_dont_use [concat $dont_use $place_dont_use]
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 
 # ---------------------------------------------------------------- layers
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer

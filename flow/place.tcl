@@ -13,6 +13,33 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [concat $dont_use $place_dont_use]
 
+# ---------------------------------------------------------------- scan input buffers
+# The scan inputs were still open when the ports were buffered, so a chain
+# that starts on a flop of this level gets its port buffer here.
+if {[info exists scan_port_buffer] && $scan_port_buffer ne ""} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set scan_loads [llength [lmap iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SI"} continue
+      set iterm
+    }]]
+    if {$scan_loads == 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    regsub -all {[^0-9]} [$bterm getName] {} index
+    insert_buffer -buffer_cell $scan_port_buffer -net [$net getName] -location $location \
+      -buffer_name scan_input_buffer_$index -net_name scan_input_$index
+    puts "scan input buffer on [$bterm getName]"
+  }
+}
+
 # ---------------------------------------------------------------- electrical repair
 # repair_design leaves nets under case analysis alone, so the mode ports'
 # trees (scan_en to every scan flop) are built with the ports released.

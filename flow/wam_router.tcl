@@ -69,6 +69,8 @@ set macro_grids [list \
 # ---------------------------------------------------------------- placement
 set unbuffered_ports   {}
 set mode_ports         {scan_en bist_mode}
+set scan_by_clock_net  1
+set scan_port_buffer   BUFx2_ASAP7_75t_L
 set place_density      0.53
 set place_options      {-routability_driven}
 set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
@@ -82,14 +84,21 @@ set repair_tns_percent 100
 # again net by net on the crowded crossbar, each time with a new round of
 # congestion repair, and was not done after 50 minutes.
 # Clock wires are estimated on M5, the layer that the tree's trunks take.
+# Leaves of 10 sinks over 20 um keep the clock slew at TT under 60 ps, as in
+# the bank. About 9,000 endpoints (SM and tap inputs into gated input
+# registers, and shift paths) need hold delay at FF, which took 21,000
+# buffers (+15% of cell area). With the kit's hold buffers (HB*xp67) it took
+# 9,900 cells and +10%.
 set clock_layer            M5
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size     20
-set clock_cluster_diameter 40
+set clock_cluster_size     10
+set clock_cluster_diameter 20
 set clock_ndr              none
 set hold_margin            10
-set hold_buffer_percent    20
+set hold_buffer_percent    40
+set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
+                            */HB4xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------- routing
 # The crossbar fills M2 to M5 to about 77% of their tracks at a 25%
@@ -102,6 +111,22 @@ set layer_adjustments     {{M2 0.25} {M3-M5 0.15}}
 set congestion_iterations 10
 set route_options         {-allow_congestion}
 set route_iterations      64
+
+# ---------------------------------------------------------------- eco
+# As in the bank: 10 ps of setup and hold margin, and clock drivers sized
+# for 55 ps at TT against the 60 ps limit.
+set eco_setup_margin        10
+set eco_hold_margin         10
+set eco_hold_buffer_percent 5
+set eco_clock_corner        TT
+set eco_clock_slew_limit    60
+set eco_clock_slew          55
+set eco_clock_rounds        3
+set eco_clock_sizes {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
+set eco_route_iterations    64
 
 # ---------------------------------------------------------------- fill
 # The clock gates are RVT, so their rows need RVT fillers beside the LVT ones.

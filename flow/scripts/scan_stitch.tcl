@@ -79,14 +79,48 @@ foreach clock $clocks {
     set chains [expr {max(1, round(double($chain_count) * [llength $flops] / $flop_count))}]
   }
 
+  # With scan_by_clock_net, the flops of one clock net (a clock gate's
+  # output or the ungated root) follow each other, each net's flops in their
+  # own snake and the nets in the snake's order of their centres. Shift paths
+  # then stay within one branch of the tree and need few hold buffers.
+  set group_rank [dict create]
+  if {$scan_by_clock_net} {
+    set groups [dict create]
+    foreach flop $flops {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set group_keys {}
+    dict for {name members} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach flop $members {
+        lassign [$flop getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set column [expr {int($sum_x / [llength $members] / ($scan_column * $dbu))}]
+      set centre_y [expr {int($sum_y / [llength $members])}]
+      lappend group_keys [list $column [expr {$column % 2 ? -$centre_y : $centre_y}] $name]
+    }
+    set rank 0
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $group_keys]] {
+      dict set group_rank [lindex $entry 2] $rank
+      incr rank
+    }
+  }
+
   set keyed {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
     set column [expr {int($x / ($scan_column * $dbu))}]
     set height [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $height $flop]
+    set group 0
+    if {$scan_by_clock_net} {
+      set group [dict get $group_rank [[[$flop findITerm CLK] getNet] getName]]
+    }
+    lappend keyed [list $group $column $height $flop]
   }
-  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $entry 3}]
 
   set length [expr {int(ceil(double([llength $order]) / $chains))}]
   for {set part 0} {$part < $chains} {incr part} {
