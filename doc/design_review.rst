@@ -75,9 +75,9 @@ B1    BIST started with warps parked in a bank whose  serious   BIST goes on 1,0
       record macro is faulty: the flush wake names              the drained flag and reports DRAIN_TIMEOUT;     +fault_macro=22 (six warps lost,
       the wrong warp, the router never drains and               a lost warp stays parked until a core reset     FIRST_FAIL 22, DRAIN_TIMEOUT)
       BIST never reports the fault
-B2    BIST started under continuous snoop traffic:    serious   open: the router's drained flag should wait     no test in the benches yet: a scratch
-      the router reports drained only after 8 cycles            for parks, removals and flushes alone, and the  probe of the top bench fails on the
-      without any feed operation, so the run ends on            flush rate under load must meet the interface   present RTL (signoff/pending)
-      the drain limit, and under full load warps are            datasheet
+B2    BIST started under continuous snoop traffic:    serious   While BIST holds parks, flushes go ahead of     router bench +test=bist (full load on
+      the router reports drained only after 8 cycles            lookups and overflows mark no set, and the      every bank through the hold); top bench
+      without any feed operation, so the run ends on            drained flag waits for parks, removals and      +test=bist (all four SMs writing one
+      the drain limit, and under full load warps are            flushes alone                                   set through BIST entry)
       left parked and later woken twice
 ====  ==============================================  ========  ==============================================  ========================================

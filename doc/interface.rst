@@ -292,7 +292,7 @@ Offset    Name          Acc   Reset        Fields
 0x020     BIST_CYCLES   RO    0x00000000   [15:0] core cycles of the last run
 0x030     LOOKUPS       RO    0x00000000   Bank lookups, all banks, wrapping count
 0x034     DROPS         RO    0x00000000   Events dropped by the set filter, wrapping
-0x038     OVERFLOWS     RO    0x00000000   Events that set a flush bit, wrapping
+0x038     OVERFLOWS     RO    0x00000000   Events that found their queue full, wrapping
 ========  ============  ====  ===========  ===============================================
 
 A word access needs ``haddr[1:0]`` = 0, and any other address gets ERROR.
@@ -315,24 +315,34 @@ A run follows these steps:
 
 1. ``ready`` goes low on every park port, and requests already accepted finish.
 2. Every set of every bank is flushed, so every parked warp gets a spurious wake.
-   Writes seen meanwhile are looked up as usual.
-3. The collars switch to the BIST bus and March C- runs on all 37 macros. Snoops
-   are dropped, since no waiter is left.
-4. The collars switch back, the banks' valid and value-lost flops and the
+   A bank's flushes go ahead of its lookups, and a park accepted before step 1
+   marks its set for flush again. Writes seen meanwhile are looked up in the
+   cycles that flushes leave free. An event that finds its queue full is
+   dropped and counted in ``OVERFLOWS`` but marks no set, since no warp can be
+   parked in a set that is not marked.
+3. The router reports the banks drained once no warp is parked and no park,
+   removal or flush has entered a bank for 8 cycles. Lookups do not hold it
+   back.
+4. The collars switch to the BIST bus and March C- runs on all 37 macros. Snoops
+   are dropped, since no waiter is left. Events still queued in the router
+   reach their banks in the first cycles of this step and find every way
+   invalid, so they wake nobody.
+5. The collars switch back, the banks' valid and value-lost flops and the
    router's in-flight and flush bits are cleared, the results are written to the
    registers and ``ready`` returns.
 
 A faulty record macro can give the flush wake of step 2 a wrong warp number,
 so that a parked warp is never woken and the router never reports the banks
-drained. Step 3 therefore starts at the latest 1,024 cycles after step 1, and
+drained. Step 4 therefore starts at the latest 1,024 cycles after step 1, and
 ``BIST_STATUS.DRAIN_TIMEOUT`` is then set until the next run starts. A warp whose wake was
 lost in this way stays parked until the next core reset, and its park port
 treats a new park from it as a protocol error.
 
-Pending wakes keep leaving on the wake ports throughout. With a lightly loaded
-feed a run takes under 3,000 cycles. Under full snoop load a bank flushes one
-set every 16 cycles, which adds up to 1,024 cycles, so a run stays under 4,000. The bank macros finish after 640 cycles of March C- and the directory
-after 2,560.
+Pending wakes keep leaving on the wake ports throughout. In step 2 a bank
+flushes a set in every cycle, or in every second cycle while it also has
+timeout work, so its 64 flushes take at most 128 cycles at any snoop load and a
+run stays under 3,000 cycles. The bank macros finish after 640 cycles of March
+C- and the directory after 2,560.
 
 10 Test
 =======
@@ -362,7 +372,8 @@ Four banks waking warps of one SM           Up to four wakes leave per cycle, lo
                                             wait a cycle each; this is contention.
 Park on a full set                          Not placed; spurious wake at once.
 Event on a full queue                       The event's set is marked for flush, and every waiter of that
-                                            set is woken spuriously (section 5).
+                                            set is woken spuriously (section 5). While BIST holds the park
+                                            ports the event is dropped and marks nothing (section 9).
 Flush and a park on the same set            A park accepted before the flush reaches the bank may be
                                             flushed too; order free.
 BIST start with live parks                  Every parked warp gets a spurious wake before the collars

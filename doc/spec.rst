@@ -58,7 +58,9 @@ lost.
 Each bank takes one operation a cycle. A park or removal goes first, then the
 queued events by round robin over the sources, then a flush or a free cycle for
 the bank's timeouts. While a bank has flush or timeout work, at least one cycle
-in every 16 is kept free of lookups.
+in every 16 is kept free of lookups. While BIST holds the park ports, a bank's
+flushes go ahead of its lookups, and an event that finds its queue full marks no
+set, because every set that can hold a waiter is then already marked.
 
 2.2 Park controller
 -------------------
@@ -214,8 +216,9 @@ fail clear and exit), with a 64-address sequence for the banks and a
 after 640 cycles and the directory after 2,560.
 
 A run first holds every park port's ready low, lets accepted requests finish,
-flushes all 256 sets with spurious wakes and waits until no warp is parked. Only
-then does it switch the collars. Snoops are dropped while the collars are
+flushes all 256 sets with spurious wakes and waits until no warp is parked and
+no park, removal or flush has entered a bank for 8 cycles. Lookups do not delay
+it. Only then does it switch the collars. Snoops are dropped while the collars are
 switched, since no waiter is left. At the end the valid, value-lost, in-flight
 and flush bits are cleared, the results are written to the register file and the
 park ports open again. The interface datasheet gives the register map and the

@@ -21,6 +21,7 @@ package wam_model_pkg;
   localparam int EARLY_WRITE_CYCLES  = 32;
   localparam int RESET_GRACE_CYCLES  = 6;
   localparam int HISTORY_CYCLES      = 4096;
+  localparam int FLUSH_MARKS_KEPT    = 256;
   localparam longint NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // ---------------------------------------------------------------- sources
@@ -50,9 +51,12 @@ package wam_model_pkg;
   localparam int BIST_FAIL_SEEN     = 3;
   localparam int BIST_DRAIN_TIMEOUT = 4;
   localparam int BIST_RUN_CYCLES    = 3000;
-  localparam int BIST_LOADED_CYCLES = 4000;
   localparam int BIST_DIR_CYCLES    = 2560;
   localparam int BIST_DRAIN_LIMIT   = 1024;
+
+  // A run whose drain ends on the limit: 1,024 cycles of drain and 2,560 of
+  // march, with room for the steps around them.
+  localparam int BIST_BLOCKED_CYCLES = 4000;
 
   typedef struct {
     logic [31:0] rdata;
@@ -815,10 +819,14 @@ package wam_model_pkg;
       start = busy_until[b] >= f ? busy_until[b] + 1 : f;
       if (busy_until[b] < start - 1) busy_run_start[b] = start;
       busy_until[b] = start;
+      // Marks are kept one per cycle, so that a set written by all sources
+      // in every cycle still shows the marks that its flush followed.
       if (contended) begin
         if (f + contention_slack > disturbed_until[b]) disturbed_until[b] = f + contention_slack;
-        flush_marks[e.slot()].push_back(e.cycle);
-        while (flush_marks[e.slot()].size() > 16) void'(flush_marks[e.slot()].pop_front());
+        if (flush_marks[e.slot()].size() == 0 || flush_marks[e.slot()][$] != e.cycle) begin
+          flush_marks[e.slot()].push_back(e.cycle);
+        end
+        while (flush_marks[e.slot()].size() > FLUSH_MARKS_KEPT) void'(flush_marks[e.slot()].pop_front());
       end
       e.contended = contended;
     endfunction

@@ -21,6 +21,8 @@ package wam_router_model_pkg;
   localparam int FLUSH_LAST       = 5;
   localparam int LOOKUP_STAT_LAST = 2;
   localparam int FREE_PERIOD      = 16;
+  localparam int HOLD_FLUSH       = 3;
+  localparam int BIST_FLUSH_SPAN  = 2 * SETS;
   localparam int DRAIN_QUIET      = 8;
   localparam int CREDIT_FAST      = 1;
   localparam int CREDIT_SLOW      = 3;
@@ -35,6 +37,11 @@ package wam_router_model_pkg;
   localparam int KIND_DROP   = 1;
   localparam int KIND_EITHER = 2;
   localparam int KIND_BIST   = 3;
+
+  // ---------------------------------------------------------------- bist_hold around an event
+  localparam int HOLD_NONE = 0;
+  localparam int HOLD_ALL  = 1;
+  localparam int HOLD_EDGE = 2;
 
   // ---------------------------------------------------------------- request outcomes
   localparam int OUTCOME_OPEN     = 0;
@@ -311,6 +318,7 @@ package wam_router_model_pkg;
     int total_overflowed;
     int total_either;
     int total_bist;
+    int total_held;
     int total_unshown;
     int total_requests;
     int total_wakes;
@@ -320,6 +328,7 @@ package wam_router_model_pkg;
     int drop_latency;
     int overflow_latency;
     int flush_latency;
+    int longest_flush;
 
     function new();
       errors   = 0;
@@ -331,6 +340,7 @@ package wam_router_model_pkg;
       total_overflowed = 0;
       total_either     = 0;
       total_bist       = 0;
+      total_held       = 0;
       total_unshown    = 0;
       total_requests   = 0;
       total_wakes      = 0;
@@ -340,6 +350,7 @@ package wam_router_model_pkg;
       drop_latency     = -1;
       overflow_latency = -1;
       flush_latency    = -1;
+      longest_flush    = 0;
       restart(0);
     endfunction
 
@@ -688,6 +699,9 @@ package wam_router_model_pkg;
     bit       busy        [$];
     bit       unknown     [$];
     int       flush_work  [BANKS][$];
+    span_t    holds       [$];
+    int       remarks     [SET_SLOTS][$];
+    bit       remark_sure [SET_SLOTS][$];
 
     function void analyse(int settle);
       int last;
@@ -696,6 +710,7 @@ package wam_router_model_pkg;
         return;
       end
       collect_controls(last);
+      collect_holds(last);
       resolve_requests(last, settle);
       classify_events(last);
       match_lookups(last);
@@ -1001,6 +1016,7 @@ package wam_router_model_pkg;
         bit  must;
         bit  maybe;
         bit  shown;
+        bit  steady;
         cycle    = events[e].cycle;
         place    = slot(events[e].bank, events[e].set);
         mode_any = 1'b0;
@@ -1023,17 +1039,21 @@ package wam_router_model_pkg;
             maybe = 1'b1;
           end
         end
-        shown = 1'b0;
+        shown  = 1'b0;
+        steady = cycle - 1 >= base && cycle + 1 <= last;
         for (int t = cycle - 4; t <= cycle; t++) begin
           if (t < base || occupancy_log[events[e].bank][index(t)][events[e].set] !== 1'b0) begin
             shown = 1'b1;
           end
         end
+        for (int t = cycle - 1; t <= cycle + 1 && steady; t++) begin
+          steady &= occupancy_log[events[e].bank][index(t)][events[e].set] === 1'b1;
+        end
         if (mode_all) begin
           events[e].kind = KIND_BIST;
         end else if (mode_any) begin
           events[e].kind = KIND_EITHER;
-        end else if (must) begin
+        end else if (must || steady) begin
           events[e].kind = KIND_PASS;
           if (occupancy_log[events[e].bank][index(cycle)][events[e].set] === 1'b0) begin
             total_unshown++;
@@ -1153,6 +1173,7 @@ package wam_router_model_pkg;
       foreach (events[e]) begin
         int place;
         int queued_until;
+        int holding;
         total_events++;
         queued_until = latest[events[e].source][events[e].bank];
         latest[events[e].source][events[e].bank] = maximum(queued_until, events[e].sent);
@@ -1164,6 +1185,7 @@ package wam_router_model_pkg;
           options[place].push_back(events[e].cycle);
           continue;
         end
+        holding = hold_around(events[e].cycle);
         case (events[e].kind)
           KIND_PASS: begin
             bit queued;
@@ -1172,7 +1194,13 @@ package wam_router_model_pkg;
               fail($sformatf("cycle %0d: event of source %0d to bank %0d set %0d lost, its queue was empty",
                              events[e].cycle, events[e].source, events[e].bank, events[e].set));
             end
-            marks[place].push_back(events[e].cycle);
+            if (holding == HOLD_NONE) begin
+              marks[place].push_back(events[e].cycle);
+            end else if (holding == HOLD_EDGE) begin
+              options[place].push_back(events[e].cycle);
+            end else begin
+              total_held++;
+            end
             total_overflowed++;
           end
           KIND_DROP: begin
@@ -1182,11 +1210,32 @@ package wam_router_model_pkg;
             total_bist++;
           end
           default: begin
-            options[place].push_back(events[e].cycle);
+            if (holding != HOLD_ALL) begin
+              options[place].push_back(events[e].cycle);
+            end
             total_either++;
           end
         endcase
       end
+    endfunction
+
+    // An event that overflows while bist_hold is high marks no set. The cycles
+    // around the event decide, and an event near an edge of the hold may mark.
+    function int hold_around(int cycle);
+      int high;
+      int count;
+      high  = 0;
+      count = 0;
+      for (int t = cycle - 1; t <= cycle + 3; t++) begin
+        if (t >= base && t < base + logged()) begin
+          high += int'(hold_log[index(t)]);
+          count++;
+        end
+      end
+      if (high == 0) begin
+        return HOLD_NONE;
+      end
+      return (high == count && count == 5) ? HOLD_ALL : HOLD_EDGE;
     endfunction
 
     // ---------------------------------------------------------------- flush vector
@@ -1232,17 +1281,44 @@ package wam_router_model_pkg;
       for (int s = 0; s < SET_SLOTS; s++) begin
         int next_mark;
         int next_option;
+        int next_hold;
+        int next_park;
+        bit hold_open;
+        int hold_from;
+        bit park_open;
         flush_done[s].delete();
         next_mark   = 0;
         next_option = 0;
         foreach (marks[s][m]) begin
           flush_done[s].push_back(NEVER);
         end
+        next_hold   = 0;
+        next_park   = 0;
+        hold_open   = 1'b0;
+        hold_from   = NEVER;
+        park_open   = 1'b0;
         foreach (flushes[s][f]) begin
           int  c;
           bit  justified;
           c = flushes[s][f];
-          justified = holding_near(c);
+          justified = 1'b0;
+          while (next_hold < holds.size() && holds[next_hold].first < c) begin
+            hold_open = 1'b1;
+            hold_from = holds[next_hold].first + HOLD_FLUSH;
+            next_hold++;
+          end
+          while (next_park < remarks[s].size() && remarks[s][next_park] < c) begin
+            park_open = 1'b1;
+            next_park++;
+          end
+          if (hold_open && c >= hold_from) begin
+            hold_open = 1'b0;
+            justified = 1'b1;
+          end
+          if (park_open) begin
+            park_open = 1'b0;
+            justified = 1'b1;
+          end
           while (next_mark < marks[s].size() && marks[s][next_mark] + latency <= c) begin
             flush_done[s][next_mark] = c;
             next_mark++;
@@ -1253,7 +1329,7 @@ package wam_router_model_pkg;
             justified = 1'b1;
           end
           if (!justified) begin
-            messages.push_back($sformatf("cycle %0d: bank %0d flush of set %0d, no event of the set overflowed",
+            messages.push_back($sformatf("cycle %0d: bank %0d flush of set %0d, no event of the set overflowed outside bist_hold and no bist_hold or park asked for it",
                                          c, s / SETS, s % SETS));
           end
         end
@@ -1266,13 +1342,46 @@ package wam_router_model_pkg;
       end
     endfunction
 
-    function bit holding_near(int cycle);
-      for (int t = cycle - 8; t <= cycle; t++) begin
-        if (t >= base && t < base + logged() && hold_log[index(t)]) begin
-          return 1'b1;
+    // ---------------------------------------------------------------- bist_hold spans and parks in them
+    // bist_hold in cycle c sets every flush bit for the feeds from c + 3 on.
+    // A park on a feed in cycle p, with bist_hold two cycles before, marks
+    // its set again for the feeds from p + 1 on.
+    function void collect_holds(int last);
+      holds.delete();
+      for (int s = 0; s < SET_SLOTS; s++) begin
+        remarks[s].delete();
+        remark_sure[s].delete();
+      end
+      for (int c = judge_from + 1; c <= last; c++) begin
+        if (hold_log[index(c)] && !hold_log[index(c - 1)]) begin
+          span_t span;
+          span.first = c;
+          span.last  = c;
+          while (span.last < last && hold_log[index(span.last + 1)]) begin
+            span.last++;
+          end
+          holds.push_back(span);
         end
       end
-      return 1'b0;
+      foreach (controls[i]) begin
+        bit any;
+        bit all;
+        any = 1'b0;
+        all = 1'b1;
+        if (controls[i].op != FEED_PARK) begin
+          continue;
+        end
+        for (int t = controls[i].cycle - 3; t <= controls[i].cycle - 1; t++) begin
+          bit high;
+          high = t >= base && hold_log[index(t)];
+          any |= high;
+          all &= high;
+        end
+        if (any) begin
+          remarks[slot(controls[i].bank, controls[i].set)].push_back(controls[i].cycle);
+          remark_sure[slot(controls[i].bank, controls[i].set)].push_back(all);
+        end
+      end
     endfunction
 
     // ---------------------------------------------------------------- statistics outputs
@@ -1382,12 +1491,14 @@ package wam_router_model_pkg;
     // ---------------------------------------------------------------- use of feed cycles
     // Lookups that wait leave the feed idle only for a bank's service cycle,
     // flush work leaves it idle only for one, and both kinds of demand get a
-    // lookup-free cycle in every 16.
+    // lookup-free cycle in every 16. Waiting lookups get 14 cycles in 16,
+    // except where flushes go ahead of them in bist_hold.
     function void check_feed_use(int last);
       for (int b = 0; b < BANKS; b++) begin
         int waiting [$];
         bit demand  [$];
         int work    [$];
+        bit ahead   [$];
         for (int c = base; c <= last; c++) begin
           waiting.push_back(0);
           work.push_back(0);
@@ -1407,6 +1518,7 @@ package wam_router_model_pkg;
           end
         end
         add_hold_work(b, last, work);
+        check_hold_flushes(b, last, work, ahead);
 
         for (int c = judge_from + 4; c <= last; c++) begin
           feed_t feed;
@@ -1428,8 +1540,10 @@ package wam_router_model_pkg;
           bit loaded;
           bit serviced;
           bit flushing;
+          bit held;
           int spare;
           int free;
+          held     = 1'b0;
           loaded   = 1'b1;
           serviced = 1'b1;
           flushing = 1'b1;
@@ -1439,6 +1553,7 @@ package wam_router_model_pkg;
             feed_t feed;
             feed = feed_at(b, t);
             loaded &= waiting[index(t)] > 0;
+            held   |= ahead[index(t)];
             if (!feed.valid || feed.op == FEED_FLUSH) begin
               spare++;
             end
@@ -1450,7 +1565,7 @@ package wam_router_model_pkg;
             serviced &= service_log[b][index(t)];
             flushing &= work[index(t)] > 0;
           end
-          if (loaded && spare > 2) begin
+          if (loaded && !held && spare > 2) begin
             fail($sformatf("cycles %0d-%0d: bank %0d leaves %0d of 16 cycles without lookups while events wait",
                            c, c + 15, b, spare));
           end
@@ -1490,22 +1605,110 @@ package wam_router_model_pkg;
     endfunction
 
     // Between bist_hold rising and each set's first flush after it, the set
-    // is flush work.
+    // is flush work, and so is a set between a park that marks it again and
+    // the set's next flush.
     function void add_hold_work(input int bank, input int last, ref int work [$]);
-      for (int c = judge_from + 1; c <= last; c++) begin
-        if (hold_log[index(c)] && !hold_log[index(c - 1)]) begin
-          for (int s = 0; s < SETS; s++) begin
-            int first;
-            first = NEVER;
-            foreach (flushes[slot(bank, 6'(s))][f]) begin
-              if (flushes[slot(bank, 6'(s))][f] > c && first == NEVER) begin
-                first = flushes[slot(bank, 6'(s))][f];
-              end
-            end
-            for (int t = c + 3; t < first && t <= last; t++) begin
+      foreach (holds[h]) begin
+        for (int s = 0; s < SETS; s++) begin
+          int first;
+          first = next_flush(slot(bank, 6'(s)), holds[h].first + HOLD_FLUSH);
+          for (int t = holds[h].first + HOLD_FLUSH; t < first && t <= last; t++) begin
+            work[index(t)]++;
+          end
+        end
+      end
+      for (int s = bank * SETS; s < (bank + 1) * SETS; s++) begin
+        foreach (remarks[s][r]) begin
+          if (remark_sure[s][r]) begin
+            for (int t = remarks[s][r] + 1; t < next_flush(s, remarks[s][r] + 1) && t <= last; t++) begin
               work[index(t)]++;
             end
           end
+        end
+      end
+    endfunction
+
+    function int next_flush(int place, int from);
+      foreach (flushes[place][f]) begin
+        if (flushes[place][f] >= from) begin
+          return flushes[place][f];
+        end
+      end
+      return NEVER;
+    endfunction
+
+    // ---------------------------------------------------------------- flushes ahead of lookups in bist_hold
+    // While bist_hold keeps parks out, a bank with flush work takes no lookup
+    // and flushes at least every second cycle, so its 64 flushes after the
+    // hold rises fit in 128 cycles and the parks, removals and repeat flushes
+    // among them.
+    function void check_hold_flushes(int bank, int last, ref int work [$], ref bit ahead [$]);
+      int idle_run;
+      bit reported;
+      ahead.delete();
+      for (int c = base; c <= last; c++) begin
+        bit any;
+        any = 1'b0;
+        for (int t = c - 3; t <= c; t++) begin
+          any |= t >= base && hold_log[index(t)];
+        end
+        ahead.push_back(any && (work[index(c)] > 0 || (feed_at(bank, c).valid && feed_at(bank, c).op == FEED_FLUSH)));
+      end
+
+      reported = 1'b0;
+      idle_run = 0;
+      for (int c = judge_from + 3; c <= last; c++) begin
+        bit sure;
+        sure = work[index(c)] > 0;
+        for (int t = c - 3; t <= c - 1; t++) begin
+          sure &= hold_log[index(t)];
+        end
+        idle_run = (sure && !feed_at(bank, c).valid) ? idle_run + 1 : 0;
+        if (!reported && sure && lookup_at(bank, c)) begin
+          fail($sformatf("cycle %0d: bank %0d looks up an event while it has flush work in bist_hold", c, bank));
+          reported = 1'b1;
+        end
+        if (!reported && idle_run == 2) begin
+          fail($sformatf("cycles %0d-%0d: bank %0d feed idle twice in a row with flush work in bist_hold", c - 1, c,
+                         bank));
+          reported = 1'b1;
+        end
+      end
+
+      foreach (holds[h]) begin
+        int  start;
+        int  finish;
+        int  others;
+        bit  first [int];
+        first.delete();
+        start  = holds[h].first + HOLD_FLUSH;
+        finish = -1;
+        for (int s = bank * SETS; s < (bank + 1) * SETS; s++) begin
+          int f;
+          f = next_flush(s, start);
+          if (f > holds[h].last) begin
+            finish = NEVER;
+            break;
+          end
+          finish = maximum(finish, f);
+          first[f] = 1'b1;
+        end
+        if (finish == NEVER) begin
+          continue;
+        end
+        others = 0;
+        for (int c = start; c <= finish; c++) begin
+          feed_t feed;
+          feed = feed_at(bank, c);
+          if (feed.valid && (feed.op == FEED_PARK || feed.op == FEED_REMOVE
+                             || (feed.op == FEED_FLUSH && !first.exists(c)))) begin
+            others++;
+          end
+        end
+        longest_flush = maximum(longest_flush, finish - start + 1);
+        if (finish - start + 1 > BIST_FLUSH_SPAN + 2 * others) begin
+          fail($sformatf("cycles %0d-%0d: bank %0d takes %0d cycles for the 64 flushes of bist_hold, %0d allowed with %0d other feed operations",
+                         start, finish, bank, finish - start + 1, BIST_FLUSH_SPAN + 2 * others, others));
         end
       end
     endfunction
@@ -1592,8 +1795,9 @@ package wam_router_model_pkg;
       end
 
       // The register in cycle c also needs bist_hold in cycle c - 2 and no
-      // feed operation in the eight cycles up to c - 2. The reset clears that
-      // count, so the cycles before the release count as busy.
+      // park, removal or flush on a feed in the eight cycles up to c - 2.
+      // Lookups do not count. The reset clears that count, so the cycles
+      // before the release count as busy.
       for (int c = base; c <= last; c++) begin
         bit idle;
         if (drained_log[index(c)] !== 1'b1) begin
@@ -1602,11 +1806,11 @@ package wam_router_model_pkg;
         idle = c - DRAIN_QUIET - 1 > base && hold_log[index(c - 2)];
         for (int t = c - DRAIN_QUIET - 1; t <= c - 2 && idle; t++) begin
           for (int b = 0; b < BANKS; b++) begin
-            idle &= !feed_at(b, t).valid;
+            idle &= !feed_at(b, t).valid || lookup_at(b, t);
           end
         end
         if (!idle) begin
-          fail($sformatf("cycle %0d: bist_drained high without bist_hold in cycle %0d or within %0d cycles of a feed operation or the release (cycle %0d)",
+          fail($sformatf("cycle %0d: bist_drained high without bist_hold in cycle %0d or within %0d cycles of a park, removal, flush or the release (cycle %0d)",
                          c, c - 2, DRAIN_QUIET, base));
           break;
         end
@@ -1624,15 +1828,18 @@ package wam_router_model_pkg;
           end
           for (int b = 0; b < BANKS; b++) begin
             for (int s = 0; s < SETS; s++) begin
-              bit seen;
-              seen = 1'b0;
-              foreach (flushes[slot(b, 6'(s))][f]) begin
-                if (flushes[slot(b, 6'(s))][f] > c && flushes[slot(b, 6'(s))][f] <= stop) begin
-                  seen = 1'b1;
-                end
-              end
-              if (!seen) begin
+              if (next_flush(slot(b, 6'(s)), c + HOLD_FLUSH) > stop) begin
                 fail($sformatf("cycles %0d-%0d: bist_hold without a flush of bank %0d set %0d", c, stop, b, s));
+              end
+            end
+          end
+        end
+        if (mode_log[index(c)] && !mode_log[index(c - 1)]) begin
+          for (int place = 0; place < SET_SLOTS; place++) begin
+            foreach (remarks[place][r]) begin
+              if (remark_sure[place][r] && remarks[place][r] < c && next_flush(place, remarks[place][r] + 1) >= c) begin
+                fail($sformatf("cycle %0d: park on bank %0d set %0d in bist_hold, no flush of the set before bist_mode (cycle %0d)",
+                               remarks[place][r], place / SETS, place % SETS, c));
               end
             end
           end
@@ -1643,9 +1850,12 @@ package wam_router_model_pkg;
           while (stop < last && mode_log[index(stop + 1)]) begin
             stop++;
           end
+          // Lookups do not hold back bist_drained, so up to one queued event
+          // of each source may still reach a bank in the first cycles of
+          // bist_mode. No waiter is left for it to wake.
           for (int t = c + 3; t <= stop; t++) begin
             for (int b = 0; b < BANKS; b++) begin
-              if (feed_at(b, t).valid !== 1'b0) begin
+              if (feed_at(b, t).valid !== 1'b0 && (!lookup_at(b, t) || t > c + 2 + SOURCES)) begin
                 fail($sformatf("cycle %0d: bank %0d feed valid during bist_mode (from cycle %0d)", t, b, c));
                 t = stop;
                 break;
@@ -1665,6 +1875,8 @@ package wam_router_model_pkg;
       $display("%0d events had to pass on a park in flight while the bank showed the set empty", total_unshown);
       $display("latency: stat_lookups %0d, stat_drops %0d, stat_overflows %0d, first covering flush %0d",
                lookup_latency, drop_latency, overflow_latency, flush_latency);
+      $display("%0d events overflowed in bist_hold without a mark, longest span of a bank's 64 bist_hold flushes %0d cycles",
+               total_held, longest_flush);
     endfunction
 
   endclass

@@ -266,6 +266,7 @@ module wam_router
   logic [WARPS-1:0]                                  woken;
   logic [WARPS-1:0]                                  pending;
 
+  logic [BANKS-1:0]                                  feed_work;
   logic [3:0]                                        quiet_q;
   logic [2:0]                                        drop_count;
   logic [2:0]                                        overflow_count;
@@ -652,12 +653,20 @@ module wam_router
   );
 
   // ---------------------------------------------------------------- BIST drain
+  // Lookups can only wake warps that are still parked, so the quiet count
+  // waits for parks, removals and flushes alone.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      feed_work[b] = feed_valid[b] && feed_op[b] != FEED_WRITE && feed_op[b] != FEED_ATOMIC;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_q      <= '0;
       bist_drained <= 1'b0;
     end else begin
-      if (|feed_valid) begin
+      if (|feed_work) begin
         quiet_q <= '0;
       end else if (quiet_q != 4'(QUIET)) begin
         quiet_q <= quiet_q + 4'd1;

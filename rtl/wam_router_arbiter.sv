@@ -64,6 +64,7 @@ module wam_router_arbiter
   logic [SET_W-1:0]   flush_set;
 
   logic               block_lookups;
+  logic               flush_first;
   logic               take_lookup;
   logic               take_flush;
   logic               take_free;
@@ -131,9 +132,14 @@ module wam_router_arbiter
   assign kept          = kept_q[2];
   assign block_lookups = kept_q[0] & (service_req | flush_pending);
 
+  // While BIST holds parks, flushes go ahead of lookups, so the banks drain in
+  // bounded time under any snoop load. Events that meet a full queue meanwhile
+  // mark no set, because every set with a waiter is still marked for flush.
+  assign flush_first = flush_parks & flush_pending;
+
   assign take_park   = op_valid & ~op_remove;
   assign take_remove = op_valid & op_remove;
-  assign take_lookup = ~op_valid & ~block_lookups & (|queue_valid);
+  assign take_lookup = ~op_valid & ~block_lookups & ~flush_first & (|queue_valid);
   assign take_flush  = ~op_valid & ~take_lookup & flush_pending & ~(service_req & prefer_free_q);
   assign take_free   = ~op_valid & ~take_lookup & ~take_flush;
   assign feed_load   = op_valid | take_lookup | take_flush;
@@ -170,7 +176,7 @@ module wam_router_arbiter
   // While parks are held for BIST, a park that was already accepted marks its set
   // again, so the flush that follows it in feed order wakes it too.
   always_comb begin
-    flush_mark = overflow_sets;
+    flush_mark = flush_parks ? '0 : overflow_sets;
     if (flush_parks && take_park) begin
       flush_mark[op_set] = 1'b1;
     end

@@ -27,6 +27,8 @@ module wam_router_tb;
   localparam int CYCLE_LIMIT    = 60000;
   localparam int MARCH_STEPS    = 2560;
   localparam int HOT_SLOTS      = 12;
+  localparam int LOAD_LEAD      = 40;
+  localparam int DRAIN_BOUND    = 2 * SETS + 40;
 
   typedef struct {
     logic        atomic;
@@ -305,6 +307,10 @@ module wam_router_tb;
   int            hit_rate;
   int            expire_rate;
   int            focus_bank;
+  bit            load_on;
+  int            held_overflows;
+  int            free_overflows;
+  int            free_flushes;
 
   // BIST controls
   bit            hold_request;
@@ -348,6 +354,7 @@ module wam_router_tb;
     if (judging) begin
       scoreboard.observe(cycle, out);
       receive_wakes(out);
+      count_load(out);
       if (!fail_expected && bist_fail !== 1'b0) begin
         scoreboard.fail($sformatf("cycle %0d: bist_fail high without a planted fault", cycle));
         fail_expected = 1'b1;
@@ -385,6 +392,17 @@ module wam_router_tb;
       scoreboard.drive(cycle, in);
     end
     cycle++;
+  endfunction
+
+  function automatic void count_load(router_outputs_t out);
+    if (hold_request) begin
+      held_overflows += int'(out.overflows);
+    end else begin
+      free_overflows += int'(out.overflows);
+      for (int b = 0; b < BANKS; b++) begin
+        free_flushes += int'(out.feed[b].valid && out.feed[b].op == FEED_FLUSH);
+      end
+    end
   endfunction
 
   // Every output comes from a register, so nothing may move between edges.
@@ -791,6 +809,34 @@ module wam_router_tb;
     return set_status(sector_bank(sector), int'(sector_set(sector))) != SET_UNSAFE;
   endfunction
 
+  // Full load: every source writes in every cycle, source s to bank
+  // (cycle + s) mod 4, so each bank gets five events in four cycles. Each
+  // write goes to a set that shows occupied, with a tag that no waiter of the
+  // set holds, so it is looked up and wakes nobody.
+  function automatic bit load_sector(int source, output logic [43:0] sector);
+    int          bank;
+    logic [22:0] tag;
+    bank = (cycle + source) % BANKS;
+    for (int tries = 0; tries < 24; tries++) begin
+      int  set;
+      bit  clash;
+      set    = random.below(SETS);
+      sector = {36'(random.next()), 6'(set), 2'(bank)};
+      if (banks[bank].valid_ways(set) == 0 && !banks[bank].stale[set]) begin
+        continue;
+      end
+      tag   = (source == TAP_SOURCE) ? global_tag(sector) : shared_tag(2'(source), sector[17:0]);
+      clash = 1'b0;
+      for (int w = 0; w < MAX_WAYS; w++) begin
+        clash |= banks[bank].way[set][w].valid && banks[bank].way[set][w].tag == tag;
+      end
+      if (!clash) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void make_snoop(int k);
     snoop_plan_t  item;
     logic         valid;
@@ -801,6 +847,11 @@ module wam_router_tb;
       item  = snoop_plan[k].pop_front();
       valid = 1'b1;
     end else if (judging && random_on && random.chance(snoop_rate) && random_sector(k, sector)) begin
+      item.atomic = random.chance(20);
+      item.sector = sector[17:0];
+      item.mask   = random_mask();
+      valid       = 1'b1;
+    end else if (judging && load_on && load_sector(k, sector)) begin
       item.atomic = random.chance(20);
       item.sector = sector[17:0];
       item.mask   = random_mask();
@@ -832,6 +883,11 @@ module wam_router_tb;
       item  = tap_plan.pop_front();
       valid = 1'b1;
     end else if (judging && random_on && random.chance(tap_rate) && random_sector(TAP_SOURCE, sector)) begin
+      item.op     = random.chance(70) ? L2_OP_STORE : 4'(1 + random.below(15));
+      item.sector = sector;
+      item.mask   = random_mask();
+      valid       = 1'b1;
+    end else if (judging && load_on && load_sector(TAP_SOURCE, sector)) begin
       item.op     = random.chance(70) ? L2_OP_STORE : 4'(1 + random.below(15));
       item.sector = sector;
       item.mask   = random_mask();
@@ -1580,10 +1636,58 @@ module wam_router_tb;
   endtask
 
   // ---------------------------------------------------------------- BIST
+  // Every warp that a bank holds at bist_hold, or that is on its way to one,
+  // gets exactly one bank wake before bist_mode, and no other warp gets one.
+  function automatic void check_hold_wakes(int hold_cycle, int mode_cycle);
+    int expected [WARPS];
+    int seen     [WARPS];
+    int reasons  [4];
+    int total;
+    int wrong;
+    foreach (expected[w]) begin
+      expected[w] = 0;
+      seen[w]     = 0;
+    end
+    foreach (reasons[r]) begin
+      reasons[r] = 0;
+    end
+    foreach (scoreboard.lives[i]) begin
+      if (scoreboard.lives[i].feed_cycle >= mode_cycle) begin
+        continue;
+      end
+      if (scoreboard.lives[i].free_cycle >= 0 && scoreboard.lives[i].free_cycle + BANK_WAKE_DELAY < hold_cycle) begin
+        continue;
+      end
+      expected[int'(scoreboard.lives[i].warp)]++;
+    end
+    foreach (scoreboard.arrivals[i]) begin
+      if (scoreboard.arrivals[i].cycle >= hold_cycle && scoreboard.arrivals[i].cycle < mode_cycle) begin
+        seen[int'(scoreboard.arrivals[i].warp)]++;
+        reasons[scoreboard.arrivals[i].reason]++;
+      end
+    end
+    total = 0;
+    wrong = 0;
+    foreach (expected[w]) begin
+      total += expected[w];
+      if (seen[w] != expected[w] && wrong < 8) begin
+        expect_that(1'b0, $sformatf("warp %0d has %0d bank wakes between bist_hold (cycle %0d) and bist_mode (cycle %0d), expected %0d",
+                                    w, seen[w], hold_cycle, mode_cycle, expected[w]));
+      end
+      wrong += int'(seen[w] != expected[w]);
+    end
+    $display("bist_hold: %0d warps held or on their way, %0d wrongly woken; wakes by reason %0d write, %0d timeout, %0d removed, %0d spurious",
+             total, wrong, reasons[REASON_WRITE], reasons[REASON_TIMEOUT], reasons[REASON_REMOVED],
+             reasons[REASON_SPURIOUS]);
+  endfunction
+
   task automatic test_bist();
     int waited;
+    int hold_cycle;
     int drained_cycle;
+    int mode_cycle;
     int fail_rise;
+    int parked;
     bit planted;
     planted = fault_macro == DIR_MACRO;
 
@@ -1598,13 +1702,48 @@ module wam_router_tb;
       wait_cycles(1500);
       credit_mode[3] = CREDIT_HOLD;
       wait_cycles(200);
+
+      // waiters in every bank under full load
+      random_on = 1'b0;
+      wait_plans(400);
+      for (int k = 0; k < SMS; k++) begin
+        parked = 0;
+        for (int w = 0; w < 64 && parked < 24; w++) begin
+          if (warp_state[k][w] == WARP_IDLE) begin
+            plan[k].push_back(make_park(w, 1'(w % 2), sector_of(w % 4, (7 * w + 16 * k) % SETS, 36'h1D0 + 36'(k)),
+                                        w % 8, 1'b0, PRED_EQ, 64'd0, 0));
+            parked++;
+          end
+        end
+      end
+      wait_plans(400);
+      wait_cycles(12);
+      load_on = 1'b1;
+      wait_cycles(LOAD_LEAD);
     end
 
     // hold and flush
+    // Under load, every waiter of banks 0 and 2 also expires, so that their
+    // flushes share the free cycles with timeouts.
     for (int b = 0; b < BANKS; b++) begin
       banks[b].keep_shown();
+      for (int s = 0; s < SETS && load_on && b % 2 == 0; s++) begin
+        banks[b].expire_set(s);
+      end
     end
-    hold_request = 1'b1;
+    // Each SM parks in the cycle in which bist_hold rises, while ready is
+    // still high. The parks reach their banks during the hold, after the
+    // flush of set 0, which comes first, so only their own marks wake them.
+    for (int k = 0; k < SMS; k++) begin
+      int w;
+      w = pick_warp(k, WARP_IDLE);
+      if (w >= 0 && !presenting[k] && plan[k].size() == 0) begin
+        plan[k].push_back(make_park(w, 1'b1, sector_of(k, 0, 36'h3E), 0, 1'b0, PRED_EQ, 64'd0, 0));
+      end
+    end
+    hold_request   = 1'b1;
+    hold_cycle     = cycle;
+    held_overflows = 0;
     waited = 0;
     drained_cycle = -1;
     while (waited < 2000) begin
@@ -1616,6 +1755,10 @@ module wam_router_tb;
       end
     end
     expect_that(drained_cycle >= 0, "bist_drained not high after 2000 cycles of bist_hold");
+    expect_that(drained_cycle < 0 || drained_cycle - hold_cycle <= DRAIN_BOUND,
+                $sformatf("bist_drained %0d cycles after bist_hold, bound %0d", drained_cycle - hold_cycle, DRAIN_BOUND));
+    $display("bist_drained %0d cycles after bist_hold, %0d overflows counted, full load %0d", drained_cycle - hold_cycle,
+             held_overflows, load_on);
     random_on = 1'b0;
     wait_cycles(6);
     for (int b = 0; b < BANKS; b++) begin
@@ -1623,10 +1766,25 @@ module wam_router_tb;
                                                            banks[b].occupied_sets()));
     end
 
+    // Lookups go on after the drain and must not pull bist_drained low.
+    if (load_on) begin
+      bit fell;
+      expect_that(held_overflows > 0, "no overflow counted under full load in bist_hold");
+      fell = 1'b0;
+      for (int t = 0; t < LOAD_LEAD; t++) begin
+        wait_cycles(1);
+        fell |= bist_drained !== 1'b1;
+      end
+      expect_that(drained_cycle < 0 || !fell, "bist_drained fell while lookups went on in bist_hold");
+      load_on = 1'b0;
+    end
+
     // directory March C-
     // Snoops go to sets that still show occupied, so that only bist_mode can
     // drop them.
     mode_request = 1'b1;
+    mode_cycle   = cycle;
+    check_hold_wakes(hold_cycle, mode_cycle);
     wait_cycles(4);
     fault_read_cycle = -1;
     fail_rise        = -1;
@@ -1682,6 +1840,22 @@ module wam_router_tb;
       end
       set_random(30, 30, 0, 60, 10, -1);
     end else begin
+      // full load after the run: an overflow marks its set again
+      for (int k = 0; k < SMS; k++) begin
+        for (int w = 0; w < 16; w++) begin
+          plan[k].push_back(make_park(w, 1'b0, sector_of(w % 4, 4 * k + w / 4, 36'h2E0), w % 8, 1'b0, PRED_EQ,
+                                      64'd0, 0));
+        end
+      end
+      wait_plans(400);
+      wait_cycles(12);
+      free_overflows = 0;
+      free_flushes   = 0;
+      load_on = 1'b1;
+      wait_cycles(300);
+      load_on = 1'b0;
+      expect_that(free_overflows > 0 && free_flushes > 0,
+                  $sformatf("full load after BIST: %0d overflows counted, %0d flushes", free_overflows, free_flushes));
       set_random(30, 30, 30, 60, 10, -1);
     end
     wait_cycles(1200);
@@ -1834,6 +2008,10 @@ module wam_router_tb;
     hit_rate         = 0;
     expire_rate      = 0;
     focus_bank       = -1;
+    load_on          = 1'b0;
+    held_overflows   = 0;
+    free_overflows   = 0;
+    free_flushes     = 0;
     hold_request     = 1'b0;
     mode_request     = 1'b0;
     exit_request     = 1'b0;

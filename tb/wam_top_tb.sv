@@ -27,6 +27,12 @@ module wam_top_tb;
   localparam int SLACK_DIRECTED  = 64;
   localparam int SLACK_RANDOM    = 256;
 
+  // BIST under full load: a bank's 64 flushes take at most 128 cycles, and
+  // the last flush wake then needs the snoop-to-wake bound. The margin covers
+  // the hold's way to the banks and requests accepted before it.
+  localparam int HAMMER_SET      = 63;
+  localparam int FLUSH_WAKE_LAST = 2 * SETS + WAKE_BOUND + 16;
+
   string  test_name;
   bit     trace;
   int     seed;
@@ -255,6 +261,8 @@ module wam_top_tb;
   int              burst_bank;
   longint          events_sent;
   longint          reread_cycle   [WARPS];
+  bit              hammer_on;
+  longint          hammer_start;
 
   int              bench_failures;
 
@@ -912,6 +920,25 @@ module wam_top_tb;
     if (traffic_on && rst_n === 1'b1) traffic_cycle();
   end
 
+  // Each SM writes the upper half of its own sector of bank 0 set 63, which
+  // no waiter watches. The SMs take turns until park ready falls for a BIST
+  // run, and from then on all four write in every cycle. Four writers before
+  // the hold would overflow the set and have it flushed at once, so it would
+  // hold no waiter when the hold rises.
+  function automatic logic [17:0] hammer_sector(int sm);
+    return shared_sector(0, HAMMER_SET, 10'h3C0 + sm);
+  endfunction
+
+  always @(cycle_start) begin
+    if (hammer_on && rst_n === 1'b1) begin
+      for (int k = 0; k < SMS; k++) begin
+        if (bist_ready_low > hammer_start || cycle % SMS == k) begin
+          stage_snoop(k, 1'b0, hammer_sector(k), 32'hFFFF_0000, rng.wide());
+        end
+      end
+    end
+  end
+
   task automatic traffic(bit enable, int write_pct = 20, int l2_pct = 10, int park_pct = 8, int remove_pct = 2,
                          int burst_pct = 0);
     traffic_on         = enable;
@@ -1478,13 +1505,121 @@ module wam_top_tb;
     end
     wait_all_woken(60);
 
-    // ---------------------------------------------------------------- a second run clears DONE at its start
+    // ---------------------------------------------------------------- a second run under full snoop load
+    bist_loaded();
+  endtask
+
+  // Warps wait in every bank, four of them in bank 0 set 63, which the SMs
+  // write in every cycle through BIST entry. That set is the bank's last to
+  // be flushed, so its lookups would hold the bank's flushes back for the
+  // whole drain if lookups went first.
+  task automatic bist_loaded();
+    wam_park_request hammered [SMS];
+    wam_park_request request;
+    int              flushed [$];
+    int              earlier [WARPS];
+    logic [31:0]     counts [2][3];
+    logic [31:0]     data;
+    logic [31:0]     status;
+    longint          sent;
+    longint          written;
+    longint          done_cycle;
+    longint          march_start;
+    longint          last_wake;
+    int              late;
+
+    for (int k = 0; k < SMS; k++) begin
+      void'(park_shared(k, 40, 1'b0, PRED_EQ, hammer_sector(k), 3'd0, 64'h0A11));
+      for (int i = 0; i < 12; i++) begin
+        void'(park_shared(k, 44 + i, 1'b0, PRED_EQ, shared_sector(i % 4, (5 * i + 16 * k) % HAMMER_SET, 10'h3D0),
+                          3'(i % 8), 64'h0B00 + i));
+      end
+    end
+    wait_queues_empty();
+    step(20);
+    read_counters(counts[0][0], counts[0][1], counts[0][2]);
+    sent         = events_sent;
+    hammer_start = cycle;
+    hammer_on    = 1'b1;
+    step(40);
+
+    // ---------------------------------------------------------------- START clears DONE
+    for (int w = 0; w < WARPS; w++) begin
+      earlier[w] = model.wakes[w];
+      if (model.is_parked(w)) flushed.push_back(w);
+    end
     bist_start(written);
     step(2);
     reg_read(REG_BIST_STATUS, data);
     if (data[BIST_DONE] || !data[BIST_BUSY]) fail($sformatf("BIST_STATUS 0x%08h just after a second START", data));
     bist_wait_done(written + 6000, done_cycle, status);
-    if ((status & ~32'h3F00) !== 32'h6) fail($sformatf("BIST_STATUS 0x%08h after the second run", status));
+    hammer_on = 1'b0;
+    if ((status & ~32'h3F00) !== 32'h6) fail($sformatf("BIST_STATUS 0x%08h after the run under load", status));
+    if (status[BIST_DRAIN_TIMEOUT]) fail("DRAIN_TIMEOUT set after a run under load on a fault-free part");
+    reg_read(REG_BIST_CYCLES, data);
+    $display("NOTE BIST under load: BIST_CYCLES %0d, park ready low for %0d cycles", data,
+             bist_ready_high - bist_ready_low);
+    if (data >= BIST_RUN_CYCLES) fail($sformatf("BIST_CYCLES %0d under load, limit %0d", data, BIST_RUN_CYCLES));
+
+    // ---------------------------------------------------------------- one spurious wake each before the march
+    // The march of the directory alone takes 2,560 cycles, so it started no
+    // later than that before park ready returned.
+    march_start = bist_ready_high - BIST_DIR_CYCLES;
+    last_wake   = -1;
+    late        = 0;
+    foreach (flushed[i]) begin
+      int w;
+      w = flushed[i];
+      if (model.wakes[w] != earlier[w] + 1) begin
+        fail($sformatf("warp %0d woken %0d times in the run under load, expected once", w, model.wakes[w] - earlier[w]));
+      end else if (model.last_wake_reason[w] != REASON_SPURIOUS) begin
+        fail($sformatf("warp %0d woken with reason %s in the run under load", w,
+                       reason_name(model.last_wake_reason[w])));
+      end else begin
+        if (model.last_wake_cycle[w] > last_wake) last_wake = model.last_wake_cycle[w];
+        if (model.last_wake_cycle[w] > march_start) late++;
+      end
+    end
+    $display("NOTE BIST under load: %0d parked warps flushed, last wake %0d cycles after park ready fell",
+             flushed.size(), last_wake - bist_ready_low);
+    if (late > 0) fail($sformatf("%0d warps woken after the march started (cycle %0d at the latest)", late, march_start));
+    if (last_wake > bist_ready_low + FLUSH_WAKE_LAST) begin
+      fail($sformatf("last BIST flush wake %0d cycles after park ready fell, bound %0d", last_wake - bist_ready_low,
+                     FLUSH_WAKE_LAST));
+    end
+
+    // ---------------------------------------------------------------- every event looked up, dropped or overflowed
+    step(30);
+    read_counters(counts[1][0], counts[1][1], counts[1][2]);
+    sent = events_sent - sent;
+    $display("NOTE BIST under load: %0d events, %0d lookups, %0d drops, %0d overflows", sent,
+             counts[1][0] - counts[0][0], counts[1][1] - counts[0][1], counts[1][2] - counts[0][2]);
+    if (longint'(counts[1][0] - counts[0][0]) + longint'(counts[1][1] - counts[0][1])
+        + longint'(counts[1][2] - counts[0][2]) != sent) begin
+      fail("LOOKUPS, DROPS and OVERFLOWS do not add up to the events of the run under load");
+    end
+    if (counts[1][2] == counts[0][2]) fail("no overflow counted in the run under load");
+
+    // ---------------------------------------------------------------- outside BIST an overflow marks its set again
+    for (int k = 0; k < SMS; k++) hammered[k] = park_shared(k, 40, 1'b0, PRED_EQ, hammer_sector(k), 3'd0, 64'h0A11);
+    foreach (hammered[k]) wait_armed(hammered[k]);
+    for (int k = 0; k < SMS; k++) earlier[64 * k + 40] = model.wakes[64 * k + 40];
+    for (int t = 0; t < 40; t++) begin
+      for (int k = 0; k < SMS; k++) stage_snoop(k, 1'b0, hammer_sector(k), 32'hFFFF_0000, rng.wide());
+      step(1);
+    end
+    step(SLACK_DIRECTED);
+    for (int k = 0; k < SMS; k++) begin
+      expect_wake_count(64 * k + 40, earlier[64 * k + 40] + 1, "waiter of a set overflowed after BIST");
+      expect_reason(64 * k + 40, REASON_SPURIOUS, "waiter of a set overflowed after BIST");
+    end
+
+    // ---------------------------------------------------------------- and a write wakes its waiter
+    request = park_shared(2, 40, 1'b0, PRED_EQ, hammer_sector(2), 3'd0, 64'h0A11);
+    wait_armed(request);
+    stage_snoop(2, 1'b0, hammer_sector(2), word_mask(1'b0, 3'd0), sector_with(1'b0, 3'd0, 64'h0A11));
+    wait_woken(64 * 2 + 40, model.wakes[64 * 2 + 40], 40);
+    expect_reason(64 * 2 + 40, REASON_WRITE, "park after the run under load");
   endtask
 
   // A record word keeps the warp number in its low bits, so a stuck bit there
@@ -1635,7 +1770,7 @@ module wam_top_tb;
     reg_expect(REG_BIST_FAIL1, macro >= 32 ? 32'h1 << (macro - 32) : 32'h0, "fail mask 1");
     reg_read(REG_BIST_CYCLES, data);
     $display("NOTE BIST_CYCLES %0d, park ready low for %0d cycles", data, bist_ready_high - bist_ready_low);
-    limit = model.drain_blocked() ? BIST_LOADED_CYCLES : BIST_RUN_CYCLES;
+    limit = model.drain_blocked() ? BIST_BLOCKED_CYCLES : BIST_RUN_CYCLES;
     if (data < BIST_DIR_CYCLES || data >= limit) fail($sformatf("BIST_CYCLES %0d, limit %0d", data, limit));
     if (longint'(data) > bist_ready_high - bist_ready_low + 2 ||
         longint'(data) < bist_ready_high - bist_ready_low - 2) begin
@@ -3196,6 +3331,8 @@ module wam_top_tb;
     bist_ready_low  = -100;
     bist_ready_high = -100;
     traffic_on     = 1'b0;
+    hammer_on      = 1'b0;
+    hammer_start   = -1;
     burst_left     = 0;
     events_sent    = 0;
     wake_log_on    = 1'b0;

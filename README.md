@@ -41,7 +41,7 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | Placed WNS at SS, top own logic | >= -0.050 ns | +0.139 ns (rehearsal on earlier partition views) | run 13 | met in a scratch build |
 | Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup -14.2 ps (scan_out[7]), hold +2.1 ps | run 11 | open: signoff/pending |
 | Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
-| Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 29/30 and 20/20 | `make ci` | met |
+| Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 28/30 and 20/20 | `make ci` | met |
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
