@@ -33,6 +33,11 @@ total                              123,000        37
 The ways of a bank are set by the parameter ``WAYS`` of wam_bank (2 to 4). Each
 way holds one waiter for each of the bank's 64 sets.
 
+The RTL is frozen at commit 3533503. A later change of the RTL needs a reason
+from a report, a design review finding or a failing test, and is recorded in the
+design review. At the freeze the outline of section 7 became a sign-off goal on
+each level's die area.
+
 2 Units
 =======
 
@@ -343,8 +348,9 @@ bank2 and bank3 on its east edge, and its tap and BIST pins on its south edge.
 
 Partitions route on M1 to M5 with supply pins on M5. The top routes signals up
 to M7. Utilization is the standard-cell area with taps over the core less the
-macros. The channels between the blocks are plain: hard blockages keep every
-cell out of them, so they hold only the top's wires.
+macros. The channels between the blocks are plain: soft placement blockages
+keep the placer out of them, so they hold only the top's wires and repeaters,
+and the target check fails on any other cell there.
 
 8 Power grid
 ============

@@ -25,8 +25,9 @@ listed in signoff/pending. The router is placed and
 its clock tree built, but its crossbar overflows global routing, and its
 detailed routing has not finished. The top is not routed: a rehearsal of its
 flow on the partitions' earlier views placed it, and its clock tree then ran
-out of hold buffers (runs 12 and 13). The RTL is not frozen, because BIST
-entry under continuous snoop traffic needs a router change (design review B2).
+out of hold buffers (runs 12 and 13). The RTL is frozen at commit 3533503, after the router change for BIST entry
+under continuous snoop traffic (design review B2); later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
