@@ -252,13 +252,18 @@ buffers (BUFx12 at the root, BUFx4 to BUFx12 below) and clock wires estimated
 on M5. The SRAMs' clock pins are taken off the net while the tree is built and
 then joined to the leaf net of the nearest buffer of the ungated tree, so that
 the macros are clocked with the flops around them rather than on an early tree
-of their own. In the bank the leaves hold at most 10 sinks within 20 um, to
-keep the clock slew at the registers under 60 ps at TT. No clock net takes a
-wider routing rule, because global routing then dropped the rule net by net,
-each time with a new round of congestion repair, and stalled. The top's tree reads each partition's
-insertion delay from its timing model (the clock pin's clock-tree-path arcs,
-187 to 267 ps for the bank at SS) and drives the partitions' clock pins that
-much ahead of its own flops.
+of their own. The leaves hold at most 10 sinks within 20 um, to keep the clock
+slew at the registers under 60 ps at TT. No clock net takes a wider routing
+rule, because global routing then dropped the rule net by net, each time with a
+new round of congestion repair, and stalled.
+
+The top builds its register tree without sink clustering, with the partitions'
+clock pins taken off the net. Each partition's clock pin then gets a branch of
+its own from the clock port, and delay buffers at the register tree's root and
+in each branch bring every partition's flops (pin arrival plus the midpoint of
+the clock pin's clock-tree-path arcs in its timing view) to the mean arrival of
+the top's registers, averaged over SS and FF. The router, whose own tree is the
+deepest, is driven first.
 
 5.2 Resets
 ----------

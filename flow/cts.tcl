@@ -35,11 +35,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---------------------------------------------------------------- partition clock pins
+# At a top, the partitions' clock pins leave the net while the register tree
+# is built, and get branches of their own afterwards.
+if {[info exists partition_clock_driver]} {
+  source flow/scripts/partition_clock.tcl
+  set partition_clocks [detach_partition_clocks]
+}
+
 # ---------------------------------------------------------------- clock tree
+set clustering {}
+if {$clock_cluster_size ne ""} {
+  set clustering [list -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter]
+}
 set_propagated_clock [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr $clock_ndr -repair_clock_nets
+  {*}$clustering -apply_ndr $clock_ndr -repair_clock_nets
 
 # ---------------------------------------------------------------- macro leaves
 # Leaf nets are found by walking the ungated tree from the clock port
@@ -92,6 +104,11 @@ foreach pair $macro_clocks {
   }
 }
 repair_clock_nets
+
+# ---------------------------------------------------------------- partition trunk
+if {[info exists partition_clock_driver]} {
+  drive_partition_clocks $partition_clocks
+}
 detailed_placement
 
 # ---------------------------------------------------------------- timing repair

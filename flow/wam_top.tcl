@@ -108,11 +108,22 @@ set repair_tns_percent 100
 set clock_layer            M7
 set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size     20
-set clock_cluster_diameter 40
+# No sink clustering: in the top's thin strip it put registers up to 220 um
+# apart under one leaf buffer, up to 95 ps after the rest at SS.
+set clock_cluster_size     {}
+set clock_cluster_diameter {}
 set clock_ndr              root_only
 set hold_margin            10
 set hold_buffer_percent    20
+set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
+                            */HB4xp67_ASAP7_75t_L}
+
+# Each partition's clock pin has a branch of its own from the clock port, and
+# delay buffers bring its flops to the top registers' mean arrival, averaged
+# over the corners listed.
+set partition_clock_driver  BUFx12_ASAP7_75t_L
+set partition_delay_buffer  BUFx4_ASAP7_75t_L
+set partition_clock_corners {SS FF}
 
 # ---------------------------------------------------------------- routing
 set bottom_layer          M2
@@ -121,6 +132,23 @@ set layer_adjustments     {{M2-M7 0.25}}
 set congestion_iterations 100
 set route_options         {}
 set route_iterations      64
+
+# ---------------------------------------------------------------- eco
+# As in the bank: 10 ps of setup and hold margin, clock drivers sized for
+# 55 ps at TT against the 60 ps limit, and every signal wire routed again.
+set eco_setup_margin        10
+set eco_hold_margin         10
+set eco_hold_buffer_percent 5
+set eco_clock_corner        TT
+set eco_clock_slew_limit    60
+set eco_clock_slew          55
+set eco_clock_rounds        3
+set eco_clock_sizes {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
+set eco_keep_wires          0
+set eco_route_iterations    64
 
 # ---------------------------------------------------------------- fill
 # The clock gates are RVT, so their rows need RVT fillers beside the LVT ones.
