@@ -77,6 +77,7 @@ PLACE_SECTIONS     := placement
 CTS_SECTIONS       := placement,clock_tree
 GRT_SECTIONS       := placement,clock_tree,routing
 ROUTE_SECTIONS     := routing
+ECO_SECTIONS       := placement,clock_tree,routing,eco
 FINAL_SECTIONS     := fill
 
 define level_rules
@@ -127,15 +128,16 @@ LAYOUT_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach master,64x28 64x21 64x256 256x32,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_$(master).lef)
 
 define layout_rules
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 cts-$(1):   $(BUILD)/$(1)/4_cts.odb
 grt-$(1):   $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
+eco-$(1):   $(BUILD)/$(1)/5_3_eco.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb
 gds-$(1):   $(BUILD)/$(1)/6_final.gds
 
 $(call stage_rule,$(1),4_cts,\
-  flow/cts.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
+  flow/cts.tcl flow/scripts/partition_clock.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
   $(BUILD)/$(1)/3_place.odb,$(CTS_SECTIONS),,odb,\
   $(call openroad_stage,$(1),cts,4_cts))
 
@@ -149,9 +151,14 @@ $(call stage_rule,$(1),5_2_route,\
   $(ROUTE_SECTIONS),,odb,\
   $(call openroad_stage,$(1),detail_route,5_2_route))
 
+$(call stage_rule,$(1),5_3_eco,\
+  flow/eco.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
+  $(BUILD)/$(1)/5_2_route.odb,$(ECO_SECTIONS),,odb,\
+  $(call openroad_stage,$(1),eco,5_3_eco))
+
 $(call stage_rule,$(1),6_final,\
   flow/final.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
-  $(BUILD)/$(1)/5_2_route.odb,$(FINAL_SECTIONS),,odb,\
+  $(BUILD)/$(1)/5_3_eco.odb,$(FINAL_SECTIONS),,odb,\
   $(call openroad_stage,$(1),final,6_final))
 
 # The GDS is streamed from the DEF with the kit's cells, the blocks' own GDS

@@ -97,6 +97,21 @@ foreach pair $macro_clocks {
   if {$best eq ""} {
     $iterm connect $root
     puts "macro clock: [[$iterm getInst] getName] stays on [$root getName]"
+  } elseif {[info exists macro_clock_buffer]} {
+    # An SRAM's clock pin carries as much load as 50 flops, so it gets a
+    # buffer of its own beside the pin, and the leaf sees one buffer input.
+    set macro [$iterm getInst]
+    set name [regsub -all {[^A-Za-z0-9_]} [$macro getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_clock_buffer]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block ${name}_clock]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $macro_net
+    $iterm connect $macro_net
+    puts [format "macro clock: %s on %s through its own buffer, %.1f um from the leaf buffer" \
+      [$macro getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   } else {
     $iterm connect $best
     puts [format "macro clock: %s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \

@@ -6,7 +6,7 @@ set corners {SS FF}
 source flow/scripts/read_views.tcl
 source flow/scripts/report.tcl
 source flow/$level.tcl
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 
 # ---------------------------------------------------------------- fill
 # Decaps first, then fillers, so that every row is filled and the taps stay.

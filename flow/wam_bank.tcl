@@ -64,6 +64,7 @@ set macro_grids [list \
 # ---------------------------------------------------------------- placement
 set unbuffered_ports   {}
 set mode_ports         {scan_en bist_mode}
+set scan_port_buffer   BUFx2_ASAP7_75t_L
 set place_density      0.68
 set place_options      {}
 set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
@@ -77,13 +78,16 @@ set repair_tns_percent 100
 # Leaves of 20 sinks over 40 um reached 132 ps of slew at TT, over the 60 ps
 # limit, so leaves are half as large. No clock net takes a double-width
 # rule: global routing dropped it again net by net, each time with a new
-# round of congestion repair, and stalled for over 20 minutes.
+# round of congestion repair, and stalled for over 20 minutes. A leaf that
+# also drove an SRAM's clock pin (25 fF) reached 66 ps at TT in run 11, so
+# each SRAM has a clock buffer of its own.
 set clock_layer            M5
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size     10
 set clock_cluster_diameter 20
 set clock_ndr              none
+set macro_clock_buffer     BUFx4_ASAP7_75t_L
 set hold_margin            10
 set hold_buffer_percent    20
 
@@ -96,6 +100,28 @@ set layer_adjustments     {{M2-M5 0.25}}
 set congestion_iterations 100
 set route_options         {}
 set route_iterations      20
+
+# ---------------------------------------------------------------- eco
+# Repair on the routed database runs on extracted parasitics, and only the
+# nets that it touches fall back to estimates, so it keeps 10 ps each way.
+# Clock slew is limited to 60 ps at TT, and clock drivers are sized for
+# 55 ps, since their nets are routed again after the resize. Leaves are
+# BUFx8, so a leaf can grow three sizes. The detailed router broke the
+# routed nets that it read back (over a million markers in its first
+# round), so every signal wire is routed again on its guides.
+set eco_setup_margin        10
+set eco_hold_margin         10
+set eco_hold_buffer_percent 5
+set eco_clock_corner        TT
+set eco_clock_slew_limit    60
+set eco_clock_slew          55
+set eco_clock_rounds        3
+set eco_clock_sizes {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
+set eco_keep_wires          0
+set eco_route_iterations    20
 
 # ---------------------------------------------------------------- fill
 # The clock gates are RVT, so their rows need RVT fillers beside the LVT ones.

@@ -113,8 +113,8 @@ set route_options         {-allow_congestion}
 set route_iterations      64
 
 # ---------------------------------------------------------------- eco
-# As in the bank: 10 ps of setup and hold margin, and clock drivers sized
-# for 55 ps at TT against the 60 ps limit.
+# As in the bank: 10 ps of setup and hold margin, clock drivers sized for
+# 55 ps at TT against the 60 ps limit, and every signal wire routed again.
 set eco_setup_margin        10
 set eco_hold_margin         10
 set eco_hold_buffer_percent 5
@@ -126,6 +126,7 @@ set eco_clock_sizes {
   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 }
+set eco_keep_wires          0
 set eco_route_iterations    64
 
 # ---------------------------------------------------------------- fill

@@ -44,6 +44,6 @@ set_input_delay  {*}$outside -max [expr {0.55 * $clock_period}] [get_ports feed_
 # Scan ports lead straight to the top's scan pins: 400 ps outside and 100 ps
 # of top wire each way, as for the router's SM ports.
 set_input_delay  {*}$outside -max [expr {0.50 * $clock_period}] [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {0.50 * $clock_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -max [expr {0.70 * $clock_period}] [all_outputs]
+set_output_delay {*}$outside -max [expr {0.50 * $clock_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [all_outputs]
