@@ -138,6 +138,9 @@ estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 unset_case_analysis [get_ports $mode_ports]
+if {[info exists hold_kept_nets]} {
+  set_dont_touch [get_nets $hold_kept_nets]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]

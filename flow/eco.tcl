@@ -226,6 +226,9 @@ set_propagated_clock [all_clocks]
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_case_analysis [get_ports $mode_ports]
+if {[info exists hold_kept_nets]} {
+  set_dont_touch [get_nets $hold_kept_nets]
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]

@@ -29,24 +29,29 @@ global_route -congestion_iterations $congestion_iterations {*}$route_options \
   -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
 
 # ---------------------------------------------------------------- repair
-# Each round of repair is legalized and the design routed again in full. An
-# incremental route after the repairs took over an hour on the crowded
-# router, where a full route with the same rounds takes under ten minutes.
+# Each round of repair is legalized and its moved nets routed again, with
+# the level's rounds of congestion repair. Left at the default, the router's
+# incremental route ran for over an hour.
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
 detailed_placement
-global_route -congestion_iterations $congestion_iterations {*}$route_options \
+global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options \
   -congestion_report_file $out_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 unset_case_analysis [get_ports $mode_ports]
+if {[info exists hold_kept_nets]} {
+  set_dont_touch [get_nets $hold_kept_nets]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]
 global_connect
+global_route -start_incremental
 detailed_placement
-global_route -congestion_iterations $congestion_iterations {*}$route_options \
+global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options \
   -congestion_report_file $out_dir/5_1_congestion_timing.rpt
 check_placement -verbose
 check_supplies

@@ -124,6 +124,12 @@ set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp6
 set partition_clock_driver  BUFx12_ASAP7_75t_L
 set partition_delay_buffer  BUFx4_ASAP7_75t_L
 set partition_clock_corners {SS FF}
+set partition_clock_lead    10
+
+# The SM ports lead straight to the router's pins. Hold buffers on them went
+# to the strip and the channels, and the detours overflowed M6 over the
+# router. The router's own budget covers their hold, so repair leaves them.
+set hold_kept_nets {sm*}
 
 # ---------------------------------------------------------------- routing
 set bottom_layer          M2

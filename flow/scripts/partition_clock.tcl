@@ -99,6 +99,10 @@ proc clock_pin_arrival {pin corner} {
   return [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2 * 1e12}]
 }
 
+# The partitions' flops are clocked partition_clock_lead ahead of the top's
+# registers, so that an SM input, which reaches the router straight from its
+# port, meets the router's hold budget without buffers at the top.
+
 # ---------------------------------------------------------------- delay chain
 proc insert_delay {loads cell name location} {
   set pins [lmap iterm $loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
@@ -196,6 +200,7 @@ proc add_clock_buffer {master name input x y} {
 # as the port allows, and the others wait in their own delay chains.
 proc drive_partition_clocks {pins} {
   global partition_clock_driver partition_delay_buffer partition_clock_corners corners
+  global partition_clock_lead
   set block [ord::get_db_block]
   set dbu   [expr {double([$block getDbUnitsPerMicron])}]
   set core  [$block getCoreArea]
@@ -245,8 +250,8 @@ proc drive_partition_clocks {pins} {
     set latest [expr {max($latest, [partition_flop_arrival $iterm $partition_clock_corners])}]
   }
   set step [delay_to_target $register_roots [list register_mean_arrival $partition_clock_corners] \
-    $latest $partition_delay_buffer clk_registers $root_location 0.0]
-  set target [register_mean_arrival $partition_clock_corners]
+    [expr {$latest + $partition_clock_lead}] $partition_delay_buffer clk_registers $root_location 0.0]
+  set target [expr {[register_mean_arrival $partition_clock_corners] - $partition_clock_lead}]
   foreach {iterm input location} $drivers {
     delay_to_target [list $input] [list partition_flop_arrival $iterm $partition_clock_corners] \
       $target $partition_delay_buffer clk_[[$iterm getInst] getName] $location $step
