@@ -14,17 +14,21 @@ LEVELS     := wam_bank wam_router wam_top
 PARTITIONS := wam_bank wam_router
 
 # ---------------------------------------------------------------- tools
-# Every OpenROAD run takes four threads on cores of its own, so that the two
-# partitions can run side by side.
-THREADS          := 4
-CORES_wam_bank   := 4-7
-CORES_wam_router := 8-11
-CORES_wam_top    := 4-7
+# Every OpenROAD run takes cores of its own, so that the two partitions can
+# run side by side. The router's stages from the clock tree on take eight
+# threads, since its detailed route is the longest run. A run repeats
+# exactly only at the same thread count.
+THREADS_wam_bank   := 4
+THREADS_wam_router := 8
+THREADS_wam_top    := 4
+CORES_wam_bank     := 4-7
+CORES_wam_router   := 0-3,8-11
+CORES_wam_top      := 4-7
 
 RUN      := flow/scripts/run.sh
 STAMP    := flow/scripts/stamp.sh
 YOSYS    := yosys -c
-OPENROAD  = taskset -c $(CORES_$(1)) openroad -threads $(THREADS) -no_init -no_splash -exit
+OPENROAD  = taskset -c $(CORES_$(1)) openroad -threads $(THREADS_$(1)) -no_init -no_splash -exit
 
 # ---------------------------------------------------------------- sources
 include flow/wam_bank.mk flow/wam_router.mk flow/wam_top.mk

@@ -9,6 +9,14 @@ source flow/$level.tcl
 read_db $out_dir/5_2_route.odb
 set block [ord::get_db_block]
 
+# A level whose repair would cost a full detailed route of its own passes
+# its routed database on unchanged.
+if {[info exists eco_pass] && $eco_pass} {
+  puts "eco: passed on unchanged, as the level's settings ask"
+  write_db $out_dir/5_3_eco.odb
+  exit
+}
+
 # ---------------------------------------------------------------- constraints
 set ::clock_tree_built 1
 stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}

@@ -29,14 +29,18 @@ global_route -congestion_iterations $congestion_iterations {*}$route_options \
   -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
 
 # ---------------------------------------------------------------- repair
-# Each round of repair is legalized and its moved nets routed again, with
-# the level's rounds of congestion repair. Left at the default, the router's
-# incremental route ran for over an hour.
+# Each round of repair is legalized and its moved nets routed again. A level
+# may limit the incremental route's rounds of congestion repair: at the
+# tool's default the router's ran for over an hour, while the bank's took a
+# few minutes, and with 100 rounds the bank's ran for half an hour.
+if {![info exists incremental_route_options]} {
+  set incremental_route_options {}
+}
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options \
+global_route -end_incremental {*}$incremental_route_options \
   -congestion_report_file $out_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -51,7 +55,7 @@ set_propagated_clock [all_clocks]
 global_connect
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_iterations $congestion_iterations {*}$route_options \
+global_route -end_incremental {*}$incremental_route_options \
   -congestion_report_file $out_dir/5_1_congestion_timing.rpt
 check_placement -verbose
 check_supplies

@@ -110,9 +110,13 @@ set top_layer             M5
 set layer_adjustments     {{M2 0.25} {M3-M5 0.15}}
 set congestion_iterations 10
 set route_options         {-allow_congestion}
+set incremental_route_options {-congestion_iterations 10 -allow_congestion}
 set route_iterations      64
 
 # ---------------------------------------------------------------- eco
+# The stage routes every signal wire again, which on the router costs as
+# much as its detailed route, so the router's routed database passes on.
+set eco_pass                1
 # As in the bank: 10 ps of setup and hold margin, clock drivers sized for
 # 55 ps at TT against the 60 ps limit, and every signal wire routed again.
 set eco_setup_margin        10

@@ -106,10 +106,53 @@ router dropped the rule net by net, each time with a new round of congestion
 repair, and had not finished after 50 minutes. No clock net takes the rule
 now.
 
-5 Open
-======
+5 Run 14: hold repair and scan order
+====================================
 
-The queues' cluster is the cause, and the next step is in the RTL or the
-floorplan: feeds grouped so that each side's queues can be placed by their
-banks, or a router that takes more of the die. Whether the detailed router
-clears the remaining overflow is shown in the run table.
+Run 12's clock tree stage added about 21,000 cells (63,793 to 85,854, 61.2%
+utilization). A scratch session on its placement showed why: 9,313
+endpoints missed hold at FF by up to 58.9 ps, 2,152 of them shift paths from
+one queue's entry register to another queue's, chained by location across
+different clock gates, and most of the rest SM and tap inputs into the
+gated input registers. Leaves of 10 sinks over 20 um in place of 20 over 40
+did not change the count (5,648 against 5,588 before repair), and
+``-balance_levels`` changed nothing.
+
+The fix has two parts. Scan chains now run through the flops of one clock
+net at a time (``scan_by_clock_net``), so that a shift path stays inside one
+branch of the tree, and hold repair may use the kit's hold buffers
+(HB1xp67 to HB4xp67). On run 12's tree the hold buffers alone took the
+repair from +15.1% to +10.1% of cell area. Each scan input also gets its port
+buffer in placement now. Run 14 rebuilt the router from synthesis on the RTL
+with the B2 change:
+
+.. code-block:: text
+
+   3_place.log   worst slack max 3.6
+                 utilization 52.1% (target 52%): 64741 cells of 9539.0 um2
+   4_cts.log     [INFO RSZ-0046] Found 4168 endpoints with hold violations.
+                 [INFO RSZ-0032] Inserted 4156 hold buffers.
+                 worst slack max -28.0   tns max -41.4   worst slack min 8.6
+                 utilization 56.7% (target 52%): 71260 cells of 10374.8 um2
+   5_1_grt.log   M2 81.05%  M3 79.75%  M4 72.06%  M5 51.21%   Total overflow 3115
+
+The table below compares the clock tree stage and the first global route
+of runs 12 and 14.
+
+======================  ==============  ==============
+Figure                  Run 12          Run 14
+======================  ==============  ==============
+Cells after the tree    85,854          71,260
+Utilization             61.2%           56.7%
+Hold endpoints          9,313           4,168
+Global route overflow   18,721          3,115
+======================  ==============  ==============
+
+The overflow left after ten rounds lies over the directory, where M2 and M4
+have no tracks (about 800), and in small amounts across the upper middle of
+the router (about 1,900). The north corners, where run 12's hold buffers had
+gathered, are clear.
+
+An incremental global route after repair ran for over an hour in run 12 and
+again here, at the tool's default rounds. The stage now gives the
+incremental routes the level's rounds and options.

@@ -48,11 +48,51 @@ thousand. A first rehearsal on the router's earlier view, whose tree reached
 407 ps, failed the same way with the SM inputs at the router's pins missing
 hold by up to 104 ps.
 
-3 Open
-======
+3 Run 15: the top's own tree
+============================
 
-The top needs its own tree built as a balanced register tree first, with the
-partitions' clock pins driven from a branch whose delay matches their
-insertion delay, rather than the stock macro balancing. This is the next step
-for the top. The top in build/wam_top has not been rebuilt on the current
-floorplan.
+The top's flow ran again in a scratch build (build/scratch/top2), on the
+bank's views of run 11 and the router's views written from its clock-tree
+database of run 14 with placement parasitics. The clock-tree stage now builds
+the register tree without sink clustering, with the partitions' clock pins
+off the net, and then gives each partition a branch of its own
+(flow/scripts/partition_clock.tcl, specification section 5.1). The first
+pass balanced every partition's flops to the registers' mean:
+
+.. code-block:: text
+
+   partition clock: clk_registers 4 delay buffers, 308.7 ps against 314.1 ps
+   partition clock: clk_u_router 0 delay buffers, 314.1 ps against 308.7 ps
+   [INFO RSZ-0032] Inserted 1052 hold buffers.
+   worst slack max 99.1   tns max 0.0   worst slack min 10.0
+
+Global routing then did not converge: 38 of 100 rounds took 40 minutes, and a
+probe with five rounds left 16,233 overflows, 9,786 of them on M6 over the
+router's west and east edges. Hold repair had put about 420 buffers on SM
+inputs, which lead straight from the top's north edge to the router, and
+placed them in the strip and the channels. Their detours crossed the router on
+M6. The bank2 and bank3 feeds also jog 4 to 10 um in the east channel, since
+the router's east pins start at 46 um, above the directory, and the bank's at
+36 um.
+
+The SM nets are now kept out of hold repair at the top, since the router's own
+budget covers them, and the partitions are clocked 10 ps ahead of the top's
+registers (``partition_clock_lead``), which the SM inputs' hold needs. The
+second pass:
+
+.. code-block:: text
+
+   4_cts.log     [INFO RSZ-0032] Inserted 643 hold buffers.
+                 worst slack max 100.3   tns max 0.0   worst slack min 9.9
+   5_1_grt.log   Total overflow 0
+                 worst slack max 28.1   tns max 0.0   worst slack min 8.0
+
+The table below compares the two passes.
+
+=====================  =============  =============
+Figure                 First pass     Second pass
+=====================  =============  =============
+Hold buffers (tree)    1,052          643
+Global route overflow  16,233 (5)     0
+Setup after routing    ---            +28.1 ps
+=====================  =============  =============

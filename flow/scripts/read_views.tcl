@@ -6,7 +6,6 @@ source flow/kit.tcl
 
 set level   $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
-set_thread_count 4
 
 # Stages from the clock tree on load the corners that they name, the first
 # of which serves setup and the rest hold. Placement reads one corner alone
