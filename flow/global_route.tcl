@@ -31,8 +31,8 @@ global_route -congestion_iterations $congestion_iterations {*}$route_options \
 # ---------------------------------------------------------------- repair
 # Each round of repair is legalized and its moved nets routed again. A level
 # may limit the incremental route's rounds of congestion repair: at the
-# tool's default the router's ran for over an hour, while the bank's took a
-# few minutes, and with 100 rounds the bank's ran for half an hour.
+# tool's default the router's ran for over an hour, and the bank's, with no
+# overflow left by the first route, ran for half an hour.
 if {![info exists incremental_route_options]} {
   set incremental_route_options {}
 }

@@ -99,6 +99,7 @@ set top_layer             M5
 set layer_adjustments     {{M2-M5 0.25}}
 set congestion_iterations 100
 set route_options         {}
+set incremental_route_options {-congestion_iterations 10 -allow_congestion}
 set route_iterations      20
 
 # ---------------------------------------------------------------- eco

@@ -137,6 +137,7 @@ set top_layer             M7
 set layer_adjustments     {{M2-M7 0.25}}
 set congestion_iterations 100
 set route_options         {}
+set incremental_route_options {-congestion_iterations 20 -allow_congestion}
 set route_iterations      64
 
 # ---------------------------------------------------------------- eco

@@ -100,9 +100,32 @@ failed four, each listed in signoff/pending:
    fail slew/func/SS: 9 pins over; worst _29914_/A 0.3415 ns (at most 0.32)
    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
 
-4 Open
-======
+4 ECO trials on run 11
+======================
 
-The four markers and the last setup misses are the work of an ECO stage on
-the routed database, which the flow does not have yet. The clock slew needs
-smaller leaves or stronger leaf buffers once more.
+The ECO stage (flow/eco.tcl) was first tried on copies of run 11's routed
+database in a scratch build (build/eco_bank). Two runs that kept the
+untouched nets' wires and rerouted 196 nets failed: the detailed router read
+the kept wires back with zero-length segments and broken connections on nets
+that the ECO never touched, reported about a million markers in its first
+round and crashed (signal 11). The stage therefore removes every signal wire
+and routes again on the guides. That run (40 minutes) gave:
+
+.. code-block:: text
+
+   setup at SS     -14.2 ps before, +2.9 ps after (final stage's report)
+   hold at FF      +2.1 ps (sign-off) before, -1.9 ps after
+   slew at SS      9 pins over 320 ps before, none after
+   clock slew TT   65.9 ps before, 88.7 ps after (11 pins over 60 ps)
+   markers         4 before, 1 after (M3 spacing, _01781_ against VDD)
+   scan_in[0]      port buffer added
+
+Sign-off was not run on the copy. The rerouted leaf that drives u_tag0's
+clock pin rose from 1,341 to 1,864 ohm, so no driver size mended its slew.
+That leaf drove ten flops and the SRAM's 25 fF clock pin.
+
+The same trials found that the bank's SDC set the 0.70 ns output budget after
+the 0.50 ns one for ``scan_out``, so the flow had timed scan_out[7] against
+0.70 ns while sign-off holds it to 0.50 ns. The SDC now sets the scan budget
+last, and each SRAM's clock pin gets a buffer of its own in the clock tree
+stage.
