@@ -219,7 +219,7 @@ foreach port [all_inputs -no_clocks] {
   }
   if {$logic} {
     insert_buffer -buffer_cell [lindex $buffer_cell 0] -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_buffer
+      -buffer_name port_buffer -net_name port_buffered
     puts "port buffer on $name"
   }
 }

@@ -103,6 +103,9 @@ set incremental_route_options {-congestion_iterations 10 -allow_congestion}
 set route_iterations      20
 
 # ---------------------------------------------------------------- eco
+# The stage routes every signal wire again (40 minutes on the bank, see the
+# run record of the ECO trials). It is passed over until a run needs it.
+set eco_pass                1
 # Repair on the routed database runs on extracted parasitics, and only the
 # nets that it touches fall back to estimates, so it keeps 10 ps each way.
 # Clock slew is limited to 60 ps at TT, and clock drivers are sized for

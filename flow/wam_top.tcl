@@ -141,6 +141,9 @@ set incremental_route_options {-congestion_iterations 20 -allow_congestion}
 set route_iterations      64
 
 # ---------------------------------------------------------------- eco
+# The stage routes every signal wire again, as long as the detailed route
+# itself. It is passed over until a run needs it.
+set eco_pass                1
 # As in the bank: 10 ps of setup and hold margin, clock drivers sized for
 # 55 ps at TT against the 60 ps limit, and every signal wire routed again.
 set eco_setup_margin        10

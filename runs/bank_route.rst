@@ -129,3 +129,32 @@ the 0.50 ns one for ``scan_out``, so the flow had timed scan_out[7] against
 0.70 ns while sign-off holds it to 0.50 ns. The SDC now sets the scan budget
 last, and each SRAM's clock pin gets a buffer of its own in the clock tree
 stage.
+
+5 Run 16: the bank with SRAM clock buffers and the scan budget
+==============================================================
+
+The bank was built again from global placement with three changes: the
+scan output budget of 0.50 ns in the flow's SDC, a BUFx4 at each SRAM's clock
+pin, and a port buffer on the chain's scan input. The figures below come from
+the stages' reports (build/wam_bank/*.log).
+
+The table below sets each stage against run 11.
+
+===============  ==================  ==================
+Stage            Run 11 (WNS, hold)  Run 16 (WNS, hold)
+===============  ==================  ==================
+placement        +23.5 ps            +23.5 ps
+clock tree       -2.7, +1.7 ps       -2.1, +9.4 ps
+global route     -1.8, +1.8 ps       -7.7, +4.1 ps
+routed (flow)    -14.2, +4.4 ps      -8.6, +7.1 ps
+markers          4                   396
+===============  ==================  ==================
+
+Detailed routing did not converge this time. After 20 rounds 396 markers
+were left (end-of-line keep-outs, shorts and spacing on M2 to M4), every one
+of them within x = 50 to 70 um and y = 20 to 40 um. That is the corner where
+the clock, reset, tick, scan and BIST pins stand on the east edge (4 to 30 um)
+and where the scan output paths, now timed against 0.50 ns, gained their
+repair buffers. The ECO stage passes the database on, since its full reroute
+costs another 40 minutes. The next step is to spread those pins over more of
+the edge and keep a margin of free sites beside them.

@@ -156,3 +156,62 @@ gathered, are clear.
 An incremental global route after repair ran for over an hour in run 12 and
 again here, at the tool's default rounds. The stage now gives the
 incremental routes the level's rounds and options.
+
+Run 14 went on to global routing and then to detailed routing with eight
+threads:
+
+.. code-block:: text
+
+   5_1_grt.log   [INFO RSZ-0094] Found 696 endpoints with setup violations.
+                 worst slack max -157.4   tns max -34678.1   worst slack min 8.6
+                 utilization 58.9% (target 52%): 74898 cells of 10781.7 um2
+   5_2_route     [INFO DRT-0199]   Number of violations = 164899.   (round 0, 18 minutes)
+                     Completing 60% with 148983 violations.        (round 1)
+
+The first round's violations lay on every layer from M2 to M4 (35,172
+end-of-line keep-outs and 20,497 shorts on M2 alone), on 980 mm of wire, so
+the detailed router was stopped in its second round. The worst setup path at
+global route passes an OR3x1 that takes 395 ps on a detoured wire. Timing
+repair at global route took 58 minutes and left 427 endpoints failing.
+
+6 Run 18: a wider router
+========================
+
+To see how much area buys, the router was placed on a die 170.046 um wide in
+place of 148.446 um (a scratch clone, build/scratch/rwide), which puts the
+placed utilization at 45.4% against the target of 52%. Its first global route,
+with the same ten rounds, gave:
+
+.. code-block:: text
+
+   3_place.log   worst slack max 9.6      utilization 45.4%
+   4_cts.log     worst slack max -80.2    tns max -817.8   worst slack min 8.1
+   5_1_grt.log   M2 77.37%  M3 74.97%  M4 67.23%  M5 45.20%   Total overflow 1061
+
+The table below sets it against run 14.
+
+======================  ==============  ==============
+Figure                  Run 14          Run 18
+======================  ==============  ==============
+Die width               148.446 um      170.046 um
+Placed utilization      52.1%           45.4%
+Setup after the tree    -28.0 ps        -80.2 ps
+Routing use (GR)        71.3%           66.5%
+Overflow (ten rounds)   3,115           1,061
+======================  ==============  ==============
+
+Fifteen percent more area took five points off the routing use and left a
+third of the overflow, at the cost of longer wires and slower paths. Neither
+die routes cleanly at this size of crossbar.
+
+7 Open
+======
+
+The router is not routed. Its wiring (about 1.0 m at 72,000 cells on four
+layers) is the limit, and the next step is to cut it at the source: the 20
+source-and-bank queues of 318 bits and their 5:1 feed selects, which the
+placer gathers into one cluster, and the long data paths that cross the
+router. A structured placement of each bank's queues by its feed pins, or a
+queue organisation that carries each event once across the router, are the
+candidates, and either needs the review that the architecture's changes get.
+Run 18 was stopped after its first global route.

@@ -31,6 +31,11 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 11    wam_bank      routed           -0.014      -0.020     25,786      53.4%   bank_route
 12    wam_router    global route     -0.036      -0.220     85,854      51.6%   router_congestion
 13    wam_top       clock tree       +0.137      0.000      10,482      ---     top_rehearsal
+14    wam_router    global route     -0.157      -34.678    74,898      52.1%   router_congestion
+15    wam_top       routed           +0.028      0.000      11,710      ---     top_rehearsal
+16    wam_bank      routed           -0.009      -0.019     26,046      53.4%   bank_route
+17    wam_top       routed           +0.082      0.000      11,740      ---     top_rehearsal
+18    wam_router    global route     -0.080      -0.818     72,333      45.4%   router_congestion
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -46,9 +51,20 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 11    +0.002         0                    4            OPEN: routing, slack, clocks, electrical
 12    -0.002         18,721 (10 rounds)   ---          ---
 13    -0.094         ---                  ---          ---
+14    +0.009         3,115 (10 rounds)    148,983      --- (detailed route stopped in round 1)
+15    +0.008         0                    0            --- (scratch build on early router views)
+16    +0.005         0                    396          OPEN: routing, drc, lvs, slack, clocks, electrical
+17    -0.004         0                    0            --- (final report of the flow; sign-off not run)
+18    +0.008         1,061 (10 rounds)    ---          --- (stopped after global route)
 ====  =============  ===================  ===========  ============================================
 
-Run 11's WNS and TNS are sign-off's; its utilization is the placed figure.
+The WNS and TNS of runs 11 and 16 are sign-off's; their utilization is the
+placed figure.
+Runs 14 and 18 give WNS, TNS and cells after the clock tree (run 14 at global
+route) and the placed utilization. Run 15's figures are at global route.
+Runs 15 and 17 rest on router views written with placement parasitics from
+its clock-tree (15) or global-route (17) database, since the router is not
+routed.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

@@ -96,3 +96,30 @@ Hold buffers (tree)    1,052          643
 Global route overflow  16,233 (5)     0
 Setup after routing    ---            +28.1 ps
 =====================  =============  =============
+
+4 Run 17: the top in the project build
+======================================
+
+The top was then built in build/wam_top from synthesis to fill and
+extraction, on the bank's views of run 11 and router views written with
+placement parasitics from run 14's global-route database (the router's netlist
+is final there, but it is not routed). Its figures therefore are estimates.
+
+.. code-block:: text
+
+   3_place.log     worst slack max 109.6   utilization 5.7%: 10457 cells
+   4_cts.log       partition clock: clk_u_router 0 delay buffers, 314.2 ps against 317.9 ps
+                   [INFO RSZ-0032] Inserted 645 hold buffers.
+                   worst slack max 101.2   worst slack min 10.0
+   5_1_grt.log     Total overflow 0   worst slack max 40.7   worst slack min 6.0
+   5_2_route.log   detailed route: 0 violations left   (2,038 s)
+   6_final.log     worst slack max 82.1   worst slack min -3.8   tns min -9.1
+                   5 pins over the 320 ps slew limit, worst 355.5 ps
+
+The final report read 408 warnings that the extracted parasitics named pins
+that do not exist (STA-1652): insert_buffer had given the delay chain's
+buffers and nets the same names (clk_registers_delay4647), so the SPEF's
+nodes of those nets read as pins of the buffers. Those clock nets were timed
+without their wires, and the hold figure rests on that. The chain's nets are
+now named apart (``*_delayed``), and a second build was started. The top's
+GDS waits for the router's.

@@ -111,7 +111,7 @@ proc insert_delay {loads cell name location} {
     set net [list -net [[[lindex $loads 0] getNet] getName]]
   }
   insert_buffer -buffer_cell $cell {*}$net -load_pins $pins -location $location \
-    -buffer_name ${name}_delay -net_name ${name}_delay
+    -buffer_name ${name}_delay -net_name ${name}_delayed
   estimate_parasitics -placement
 }
 

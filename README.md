@@ -11,23 +11,29 @@ each), one router and park-controller partition (wam_router, with its 256x32 war
 directory) and the top (wam_top), which holds the L2 channel registers, the
 AHB-Lite register slave and the memory BIST controller.
 
-![wam_top after placement](runs/wam_top_placed.png)
+![wam_top after detailed routing](runs/wam_top_routed.png)
 
-The picture shows wam_top after placement in the rehearsal of run 13 (made by
+The picture shows wam_top after detailed routing in run 17 (made by
 scripts/layout_boxes.tcl and scripts/layout_picture.py): the four banks and the
-router as partitions in one row (blue), and the L2 channel registers and the
-top's own logic in the strip along the south edge.
+router as partitions in one row (blue), and the L2 channel registers, the
+top's own logic and its hold buffers in the strip along the south edge.
 
-**Status: not signed off.** The bank is routed to GDS, and `signoff` gives it
-SIGNOFF OPEN (run 11): 23 checks pass, among them drc, lvs, equiv, gatesim, ir
-and mutants, and the misses in routing, slack, clocks and electrical are
-listed in signoff/pending. The router is placed and
-its clock tree built, but its crossbar overflows global routing, and its
-detailed routing has not finished. The top is not routed: a rehearsal of its
-flow on the partitions' earlier views placed it, and its clock tree then ran
-out of hold buffers (runs 12 and 13). The RTL is frozen at commit 3533503, after the router change for BIST entry
-under continuous snoop traffic (design review B2); later RTL changes need a reason
-from a report, a review or a failing test.
+**Status: not signed off.** The bank is routed to GDS and `signoff` gives it SIGNOFF OPEN (run
+16): 22 checks pass, among them equiv, gatesim, ir, power, bench, coverage and
+mutants, and the misses in routing, drc, lvs, slack, clocks and electrical are
+listed in signoff/pending. Its detailed routing left 396 markers in the one
+corner where its clock, scan and BIST pins stand. The router is
+placed, its clock tree built and globally routed (run 14), but its detailed
+routing does not converge: 164,899 violations in the first round on M2 to M4,
+with 3,115 overflows left by global routing and a setup WNS of -157 ps. The
+router's wiring on four layers is the open problem (runs/router_congestion.rst).
+The top is routed with no violation (run 17), on the bank's views of run 11
+and router views written from the router's global-route database, so its
+timing is an estimate and its GDS waits for the router's. Flat timing and BIST
+on the routed netlists wait for the routed router. The RTL is frozen at commit
+3533503, after the router change for BIST entry under continuous snoop traffic
+(design review B2); later RTL changes need a reason from a report, a review or
+a failing test.
 
 ## Targets and results
 
@@ -37,29 +43,29 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Placed WNS at SS, bank | >= -0.050 ns | +0.024 ns | run 11 | met |
-| Placed WNS at SS, router | >= -0.050 ns | +0.011 ns | run 12 | met |
-| Placed WNS at SS, top own logic | >= -0.050 ns | +0.139 ns (rehearsal on earlier partition views) | run 13 | met in a scratch build |
-| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup -14.2 ps (scan_out[7]), hold +2.1 ps | run 11 | open: signoff/pending |
+| Placed WNS at SS, bank | >= -0.050 ns | +0.024 ns | run 16 | met |
+| Placed WNS at SS, router | >= -0.050 ns | +0.004 ns | run 14 | met |
+| Placed WNS at SS, top own logic | >= -0.050 ns | +0.110 ns (on router views from its global-route database) | run 17 | met |
+| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup -9.0 ps (4 of 8,304 endpoints, feed_set into a collar's write enable), hold +4.7 ps | run 16 | open: signoff/pending |
 | Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 28/30 and 20/20 | `make ci` | met |
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
-| BIST cycles | < 10,000 | 2,685 (RTL), 2,690 (placed netlists of all levels) | top bench, +test=bist; `make bist-netlist` | met |
-| Utilization, banks | 54% | 53.4% placed | run 11 | met |
-| Utilization, router | 52% | 51.6% placed | run 12 | met |
-| Outline | 3:1 | 466.56 x 155.52 um (3.00:1) | floorplan settings | met at floorplan |
-| Plain top channels | <= 12 um | 11.27 um | floorplan settings | met at floorplan |
-| Scan chains | <= 700 flops, 600 planned | bank 487, router 564 (placed, runs 11 and 12); top 564 on its earlier placement | `make scan-order` | met |
-| Scan shift | every chain shifts | bank and router pass on their placed databases; top passed on its earlier placement | `make scan` | met at placement |
-| SLVT share | <= 25% of cells | 0% | `make targets` | met |
-| Macro paths | +60 ps setup slack | bank +290 ps, router +394 ps at placement | `make targets` | met at placement |
+| BIST cycles | < 10,000 | 2,680 (RTL, fault-free run with parked warps); 2,668 under full snoop load; 2,690 on the placed netlists of all levels (before the B2 change) | top bench, +test=bist; `make bist-netlist` | met in RTL simulation |
+| Utilization, banks | 54% | 53.4% placed | run 16 | met |
+| Utilization, router | 52% | 52.1% placed | run 14 | met |
+| Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
+| Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make targets`, run 17 | met at placement |
+| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make scan-order`, placed databases of runs 14, 16 and 17 | met |
+| Scan shift | every chain shifts | bank, router and top pass (top 58 chains, 596 shift cycles) | `make scan`, placed databases of runs 14, 16 and 17 | met at placement |
+| SLVT share | <= 25% of cells | 0% at every level | `make targets`, runs 14, 16 and 17 | met |
+| Macro paths | +60 ps setup slack | bank +290 ps, router +419 ps at placement | `make targets`, runs 14 and 16 | met at placement |
 | Cells, all levels | about 123,000 | 140,259 at synthesis, WAYS = 4 | run 1 | open: see runs/first_synthesis.rst |
-| Static IR drop | 1% a partition, 2% top | bank 0.92% (1.92% in run 10) | run 11 | bank met |
-| DRC, LVS | no marker | bank: drc and lvs pass; 4 router spacing markers on M3 | run 11 | open: signoff/pending |
-| Clock slew at registers, TT | <= 60 ps | bank 65.9 ps on 15 of 3,889 pins (132 ps in run 10) | run 11 | open: signoff/pending |
-| Flat timing across both levels | budgets met | not run on routed views | --- | open |
+| Static IR drop | 1% a partition, 2% top | bank 0.92% (6.4 mV) | run 16 | bank met |
+| DRC, LVS | no marker | bank: 61 DRC markers and 45 shorts, all in one corner of 5 x 10 um (4 markers in run 11); top: 0 routing markers | runs 16 and 17 | open: signoff/pending |
+| Clock slew at registers, TT | <= 60 ps | bank 66.8 ps on 1 of 3,889 pins (15 pins in run 11) | run 16 | open: signoff/pending |
+| Flat timing across both levels | budgets met | not run: the router is not routed | --- | open |
 
 ## Layout of the repository
 
@@ -94,7 +100,7 @@ Debian's rumur.
 | `make place` | Synthesis, floorplan, power grid and placement of every level |
 | `make layout` | Every level to GDS: clock tree, global and detailed routing, fill, extraction and the GDS |
 | `make views-wam_bank`, `make views-wam_router` | A partition's abstract and its timing views, one corner a session |
-| `make synth-wam_bank`, `make cts-wam_router`, `make gds-wam_top`, ... | One stage of one level |
+| `make synth-wam_bank`, `make cts-wam_router`, `make eco-wam_bank`, `make gds-wam_top`, ... | One stage of one level; the ECO stage repairs the routed database and routes it again, or passes it on where the level's settings ask |
 | `make signoff` | Every level to GDS, `signoff` on each, then the own checks on the routed databases |
 | `make scan`, `make scan-order`, `make targets` | Scan shift simulation, scan chain order files and the own target checks (SCAN_STAGE picks the database) |
 | `make scan-selftest` | The own scan and target checks on their bad inputs, which must fail |
