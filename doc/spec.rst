@@ -252,7 +252,9 @@ buffers (BUFx12 at the root, BUFx4 to BUFx12 below) and clock wires estimated
 on M5. The SRAMs' clock pins are taken off the net while the tree is built and
 then joined to the leaf net of the nearest buffer of the ungated tree, so that
 the macros are clocked with the flops around them rather than on an early tree
-of their own. The leaves hold at most 10 sinks within 20 um, to keep the clock
+of their own. In the bank each SRAM's clock pin (25 fF) hangs on that leaf
+through a BUFx4 of its own, since the pin alone took a leaf over the slew
+limit. The leaves hold at most 10 sinks within 20 um, to keep the clock
 slew at the registers under 60 ps at TT. No clock net takes a wider routing
 rule, because global routing then dropped the rule net by net, each time with a
 new round of congestion repair, and stalled.
