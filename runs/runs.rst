@@ -34,7 +34,7 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 14    wam_router    global route     -0.157      -34.678    74,898      52.1%   router_congestion
 15    wam_top       routed           +0.028      0.000      11,710      ---     top_rehearsal
 16    wam_bank      routed           -0.009      -0.019     26,046      53.4%   bank_route
-17    wam_top       routed           +0.082      0.000      11,740      ---     top_rehearsal
+17    wam_top       routed           +0.076      0.000      11,740      ---     top_rehearsal
 18    wam_router    global route     -0.080      -0.818     72,333      45.4%   router_congestion
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 

@@ -105,6 +105,14 @@ extraction, on the bank's views of run 11 and router views written with
 placement parasitics from run 14's global-route database (the router's netlist
 is final there, but it is not routed). Its figures therefore are estimates.
 
+A first build's final report read 408 warnings that the extracted parasitics
+named pins that do not exist (STA-1652): insert_buffer had given the delay
+chain's buffers and nets the same names (clk_registers_delay4647), so the
+SPEF's nodes of those nets read as pins of the buffers, and those clock nets
+were timed without their wires (setup +82.1 ps, hold -3.8 ps). The chain's
+nets are now named apart (``*_delayed``), and the build was repeated from the
+clock tree:
+
 .. code-block:: text
 
    3_place.log     worst slack max 109.6   utilization 5.7%: 10457 cells
@@ -112,14 +120,10 @@ is final there, but it is not routed). Its figures therefore are estimates.
                    [INFO RSZ-0032] Inserted 645 hold buffers.
                    worst slack max 101.2   worst slack min 10.0
    5_1_grt.log     Total overflow 0   worst slack max 40.7   worst slack min 6.0
-   5_2_route.log   detailed route: 0 violations left   (2,038 s)
-   6_final.log     worst slack max 82.1   worst slack min -3.8   tns min -9.1
+   5_2_route.log   detailed route: 0 violations left   (1,648 s)
+   6_final.log     worst slack max 75.6   worst slack min -4.4   tns min -13.6
                    5 pins over the 320 ps slew limit, worst 355.5 ps
 
-The final report read 408 warnings that the extracted parasitics named pins
-that do not exist (STA-1652): insert_buffer had given the delay chain's
-buffers and nets the same names (clk_registers_delay4647), so the SPEF's
-nodes of those nets read as pins of the buffers. Those clock nets were timed
-without their wires, and the hold figure rests on that. The chain's nets are
-now named apart (``*_delayed``), and a second build was started. The top's
+No STA-1652 warning is left. Hold misses by 4.4 ps at FF after extraction,
+and five pins break the slew limit. Sign-off was not run on the top, and its
 GDS waits for the router's.

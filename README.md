@@ -29,7 +29,8 @@ with 3,115 overflows left by global routing and a setup WNS of -157 ps. The
 router's wiring on four layers is the open problem (runs/router_congestion.rst).
 The top is routed with no violation (run 17), on the bank's views of run 11
 and router views written from the router's global-route database, so its
-timing is an estimate and its GDS waits for the router's. Flat timing and BIST
+timing is an estimate (setup +75.6 ps, hold -4.4 ps at FF in the flow's final
+report); sign-off was not run on it, and its GDS waits for the router's. Flat timing and BIST
 on the routed netlists wait for the routed router. The RTL is frozen at commit
 3533503, after the router change for BIST entry under continuous snoop traffic
 (design review B2); later RTL changes need a reason from a report, a review or
