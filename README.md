@@ -53,7 +53,7 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
-| BIST cycles | < 10,000 | 2,680 (RTL, fault-free run with parked warps); 2,668 under full snoop load; 2,690 on the placed netlists of all levels (before the B2 change) | top bench, +test=bist; `make bist-netlist` | met in RTL simulation |
+| BIST cycles | < 10,000 | 2,680 in RTL and on the placed netlists of all levels (runs 14, 16 and 17); 2,668 under full snoop load in RTL; routed netlists not run, the router is not routed | top bench, +test=bist; `make GATE_STAGE=3_place bist-netlist` | met at placement |
 | Utilization, banks | 54% | 53.4% placed | run 16 | met |
 | Utilization, router | 52% | 52.1% placed | run 14 | met |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
