@@ -91,6 +91,12 @@ set macro_clock_buffer     BUFx4_ASAP7_75t_L
 set hold_margin            10
 set hold_buffer_percent    20
 
+# Run 16 ended with 2,535 BUFx2 hold buffers, 461 of them packed beside the
+# east edge's control pins, where all its routing markers lay. The kit's
+# hold buffers (HB*xp67) give more delay a cell, as in the router.
+set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
+                            */HB4xp67_ASAP7_75t_L}
+
 # ---------------------------------------------------------------- routing
 # The detailed router reached its last four spacing markers on M3 by the
 # 15th round and cleared none of them in the next ten, so it stops at 20.

@@ -158,3 +158,49 @@ and where the scan output paths, now timed against 0.50 ns, gained their
 repair buffers. The ECO stage passes the database on, since its full reroute
 costs another 40 minutes. The next step is to spread those pins over more of
 the edge and keep a margin of free sites beside them.
+
+6 Run 19: the kit's hold buffers
+================================
+
+Run 16's markers did not come from the pins themselves. A count of the cells
+in the marker corner (x = 55 to 66 um, y = 18 to 36 um) found 1,437 cells at
+86% of the area, 552 of them BUFx2, and 461 of those were hold buffers. The
+bank ended run 16 with 2,535 BUFx2 hold buffers, most of them on the feed
+and control inputs, which arrive early against the partition's mean clock
+and so gather beside the east edge's pins.
+
+Hold repair now may use the kit's hold buffers (HB1xp67 to HB4xp67), as the
+router already does. The bank was built again from the clock tree, on run
+16's placement. The figures come from the stages' reports and from
+``signoff run`` (build/signoff/wam_bank.log).
+
+.. code-block:: text
+
+   4_cts.log    [INFO RSZ-0046] Found 1319 endpoints with hold violations.
+                [INFO RSZ-0032] Inserted 1081 hold buffers.
+                worst slack max -1.6   worst slack min 9.6   utilization 56.7%
+   5_1_grt.log  Total  714722  267647  37.45%  0 / 0 / 0
+   5_2_route    [INFO DRT-0199]   Number of violations = 0.   (17 minutes)
+   sign-off     SIGNOFF PASS wam_bank: 28 passed
+
+The table below sets run 19 against run 16.
+
+=============================  ==================  ==================
+Figure                         Run 16              Run 19
+=============================  ==================  ==================
+Hold cells in the netlist      2,535 BUFx2         1,208 HB4xp67
+Utilization after the tree     57.5%               56.7%
+Detailed routing               396 markers (20     0 (4 rounds,
+                               rounds, 58 min)     17 min)
+Sign-off setup, SS             -8.95 ps            +3.0 ps
+Sign-off hold, FF              +4.7 ps             +1.6 ps
+Clock slew at TT               66.8 ps (1 pin)     30.5 ps
+IR drop, VDD                   0.92%               0.92%
+Power                          43.97 mW            43.27 mW
+Sign-off                       OPEN (6 checks)     PASS
+=============================  ==================  ==================
+
+The pins were not moved. The bank's pending rows were removed, since
+sign-off found nothing under them. Hold at FF has 1.6 ps left, against the
+4 to 6 ps that flat timing can take from a block's hold, so flat timing must
+confirm it once the router is routed.

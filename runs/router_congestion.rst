@@ -204,7 +204,82 @@ Fifteen percent more area took five points off the routing use and left a
 third of the overflow, at the cost of longer wires and slower paths. Neither
 die routes cleanly at this size of crossbar.
 
-7 Open
+7 Run 20: bit-sliced feeds
+==========================
+
+Run 8 had shown all 20 queues in one cluster west of the middle, so run 20
+placed them by hand before global placement. Each feed bit's register and
+the five queue entries that it selects from stood in one row on the edge of
+the feed's bank, in the order of the feed pins, spread over the router's
+height and filling half of each row's length (7,420 flops). The flops were
+fixed through global placement and released before legalization. The
+placement came out as planned, with each bank's queues in a band 30 um deep
+on its side, and timing held (+5.2 ps placed, -19.0 ps after the tree).
+A global route of the placement with three rounds, as in run 12's
+experiment at the same density, gave:
+
+.. code-block:: text
+
+   M2              443164        368929           83.25%             6 /  1 / 14233
+   M3              651214        488995           75.09%             1 /  6 / 4650
+   M4              499646        446109           89.29%             6 /  1 / 10329
+   M5              479956        256802           53.51%             1 /  6 / 2396
+   Total          2073980       1560835           75.26%            14 / 14 / 31608
+   [INFO GRT-0018] Total wirelength: 1079047 um
+
+The table below sets the two placements side by side. The half-perimeter
+lengths are summed over the placed nets, grouped by what the nets drive.
+
+===============================  ================  ================
+Figure                           Free (run 12)     Sliced (run 20)
+===============================  ================  ================
+Nets into queue entries          71 mm             200 mm
+Nets of repair buffers           227 mm            306 mm
+Other logic nets                 241 mm            213 mm
+Global-route wire (3 rounds)     997 mm            1,079 mm
+Overflow (3 rounds)              12,901            31,608
+===============================  ================  ================
+
+Slicing moved the crossing from the selected feeds (four times 318 bits,
+from the cluster to the edges) to the sources (five times 318 bits, each
+fanning out to both edges), which is the longer of the two. The overflow sat
+in the middle of the router, on the horizontal layers, where the sources'
+wires cross. The slices were taken out again.
+
+8 Run 21: smaller synthesis
+===========================
+
+A count by module showed where the router's cells are. Each module was
+synthesized alone with Yosys's default mapping, except the queues, which are
+counted from the flow's netlist (entry flops, valid flop and clock gate).
+
+======================  ========  ===========
+Module                  Cells     Flops
+======================  ========  ===========
+wam_park_wake           22,166    1,120
+wam_router_arbiter (4)  9,260     1,592
+wam_park_ctrl           6,035     1,598
+wam_router_input (5)    5,455     1,540
+queues (20)             6,188     6,168
+======================  ========  ===========
+
+The wake logic (the decode of 16 bank wake lanes into 256 pending bits, and
+each SM's four-lane pick) is 44% of the router. Two scratch syntheses tried
+the mapping alone (scratch clones, build/scratch/v1 and v2):
+
+=================================  ==========  ==========  =============
+Synthesis                          Cells       Area        Placed cells
+=================================  ==========  ==========  =============
+Flow (SOP balancing, buffering)    59,992      8,548 um2   64,741
+Without ABC's buffering            53,793      8,094 um2   64,262
+Without balancing or buffering     48,969      7,840 um2   59,453
+=================================  ==========  ==========  =============
+
+Placement added back what buffering took out, and the mapping without
+balancing missed timing by 105 ps after global placement, so neither changes
+the router's wiring much. Both were stopped after global placement.
+
+9 Open
 ======
 
 The router is not routed. Its wiring (about 1.0 m at 72,000 cells on four

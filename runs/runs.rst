@@ -36,6 +36,9 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 16    wam_bank      routed           -0.009      -0.019     26,046      53.4%   bank_route
 17    wam_top       routed           +0.076      0.000      11,740      ---     top_rehearsal
 18    wam_router    global route     -0.080      -0.818     72,333      45.4%   router_congestion
+19    wam_bank      routed           +0.003      0.000      25,993      53.4%   bank_route
+20    wam_router    clock tree       -0.019      ---        70,251      52.2%   router_congestion
+21    wam_router    placement        -0.037      -1.680     64,262      51.3%   router_congestion
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -56,15 +59,21 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 16    +0.005         0                    396          OPEN: routing, drc, lvs, slack, clocks, electrical
 17    -0.004         0                    0            --- (final report of the flow; sign-off not run)
 18    +0.008         1,061 (10 rounds)    ---          --- (stopped after global route)
+19    +0.002         0                    0            PASS: 28 checks
+20    +0.009         31,608 (3 rounds)    ---          --- (global-route probe on its placement)
+21    ---            ---                  ---          --- (scratch synthesis variants, global placement)
 ====  =============  ===================  ===========  ============================================
 
-The WNS and TNS of runs 11 and 16 are sign-off's; their utilization is the
+The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
 placed figure.
 Runs 14 and 18 give WNS, TNS and cells after the clock tree (run 14 at global
 route) and the placed utilization. Run 15's figures are at global route.
 Runs 15 and 17 rest on router views written with placement parasitics from
 its clock-tree (15) or global-route (17) database, since the router is not
 routed.
+Run 20's WNS and hold are after the clock tree and its overflow is from a
+probe of its placement. Run 21's figures are after global placement, before
+the placement stage's repair.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

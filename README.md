@@ -18,11 +18,8 @@ scripts/layout_boxes.tcl and scripts/layout_picture.py): the four banks and the
 router as partitions in one row (blue), and the L2 channel registers, the
 top's own logic and its hold buffers in the strip along the south edge.
 
-**Status: not signed off.** The bank is routed to GDS and `signoff` gives it SIGNOFF OPEN (run
-16): 22 checks pass, among them equiv, gatesim, ir, power, bench, coverage and
-mutants, and the misses in routing, drc, lvs, slack, clocks and electrical are
-listed in signoff/pending. Its detailed routing left 396 markers in the one
-corner where its clock, scan and BIST pins stand. The router is
+**Status: not signed off.** The bank is routed to GDS and signed off:
+`signoff` gives it SIGNOFF PASS with all 28 checks (run 19). The router is
 placed, its clock tree built and globally routed (run 14), but its detailed
 routing does not converge: 164,899 violations in the first round on M2 to M4,
 with 3,115 overflows left by global routing and a setup WNS of -157 ps. The
@@ -47,14 +44,14 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | Placed WNS at SS, bank | >= -0.050 ns | +0.024 ns | run 16 | met |
 | Placed WNS at SS, router | >= -0.050 ns | +0.004 ns | run 14 | met |
 | Placed WNS at SS, top own logic | >= -0.050 ns | +0.110 ns (on router views from its global-route database) | run 17 | met |
-| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup -9.0 ps (4 of 8,304 endpoints, feed_set into a collar's write enable), hold +4.7 ps | run 16 | open: signoff/pending |
+| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +3.0 ps, hold +1.6 ps | run 19 | met |
 | Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 28/30 and 20/20 | `make ci` | met |
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
 | BIST cycles | < 10,000 | 2,680 in RTL and on the placed netlists of all levels (runs 14, 16 and 17); 2,668 under full snoop load in RTL; routed netlists not run, the router is not routed | top bench, +test=bist; `make GATE_STAGE=3_place bist-netlist` | met at placement |
-| Utilization, banks | 54% | 53.4% placed | run 16 | met |
+| Utilization, banks | 54% | 53.4% placed | run 19 | met |
 | Utilization, router | 52% | 52.1% placed | run 14 | met |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
 | Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make targets`, run 17 | met at placement |
@@ -63,9 +60,9 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | SLVT share | <= 25% of cells | 0% at every level | `make targets`, runs 14, 16 and 17 | met |
 | Macro paths | +60 ps setup slack | bank +290 ps, router +419 ps at placement | `make targets`, runs 14 and 16 | met at placement |
 | Cells, all levels | about 123,000 | 140,259 at synthesis, WAYS = 4 | run 1 | open: see runs/first_synthesis.rst |
-| Static IR drop | 1% a partition, 2% top | bank 0.92% (6.4 mV) | run 16 | bank met |
-| DRC, LVS | no marker | bank: 61 DRC markers and 45 shorts, all in one corner of 5 x 10 um (4 markers in run 11); top: 0 routing markers | runs 16 and 17 | open: signoff/pending |
-| Clock slew at registers, TT | <= 60 ps | bank 66.8 ps on 1 of 3,889 pins (15 pins in run 11) | run 16 | open: signoff/pending |
+| Static IR drop | 1% a partition, 2% top | bank 0.92% (6.4 mV) | run 19 | bank met |
+| DRC, LVS | no marker | bank: sign-off's drc and lvs pass, 0 routing markers; top: 0 routing markers | runs 19 and 17 | bank met |
+| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin) | run 19 | bank met |
 | Flat timing across both levels | budgets met | not run: the router is not routed | --- | open |
 
 ## Layout of the repository
