@@ -279,14 +279,39 @@ Placement added back what buffering took out, and the mapping without
 balancing missed timing by 105 ps after global placement, so neither changes
 the router's wiring much. Both were stopped after global placement.
 
-9 Open
-======
+9 Run 22: the router routed as it stands
+========================================
 
-The router is not routed. Its wiring (about 1.0 m at 72,000 cells on four
-layers) is the limit, and the next step is to cut it at the source: the 20
-source-and-bank queues of 318 bits and their 5:1 feed selects, which the
-placer gathers into one cluster, and the long data paths that cross the
-router. A structured placement of each bank's queues by its feed pins, or a
-queue organisation that carries each event once across the router, are the
-candidates, and either needs the review that the architecture's changes get.
-Run 18 was stopped after its first global route.
+So that every level reaches GDS and sign-off, run 14's global-route database
+went on to detailed routing, with the rounds limited to five (0 to 4) since
+it does not converge. Eight threads took 3 hours 18 minutes.
+
+.. code-block:: text
+
+   5_2_route.log  [INFO DRT-0199]   Number of violations = 164899.   (round 0)
+                  [INFO DRT-0199]   Number of violations = 134368.
+                  [INFO DRT-0199]   Number of violations = 139862.
+                  [INFO DRT-0199]   Number of violations = 113814.
+                  [INFO DRT-0199]   Number of violations = 104990.   (round 4)
+   6_final.log    worst slack max -252.7   tns max -141177.4   worst slack min -4.1
+
+The report counts 10,000 each of shorts, end-of-line spacing and
+end-of-line keep-outs (it stops counting a type there), 9,590 metal
+spacing and 6,333 cut spacing markers. The GDS, the final netlist and SPEF
+and the three timing views were written from this database, and sign-off
+ran on it. Sign-off's worst setup path runs from a bank wake lane register
+to a pending wake's reason register inside the wake logic (-252.7 ps at
+SS, 1,369 endpoints), and its LVS traced 658 shorted net groups.
+
+10 Open
+=======
+
+The router does not route on four layers at this size. Runs 20 to 22 add
+that neither a fixed placement of the queues nor a smaller mapping changes
+that, and that the wake logic, which is 44% of the router's cells, also
+holds its worst setup paths. A router 15% wider (run 18, continued to the
+end of its global-route stage) missed setup by 193 ps after repair, at
+77,734 cells. The next step is at the source and needs the review that the
+architecture's changes get: a wake decode of fewer cells (the 16 bank wake
+lanes into 256 pending bits), and a queue organisation that carries each
+event across the router once.

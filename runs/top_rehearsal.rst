@@ -127,3 +127,24 @@ clock tree:
 No STA-1652 warning is left. Hold misses by 4.4 ps at FF after extraction,
 and five pins break the slew limit. Sign-off was not run on the top, and its
 GDS waits for the router's.
+
+5 Run 23: the top on the signed-off bank
+========================================
+
+The top was built again from its floorplan, on the bank's views of run 19
+and the same router views as run 17 (written from run 14's global-route
+database), since the router's routed views of run 22 came later. Its GDS
+holds the bank's GDS of run 19 and the router's of run 22.
+
+.. code-block:: text
+
+   3_place.log     worst slack max 187.6   utilization 5.8%: 10491 cells
+   4_cts.log       [INFO RSZ-0032] Inserted 639 hold buffers.
+                   worst slack max 104.9   worst slack min 10.1
+   5_1_grt.log     Total overflow 0   worst slack max 39.1   worst slack min 9.4
+   5_2_route.log   detailed route: 0 violations left   (1,946 s)
+   6_final.log     worst slack max 81.7   worst slack min 5.1
+
+The top now meets hold at FF in the flow's report (-4.4 ps in run 17).
+Sign-off times it against the router's routed views, and its result is in
+signoff/pending and runs/signoff.csv.

@@ -295,6 +295,22 @@ proc leaf_pins {hierarchical_pin instance} {
   return [list $drivers $loads]
 }
 
+# The rising clock edge's arrival at a register's clock pin, in ps. The
+# latest arrival of either edge would give the falling one, half a period on.
+proc rising_clock_arrival {pin} {
+  set latest {}
+  foreach vertex [$pin vertices] {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path ne "NULL" && $path ne ""} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  return $latest
+}
+
 # Mean clock latency at the instance's registers, 0 with ideal clocks.
 proc mean_clock_latency {instance} {
   global parasitics
@@ -305,7 +321,7 @@ proc mean_clock_latency {instance} {
   set count 0
   foreach pin [sta::all_registers -clock_pins] {
     if {[string match $instance/* [get_full_name $pin]]} {
-      set time [latest_arrival $pin]
+      set time [rising_clock_arrival $pin]
       if {$time ne ""} {
         set total [expr {$total + $time}]
         incr count
