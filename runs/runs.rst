@@ -39,6 +39,9 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 19    wam_bank      routed           +0.003      0.000      25,993      53.4%   bank_route
 20    wam_router    clock tree       -0.019      ---        70,251      52.2%   router_congestion
 21    wam_router    placement        -0.037      -1.680     64,262      51.3%   router_congestion
+22    wam_router    routed           -0.253      -141.6     74,898      52.1%   router_congestion
+23    wam_top       routed           +0.082      0.000      11,788      ---     top_rehearsal
+24    all           flat timing      -0.253      -138.4     ---         ---     routed_checks
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -62,6 +65,9 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 19    +0.002         0                    0            PASS: 28 checks
 20    +0.009         31,608 (3 rounds)    ---          --- (global-route probe on its placement)
 21    ---            ---                  ---          --- (scratch synthesis variants, global placement)
+22    -0.004         3,115 (10 rounds)    104,990      see signoff/pending and runs/signoff.csv
+23    +0.005         0                    0            see signoff/pending and runs/signoff.csv
+24    -0.010         ---                  ---          --- (budgets met; BIST 2,680 cycles)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -71,6 +77,10 @@ route) and the placed utilization. Run 15's figures are at global route.
 Runs 15 and 17 rest on router views written with placement parasitics from
 its clock-tree (15) or global-route (17) database, since the router is not
 routed.
+Run 22's WNS and TNS are sign-off's, its hold the flow's final report, and
+its cells those at global route (run 14). Run 23's figures are the flow's
+final report, with cells at global route. Run 24's are flat timing's, with
+hold at FF.
 Run 20's WNS and hold are after the clock tree and its overflow is from a
 probe of its placement. Run 21's figures are after global placement, before
 the placement stage's repair.

@@ -98,6 +98,12 @@ from   = ["u_core_reset.synced_n_reg", "u_fabric_reset.synced_n_reg"]
 reason = "each domain's synchronized reset, synchronized again into the other domain"
 
 [[crossing]]
+scheme = "other"
+from   = ["access_wdata[*]_reg"]
+to     = ["scan_out[*]"]
+reason = "the last flop of an hclk scan chain drives its scan output port, which is used in shift mode alone, where both clocks are one"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["access_index[*]_reg", "access_wdata[*]_reg", "access_write_reg"]
 reason = "access held stable from the request toggle until the acknowledge returns; the core takes it on the synchronized toggle"
@@ -107,76 +113,6 @@ scheme = "qualified"
 from   = ["response_rdata[*]_reg"]
 to     = ["ahb_hrdata[*]_reg"]
 reason = "read data held stable until the acknowledge toggle has crossed; the slave takes it on the synchronized toggle"
-
-# ---------------------------------------------------------------- scan ports
-# Scan ports take the SM ports' share of the period.
-[[timing.port]]
-name      = ["scan_*"]
-modes     = ["func", "bist"]
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name       = ["scan_*"]
-modes      = ["shift"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
-
-# ---------------------------------------------------------------- hardened partitions
-[[macro]]
-name = "wam_bank"
-lef  = "build/wam_bank/views/wam_bank.lef"
-gds  = "build/wam_bank/6_final.gds"
-lib  = { slow = "build/wam_bank/views/wam_bank_slow.lib", typical = "build/wam_bank/views/wam_bank_typical.lib", fast = "build/wam_bank/views/wam_bank_fast.lib" }
-
-[[macro]]
-name = "wam_router"
-lef  = "build/wam_router/views/wam_router.lef"
-gds  = "build/wam_router/6_final.gds"
-lib  = { slow = "build/wam_router/views/wam_router_slow.lib", typical = "build/wam_router/views/wam_router_typical.lib", fast = "build/wam_router/views/wam_router_fast.lib" }
-
-# ---------------------------------------------------------------- macros inside the partitions
-[[macro]]
-name  = "fakeram7_64x28"
-model = ["sram/fakeram7_64x28.sv"]
-
-[[macro]]
-name  = "fakeram7_64x21"
-model = ["sram/fakeram7_64x21.sv"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["sram/fakeram7_64x256.sv"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["sram/fakeram7_256x32.sv"]
-
-# ---------------------------------------------------------------- unread inputs
-# A transfer starts on NONSEQ or SEQ, which htrans[1] alone tells apart from
-# IDLE and BUSY, and the slave passes only write data bits 15 to 0 to the
-# register file.
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]",
-          "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
-          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
-          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
-          "ahb_hwdata[31]"]
-reason = "htrans[0] only separates NONSEQ from SEQ, and the slave takes hwdata[15:0] alone"
-
-# ---------------------------------------------------------------- crossings
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "hresetn"]
-modes  = ["func", "bist"]
-reason = "asynchronous reset pins, each sampled by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "hresetn"]
-modes  = ["shift"]
-reason = "test mode drives the internal resets from the pins"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

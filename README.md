@@ -13,25 +13,27 @@ AHB-Lite register slave and the memory BIST controller.
 
 ![wam_top after detailed routing](runs/wam_top_routed.png)
 
-The picture shows wam_top after detailed routing in run 17 (made by
+The picture shows wam_top after detailed routing in run 23 (made by
 scripts/layout_boxes.tcl and scripts/layout_picture.py): the four banks and the
 router as partitions in one row (blue), and the L2 channel registers, the
 top's own logic and its hold buffers in the strip along the south edge.
 
-**Status: not signed off.** The bank is routed to GDS and signed off:
-`signoff` gives it SIGNOFF PASS with all 28 checks (run 19). The router is
-placed, its clock tree built and globally routed (run 14), but its detailed
-routing does not converge: 164,899 violations in the first round on M2 to M4,
-with 3,115 overflows left by global routing and a setup WNS of -157 ps. The
-router's wiring on four layers is the open problem (runs/router_congestion.rst).
-The top is routed with no violation (run 17), on the bank's views of run 11
-and router views written from the router's global-route database, so its
-timing is an estimate (setup +75.6 ps, hold -4.4 ps at FF in the flow's final
-report); sign-off was not run on it, and its GDS waits for the router's. Flat timing and BIST
-on the routed netlists wait for the routed router. The RTL is frozen at commit
-3533503, after the router change for BIST entry under continuous snoop traffic
-(design review B2); later RTL changes need a reason from a report, a review or
-a failing test.
+**Status: not signed off.** Every level is routed to GDS and has been
+through `signoff`. The bank passes all 28 checks (SIGNOFF PASS, run 19). The
+router does not route on its four layers: its detailed routing was stopped
+after five rounds with 104,990 markers (run 22), and its sign-off fails on
+routing, drc, lvs, slack (-252.7 ps at SS, inside the wake logic) and slew,
+each listed in signoff/pending (runs/router_congestion.rst). The top routes
+with no marker (run 23, on the bank's final views and router views written
+from the router's global-route database), and its sign-off misses are
+listed in signoff/pending. Flat timing on the routed netlists and SPEFs of
+all levels meets every partition port budget in every mode and corner, but
+misses hold by 10.2 ps at FF from the top's SM ports into the router and
+carries the router's setup misses (run 24). BIST passes on the routed
+netlists of all levels in 2,680 cycles, as in RTL. The RTL is frozen at
+commit 3533503, after the router change for BIST entry under continuous
+snoop traffic (design review B2); later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -43,6 +45,7 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 |---|---|---|---|---|
 | Placed WNS at SS, bank | >= -0.050 ns | +0.024 ns | run 16 | met |
 | Placed WNS at SS, router | >= -0.050 ns | +0.004 ns | run 14 | met |
+| Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup -252.7 ps (1,369 endpoints, wake logic), hold -4.1 ps, on a layout with 104,990 routing markers | run 22 | open: signoff/pending |
 | Placed WNS at SS, top own logic | >= -0.050 ns | +0.110 ns (on router views from its global-route database) | run 17 | met |
 | Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +3.0 ps, hold +1.6 ps | run 19 | met |
 | Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
@@ -50,7 +53,7 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
-| BIST cycles | < 10,000 | 2,680 in RTL and on the placed netlists of all levels (runs 14, 16 and 17); 2,668 under full snoop load in RTL; routed netlists not run, the router is not routed | top bench, +test=bist; `make GATE_STAGE=3_place bist-netlist` | met at placement |
+| BIST cycles | < 10,000 | 2,680 in RTL and on the routed netlists of all levels (run 24); 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist` | met |
 | Utilization, banks | 54% | 53.4% placed | run 19 | met |
 | Utilization, router | 52% | 52.1% placed | run 14 | met |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
@@ -60,10 +63,10 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | SLVT share | <= 25% of cells | 0% at every level | `make targets`, runs 14, 16 and 17 | met |
 | Macro paths | +60 ps setup slack | bank +290 ps, router +419 ps at placement | `make targets`, runs 14 and 16 | met at placement |
 | Cells, all levels | about 123,000 | 140,259 at synthesis, WAYS = 4 | run 1 | open: see runs/first_synthesis.rst |
-| Static IR drop | 1% a partition, 2% top | bank 0.92% (6.4 mV) | run 19 | bank met |
-| DRC, LVS | no marker | bank: sign-off's drc and lvs pass, 0 routing markers; top: 0 routing markers | runs 19 and 17 | bank met |
-| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin) | run 19 | bank met |
-| Flat timing across both levels | budgets met | not run: the router is not routed | --- | open |
+| Static IR drop | 1% a partition, 2% top | bank 0.92% (6.4 mV), router passes; top 2.46% VDD and 6.91% VSS | runs 19, 22 and 23 | partitions met; top open: signoff/pending |
+| DRC, LVS | no marker | bank: sign-off's drc and lvs pass; router: 104,990 routing markers and 658 shorted net groups; top: 0 routing markers of its own | runs 19, 22 and 23 | bank met; router open: signoff/pending |
+| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); top 66.9 ps on 7 of 1,202 pins | runs 19 and 23 | bank met; top open: signoff/pending |
+| Flat timing across both levels | budgets met | every port budget met in func, bist and shift at SS and FF; setup -252.7 ps (the router's own paths), hold -10.2 ps at FF (top SM ports into the router) | `make flat-timing`, run 24 | budgets met; slack open |
 
 ## Layout of the repository
 
