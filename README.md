@@ -55,13 +55,13 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
 | BIST cycles | < 10,000 | 2,680 in RTL and on the routed netlists of all levels (run 24); 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist` | met |
 | Utilization, banks | 54% | 53.4% placed | run 19 | met |
-| Utilization, router | 52% | 52.1% placed | run 14 | met |
+| Utilization, router | 52% | 52.1% placed (run 14), 58.9% on the routed database | `make targets`, run 22 | open: signoff/pending |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
-| Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make targets`, run 17 | met at placement |
-| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make scan-order`, placed databases of runs 14, 16 and 17 | met |
-| Scan shift | every chain shifts | bank, router and top pass (top 58 chains, 596 shift cycles) | `make scan`, placed databases of runs 14, 16 and 17 | met at placement |
-| SLVT share | <= 25% of cells | 0% at every level | `make targets`, runs 14, 16 and 17 | met |
-| Macro paths | +60 ps setup slack | bank +290 ps, router +419 ps at placement | `make targets`, runs 14 and 16 | met at placement |
+| Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make SCAN_STAGE=6_final targets`, run 23 | met |
+| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make SCAN_STAGE=6_final scan-order targets`, runs 19, 22 and 23 | met |
+| Scan shift | every chain shifts | bank, router and top pass on the routed databases (top 58 chains, 596 shift cycles) | `make SCAN_STAGE=6_final scan`, runs 19, 22 and 23 | met |
+| SLVT share | <= 25% of cells | 0% at every level | `make SCAN_STAGE=6_final targets`, runs 19, 22 and 23 | met |
+| Macro paths | +60 ps setup slack | bank +282.8 ps, router +418.3 ps (placement estimate on the routed databases) | `make SCAN_STAGE=6_final targets`, runs 19 and 22 | met |
 | Cells, all levels | about 123,000 | 140,259 at synthesis, WAYS = 4 | run 1 | open: see runs/first_synthesis.rst |
 | Static IR drop | 1% a partition, 2% top | bank 0.92% (6.4 mV), router passes; top 2.46% VDD and 6.91% VSS | runs 19, 22 and 23 | partitions met; top open: signoff/pending |
 | DRC, LVS | no marker | bank: sign-off's drc and lvs pass; router: 104,990 routing markers and 658 shorted net groups; top: 0 routing markers of its own | runs 19, 22 and 23 | bank met; router open: signoff/pending |
