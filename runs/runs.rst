@@ -66,7 +66,7 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 20    +0.009         31,608 (3 rounds)    ---          --- (global-route probe on its placement)
 21    ---            ---                  ---          --- (scratch synthesis variants, global placement)
 22    -0.004         3,115 (10 rounds)    104,990      FAIL: routing, drc, lvs, slack, clocks, electrical
-23    +0.005         0                    0            see signoff/pending and runs/signoff.csv
+23    +0.005         0                    0            no verdict: second run unfinished
 24    -0.010         ---                  ---          --- (budgets met; BIST 2,680 cycles)
 ====  =============  ===================  ===========  ============================================
 

@@ -146,5 +146,11 @@ holds the bank's GDS of run 19 and the router's of run 22.
    6_final.log     worst slack max 81.7   worst slack min 5.1
 
 The top now meets hold at FF in the flow's report (-4.4 ps in run 17).
-Sign-off times it against the router's routed views, and its result is in
-signoff/pending and runs/signoff.csv.
+Sign-off times it against the router's routed views. Its first run was
+stopped after 24 checks because the configuration lacked the register
+crossings and the unread AHB inputs. It reported 3 data pins over the slew
+limit at SS (362.0 ps), 1,921 SM ports without a top buffer, an IR drop of
+2.46% on VDD and 6.91% on VSS at bank1 against 2%, and 7 clock pins over
+60 ps at TT (66.9 ps). A second run on the corrected configuration passed
+its first 21 checks, crossings among them, and had not finished drc, lvs,
+electrical, clocks, ir, mutants and levels when work stopped.

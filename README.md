@@ -25,8 +25,13 @@ after five rounds with 104,990 markers (run 22), and its sign-off fails on
 routing, drc, lvs, slack (-252.7 ps at SS, inside the wake logic) and slew,
 each listed in signoff/pending (runs/router_congestion.rst). The top routes
 with no marker (run 23, on the bank's final views and router views written
-from the router's global-route database), and its sign-off misses are
-listed in signoff/pending. Flat timing on the routed netlists and SPEFs of
+from the router's global-route database). Its first sign-off run was stopped
+after 24 checks, once its configuration was found to lack the register
+crossings and the unread AHB inputs; it reported slew, port-buffer, IR-drop
+and clock-slew misses, which stand in signoff/pending. A second run on the
+corrected configuration had passed 21 checks but not finished drc, lvs,
+electrical, clocks, ir, mutants and levels when work stopped, so the top has
+no verdict yet. Flat timing on the routed netlists and SPEFs of
 all levels meets every partition port budget in every mode and corner, but
 misses hold by 10.2 ps at FF from the top's SM ports into the router and
 carries the router's setup misses (run 24). BIST passes on the routed
