@@ -303,7 +303,56 @@ ran on it. Sign-off's worst setup path runs from a bank wake lane register
 to a pending wake's reason register inside the wake logic (-252.7 ps at
 SS, 1,369 endpoints), and its LVS traced 658 shorted net groups.
 
-10 Open
+10 Hold cells of run 22
+======================
+
+A count over run 22's final database (a scratch OpenROAD session that walks
+each hold cell's input back through buffers to its source) shows where the
+router's 6,763 HB4xp67 hold cells sit. The table below groups them by what
+drives them.
+
+==========================================  ========
+Source of the held path                     Cells
+==========================================  ========
+SM ports (snoop and park)                   2,934
+L2 tap ports                                354
+Other input ports                           356
+Input buffers whose port was not traced     671
+Flops into scan inputs (shift paths)        1,773
+Flops and logic into logic                  675
+==========================================  ========
+
+So about two thirds of them delay input ports. The SM and tap inputs have a
+minimum input delay of 0 ps from the registers' mean clock arrival, so each
+needs, as delay at FF, its register's hold time, the 8 ps of hold
+uncertainty, the 10 ps of the flow's margin and however late its register is
+clocked against the mean. A timing session on the same database (the router's functional SDC at SS, sign-off's
+parasitics) gave the setup slack of each of the 2,093 SM and tap inputs:
+
+=======================  ========
+Setup slack at SS        Inputs
+=======================  ========
+below 0                  2
+0 to 50 ps               195
+50 to 100 ps             304
+100 to 150 ps            572
+150 to 200 ps            761
+200 ps and more          259
+=======================  ========
+
+Most inputs keep over 100 ps of setup slack with their hold cells in, so
+their registers can take their clock up to the 30 ps that sign-off allows
+before the mean, which would leave most of these hold cells out. This has
+not been tried.
+
+The wake decode was also synthesized alone with the flow's script in a
+scratch session: 27,097 cells as it stands, of which the four SM wake ports
+take 3,709 each. A form that splits each lane's warp number into two one-hot
+halves first gave 26,568, because ABC maps both into the same AND-OR network
+of 16 lanes by 256 warps, three bits each. The decode's size follows from the
+architecture, not from how the RTL is written.
+
+11 Open
 =======
 
 The router does not route on four layers at this size. Runs 20 to 22 add
@@ -311,7 +360,11 @@ that neither a fixed placement of the queues nor a smaller mapping changes
 that, and that the wake logic, which is 44% of the router's cells, also
 holds its worst setup paths. A router 15% wider (run 18, continued to the
 end of its global-route stage) missed setup by 193 ps after repair, at
-77,734 cells. The next step is at the source and needs the review that the
-architecture's changes get: a wake decode of fewer cells (the 16 bank wake
-lanes into 256 pending bits), and a queue organisation that carries each
-event across the router once.
+77,734 cells. None of three different attempts beside the plain flow (a
+wider die in run 18, a fixed queue placement in run 20 and smaller mappings
+in run 21) brought routing within reach, so the router stays listed with run
+22's figures, and hand-off goes on from that database. The next steps are
+input registers clocked ahead of the mean (section 10) and, at the source,
+with the review that the architecture's changes get, a wake decode of fewer
+cells and a queue organisation that carries each event across the router
+once.
