@@ -208,3 +208,4 @@ include ci.mk
 include scan.mk
 include gatelevel.mk
 include signoff.mk
+include handoff.mk

@@ -324,7 +324,9 @@ router in the middle, so that the SM pins on the north edge land on the router
 and every bank is one hop from it. Bank2 and bank3 are mirrored (MY) so that
 their feed pins face the router. A strip along the south edge holds the L2
 channel registers, which enter on the west edge and leave on the east edge, and
-the top's own logic, which also takes the channel below the router.
+the top's own logic, which also takes the channel below the router. Each SM
+port passes a buffer of the top in a band of rows between the router and the
+north edge, since sign-off asks for a buffer at every port.
 
 The table below gives the sizes and how each was derived.
 
@@ -338,9 +340,10 @@ wam_router      148.446 x 129.60 um   about 9,500 um2 of placed cells at 52% wit
                                       351 um2 directory; as tall as the bank row, so
                                       that the crossbar's horizontal and vertical
                                       wiring balance
-die             466.56 x 155.52 um    height: 1.08 um margin, 17.28 um strip, 5.4 um
-                                      channel, 129.6 um bank row and 2.16 um; width
-                                      three times the height
+die             466.56 x 155.52 um    height: 1.08 um margin, 17.28 um strip, 2.16 um
+                                      channel, 129.6 um bank row and a 5.4 um band
+                                      for the SM port buffers; width three times the
+                                      height
 channels        11.27 um              the width left by four banks and the router
                                       after 2.16 um margins, shared by four channels
 ==============  ====================  ===============================================
@@ -371,8 +374,13 @@ to M5. The M5 straps cross every macro at a pitch below the narrowest macro's
 width (5.51 um), so each macro's own M4 supply bars are joined.
 
 The top has M1 and M2 rails for its own cells with M5 straps under them, and M8
-and M9 straps over the whole die with its supply pins on M9. Over the blocks the
-M8 straps drop straight to the blocks' M5 supply pins. M6 and M7 carry no
+and M9 straps over the whole die with its supply pins on M9. The M8 straps are
+1.2 um wide in pairs 0.4 um apart at a 10.8 um pitch, placed so that one pair
+lies in the band between the router and the north edge, whose M5 straps have
+no other way up. Over the blocks the M8 straps drop straight to the blocks' M5
+supply pins. The grid over the blocks keeps 0.5 um from them, inside the
+placement halo, so that the rails of the first row beside a block keep their
+vias to the M5 straps. M6 and M7 carry no
 straps, so the feeds to the far banks keep their tracks. The static drop of 3%
 is shared as 2% for the top and 1% for each partition, counting 3.0 mW for each
 64x256, 0.6 mW for each 64x28 and 64x21 and 1.2 mW for the 256x32. The

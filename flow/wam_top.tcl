@@ -3,10 +3,11 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- floorplan
-# Height: a 1.08 um margin, the 17.28 um strip, a 5.4 um channel, the 129.6 um
-# bank row and 2.16 um to the north edge make 155.52 um, so the 3:1 die is
-# 466.56 um wide. Across, 2.16 um margins, four banks and the router leave
-# four equal channels between the blocks, each under 12 um.
+# Height: a 1.08 um margin, the 17.28 um strip, a 2.16 um channel, the 129.6
+# um bank row and a 5.4 um band to the north edge make 155.52 um, so the 3:1
+# die is 466.56 um wide. The band holds the SM ports' buffers over the
+# router. Across, 2.16 um margins, four banks and the router leave four equal
+# channels between the blocks, each under 12 um.
 set target_utilization {}
 set die_width          466.56
 set die_height         155.52
@@ -18,7 +19,8 @@ set bank_height   129.6
 set router_width  148.446
 set router_height 129.6
 set row_x         2.16
-set row_y         23.76
+set row_y         20.52
+set lower_channel 2.16
 set channel       [expr {($die_width - 2 * $row_x - 4 * $bank_width - $router_width) / 4}]
 set block_sizes   [dict create wam_bank [list $bank_width $bank_height] \
                                wam_router [list $router_width $router_height]]
@@ -43,7 +45,7 @@ set macro_stacks [list \
 # strip and the channel below the router.
 set router_x   [expr {$row_x + 2 * ($bank_width + $channel)}]
 set router_end [expr {$router_x + $router_width}]
-set foot       [expr {$row_y - 5.4}]
+set foot       [expr {$row_y - $lower_channel}]
 set soft_blockages [list \
   [list 0                              $foot $row_x     $die_height] \
   [list [expr {$die_width - $row_x}]   $foot $die_width $die_height] \
@@ -75,11 +77,13 @@ set pin_groups {
 # M1 and M2 rails for the top's own cells, M5 straps under them, and M8 and
 # M9 straps over the whole die, with supply pins on M9. Over the blocks the
 # M8 straps drop straight to the blocks' M5 supply pins. M6 and M7 carry no
-# straps, so that the feeds to the far banks keep their tracks.
+# straps, so that the feeds to the far banks keep their tracks. One M8 pair
+# lies in the band north of the router, whose M5 straps would otherwise join
+# nothing above them (PDN-0179); that pair sets the M8 width and offset.
 set supply_pin_layers M9
 set core_straps {
   {M5 0.12 0.072 5.4  0.3  POWER}
-  {M8 1.6  1.6   10.8 1.0  POWER}
+  {M8 1.2  0.4   10.8 10.54 POWER}
   {M9 1.6  1.6   25.0 2.0  POWER}
 }
 # Cut pitches keep pdngen's via arrays at the deck's spacing on V6 and V8.
@@ -89,11 +93,16 @@ set core_connects {
   {{M5 M8} {0.078 0.078}}
   {{M8 M9} {0.114 0.114}}
 }
+# The grid over the blocks keeps 0.5 um from them, inside the 1.08 um
+# placement halo, so that the rail of the first row beside
+# a block keeps its vias to the M5 straps. With the full halo, the VSS rail
+# under the router had none over the router's width (run 23).
 set macro_grids [list \
-  [list blocks {wam_bank wam_router} {1.08 1.08 1.08 1.08} {{{M5 M8} {0.078 0.078}}}]]
+  [list blocks {wam_bank wam_router} {0.5 0.5 0.5 0.5} {{{M5 M8} {0.078 0.078}}}]]
 
 # ---------------------------------------------------------------- placement
-set unbuffered_ports   {sm*}
+set unbuffered_ports   {}
+set scan_port_buffer   BUFx2_ASAP7_75t_L
 set mode_ports         {scan_en test_mode}
 set place_density      0.50
 set place_options      {}
@@ -126,11 +135,6 @@ set partition_delay_buffer  BUFx4_ASAP7_75t_L
 set partition_clock_corners {SS FF}
 set partition_clock_lead    10
 
-# The SM ports lead straight to the router's pins. Hold buffers on them went
-# to the strip and the channels, and the detours overflowed M6 over the
-# router. The router's own budget covers their hold, so repair leaves them.
-set hold_kept_nets {sm*}
-
 # ---------------------------------------------------------------- routing
 set bottom_layer          M2
 set top_layer             M7
@@ -141,11 +145,13 @@ set incremental_route_options {-congestion_iterations 20 -allow_congestion}
 set route_iterations      64
 
 # ---------------------------------------------------------------- eco
-# The stage routes every signal wire again, as long as the detailed route
-# itself. It is passed over until a run needs it.
+# The stage is passed over. Routing every signal wire again (run 26) was
+# still at 91 markers after 100 minutes, and keeping the untouched nets'
+# wires (run 27) stopped the detailed router on a broken kept net
+# (checkConnectivity, ahb_hsize[0]).
 set eco_pass                1
 # As in the bank: 10 ps of setup and hold margin, clock drivers sized for
-# 55 ps at TT against the 60 ps limit, and every signal wire routed again.
+# 55 ps at TT against the 60 ps limit.
 set eco_setup_margin        10
 set eco_hold_margin         10
 set eco_hold_buffer_percent 5

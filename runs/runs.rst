@@ -42,6 +42,9 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 22    wam_router    routed           -0.253      -141.6     74,898      52.1%   router_congestion
 23    wam_top       routed           +0.082      0.000      11,788      ---     top_rehearsal
 24    all           flat timing      -0.253      -138.4     ---         ---     routed_checks
+25    wam_top       sign-off         ---         ---        11,788      ---     top_closure
+26    wam_top       ECO route        -0.076      -0.191     13,794      ---     top_closure
+27    wam_top       routed           -0.033      -0.045     13,780      ---     top_closure
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -68,6 +71,9 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 22    -0.004         3,115 (10 rounds)    104,990      FAIL: routing, drc, lvs, slack, clocks, electrical
 23    +0.005         0                    0            no verdict: second run unfinished
 24    -0.010         ---                  ---          --- (budgets met; BIST 2,680 cycles)
+25    ---            ---                  ---          --- (killed out of memory after 21 min; electrical, clocks, ir open)
+26    +0.005         0                    0            --- (ECO route stopped at 412 markers)
+27    +0.007         0                    0            in parts: 24 pass; open ir, slack, levels; drc FAIL
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -81,6 +87,9 @@ Run 22's WNS and TNS are sign-off's, its hold the flow's final report, and
 its cells those at global route (run 14). Run 23's figures are the flow's
 final report, with cells at global route. Run 24's are flat timing's, with
 hold at FF.
+Run 26's figures are at global route, before its stopped ECO route. Run 27's
+are the flow's final report, with cells at global route; its flat timing is
+in its record.
 Run 20's WNS and hold are after the clock tree and its overflow is from a
 probe of its placement. Run 21's figures are after global placement, before
 the placement stage's repair.

@@ -29,3 +29,21 @@ wam_router,setup_slack_ns,-0.252705
 wam_router,synth_cells,59991
 wam_router,timed_endpoints,78991
 wam_router,wire_length_um,983463
+wam_top,bench_bist_cycles,2680
+wam_top,bench_lookups_per_100_cycles,400
+wam_top,bench_wake_latency_cycles,12
+wam_top,bench_workload_end_ns,4388
+wam_top,bench_workload_start_ns,388
+wam_top,cell_area_um2,1166.09
+wam_top,core_area_um2,71220.4
+wam_top,die_area_um2,72559.4
+wam_top,excepted_endpoints,1972
+wam_top,exceptions,10
+wam_top,hold_slack_ns,0.006601
+wam_top,max_delays_ns,8.5
+wam_top,period_ns,1
+wam_top,power_mw,217.334
+wam_top,setup_slack_ns,-0.037413
+wam_top,synth_cells,3594
+wam_top,timed_endpoints,20872
+wam_top,wire_length_um,397913

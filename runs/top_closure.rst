@@ -1,0 +1,229 @@
+.. ============================================================================
+.. top_closure.rst: top sign-off, port buffers and power grid
+.. ============================================================================
+
+==============================================
+Runs 25 to 27: top sign-off and its first fixes
+==============================================
+
+1 Run 25: sign-off of run 23
+============================
+
+Run 23's layout went through ``signoff run signoff/wam_top.toml -j 6
+--record``. The run ended after 21 minutes with exit status 137: the kernel's
+out-of-memory killer had stopped sign-off's own Python process at 39.9 GB of
+resident memory (``Out of memory: Killed process 30167 (python3)
+total-vm:47608816kB, anon-rss:39912288kB``), while its drc and mutants
+checks were running and a second sign-off run (``--only ir``) and a Yosys
+run shared the 48 GB machine. The previous session's run had ended the same
+way. The checks that had finished are listed below.
+
+==============  =======  ==============================================================
+Check           Result   Figure
+==============  =======  ==============================================================
+placement to    pass     placement, size, structure, equiv, design, grid, routing,
+sdc                      crossings, bench, slack (45 items), corners, macros, gatesim,
+                         power, coverage, rtl, exceptions, constrained, sdc
+electrical      open     3 pins over the 320 ps slew limit at SS (362.0 ps at
+                         l2_out_sector[13]_reg/D); 1,921 ports meet a partition pin with
+                         no top buffer
+clocks          open     7 of 1,202 clock pins over 60 ps at TT (66.9 ps)
+ir              open     2.46% on VDD and 6.91% on VSS at u_bank1
+drc, lvs,       not run  the run was killed first
+mutants,
+levels, goals,
+record
+==============  =======  ==============================================================
+
+2 Static drop at the top
+========================
+
+Sign-off's drop analysis (``--only ir``, run 23) gives each hardened
+partition to the solver as one instance carrying the partition's power from
+its own run (43.27 mW a bank). Its voltage file puts the bank's node at the
+middle row of the block, and its current file shows where that power enters
+the grid: about 5 mA into each of bank1's 12 VSS straps on M5 at y = 88.56
+um, which then runs along the 0.12 um strap to the nearest M8 pair of its
+net.
+
+.. code-block:: text
+
+   VSS  u_bank1  M1  111.8800  88.5640  0.048402        (48.4 mV, 6.91%)
+   VDD  u_bank1  M1  111.6880  88.5600  0.682795        (17.2 mV, 2.46%)
+   M5,82.1800,88.5640 ... 5.75e-03 A   (one of 12 VSS straps, 4.7 to 5.8 mA each)
+
+The VDD pair of M8 straps passes over that row and the VSS pair does not,
+which is why the VSS figure is nearly three times the VDD one. A bank draws
+its current along the whole height of its straps through its own rails, so
+this concentration does not happen in the layout. A scratch OpenROAD session
+with the same solver and layout read 47.7 mV at bank1 with the power placed
+as sign-off places it, and 2.1 mV with the same 43.27 mW shared over the
+144 M5 vias that the top's grid lands on bank1's VSS straps. The item is
+listed with a reason that starts with 'tool:'. No own check stands in yet:
+the same scratch session read drops along the row under the router up to
+50 times sign-off's, and that difference was not resolved, so it is not used
+as a check.
+
+Sign-off's second worst VSS node was a top cell, clkbuf_7_14__f_clk, at
+22.1 mV (3.2%), in the row just below the router. Its upper rail, the VSS
+rail at the edge of the router's placement halo, had no via to the M5 straps
+across the router's width: the grid over the blocks kept the whole 1.08 um
+placement halo clear, and the straps stopped 0.5 um short of that rail. A
+count of the vias on the rail over x = 165 to 300 um gave 1 (M1 to M2 only),
+against 76 via stacks on every other rail of that stretch.
+
+3 Run 26: buffers at the SM ports
+=================================
+
+Sign-off asks for a buffer at every port, and run 23's SM ports met the
+router's pins with no row between (the router's north edge stood 2.16 um
+from the die's, one core margin and one placement halo). The die stays 466.56
+by 155.52 um, since its area is a sign-off goal: the channel between the strip
+and the block row shrinks from 5.4 to 2.16 um, and the row moves down by
+3.24 um, which leaves a band of 5.4 um between the router and the north edge
+(12 rows over the router). Each SM port then gets an input or output buffer
+from ``buffer_ports`` like every other port, and hold repair may use its nets
+again.
+
+The power grid had to follow. The band's M5 straps reached no M8 strap of
+their own net, and pdngen stopped:
+
+.. code-block:: text
+
+   [WARNING PDN-0178] Remaining channel (152.7120, 151.2960) - (190.6320, 154.4490) on M5 for nets: VSS
+   [ERROR PDN-0179] Unable to repair all channels.
+
+The M8 pairs (1.6 um straps 1.6 um apart at a 10.8 um pitch) need 4.8 um,
+and the band's rows give 3.24 um. Pairs of 1.4 um straps 0.4 um apart still
+left channels over the banks without VDD; pairs of 1.2 um straps 0.4 um
+apart, offset so that one pair lies in the band, passed, and the pitch stays
+10.8 um.
+
+The table below sets run 26 against run 23 at each stage. Run 23 was built
+on router views written from the router's global-route database, and runs 26
+and 27 on its routed views (run 22), whose SM input paths are slower.
+
+==================  ==================  ==================
+Stage               Run 23              Run 26
+==================  ==================  ==================
+Placement           +187.6 ps           +147.1 ps, 2,217 input and 588 output buffers
+Clock tree          +104.9 / +10.1 ps   -6.2 / +9.1 ps, 719 hold buffers
+Global route        +39.1 / +9.4 ps     -75.9 / +5.3 ps, 0 overflow
+Detailed route      0 markers           0 markers (35 minutes)
+==================  ==================  ==================
+
+The setup misses from the clock tree on are SM inputs into the router, whose
+view gives their pins 102.7 ps of setup (sm0_park_valid). The top's share of
+such a path is the port, its buffer and the wire, about 30 ps of the 100 ps
+that it has.
+
+The ECO stage then ran for the slew and clock-slew misses of run 23. It
+repaired 33 slew misses and sized the clock drivers (50.6 ps at TT, against
+the ECO's own 55 ps target), and routed every signal wire again. That route
+went from 6,200 markers to 91 in 24 rounds (100 minutes) and then rose to
+412, and the run was stopped there.
+
+4 Run 27: rails beside the blocks, and no ECO
+=============================================
+
+Run 27 starts again from the power grid, which now keeps 0.5 um from the
+blocks in place of the full 1.08 um placement halo. The VSS rail under the
+router then has 76 via stacks to M5 over x = 165 to 300 um, as every other
+rail there has, where run 26's power grid still had none. Its placement,
+clock tree and global route came out as run 26's (+147.1, -6.2 / +9.1 and
+-73.8 / +4.1 ps), and its detailed route ended with no marker in 1,593 s.
+
+An ECO that keeps the wires of the untouched nets was tried in place of the
+full route: the detailed router stopped on a kept net.
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net ahb_hsize[0]
+   run time 814 s, exit status 139
+
+The top therefore passes the ECO stage over, and run 27's final database is
+the routed one:
+
+.. code-block:: text
+
+   6_final.log   worst slack max -32.6   tns max -44.7   worst slack min 6.6
+                 utilization 85.7% (no target): 65901 cells of 14703.9 um2
+
+Both setup misses are SM inputs into the router (sm0_park_valid -32.6 ps,
+sm3_snp_valid -12.0 ps), timed through the router's view.
+
+5 Own checks on run 27
+======================
+
+Flat timing (``make -j 3 flat-timing``) read run 27's top with the bank of
+run 19 and the router of run 22. The table below gives its figures.
+
+==============  =============  ============  ===============================================
+Mode, corner    Setup WNS      Hold WNS      Port budgets
+==============  =============  ============  ===============================================
+func, SS        -252.7 ps      -15.7 ps      4 router SM inputs miss, worst sm2_snp_data[115]
+                                             at 559.5 ps against 500 ps
+func, FF        +127.8 ps      -10.2 ps      sm2_snp_data[115] misses, 511.8 ps against 500 ps
+bist, SS        -252.7 ps      -15.7 ps      as func
+bist, FF        +127.8 ps      -10.2 ps      as func
+shift, SS       +2,114.9 ps    -20.9 ps      met
+shift, FF       +2,291.0 ps    -11.8 ps      met
+==============  =============  ============  ===============================================
+
+The four SM inputs now pass the top's BUFx2 port buffer, which drives the
+router's own input wiring from the pin. In run 24 sm2_snp_data[115] had 24.6
+ps of its budget left; the top's own timing, which sees only the pin's
+capacitance in the router's view, does not show the difference. The hold
+misses start at the top's scan and L2 inputs (scan_in[56] into
+bank_bist_cmp[1]_reg at SS, l2_in_data[254] into tap_data[254]_reg at FF),
+whose registers flat timing clocks 110 ps and 63 ps after the mean arrival
+from which their input delays count. Neither was traced further.
+
+BIST on the routed netlists of all levels (``make GATE_STAGE=6_final
+bist-netlist``) passed as before: 2,680 cycles, faults in macros 22 and 36
+named, and the hidden-fault case fails as it must. The scan order and the
+scan shift simulation (``make SCAN_STAGE=6_final scan-order scan``) pass on
+the top's 58 chains (29,147 flops with the partitions', 596 shift cycles),
+and the top's own target checks pass (outline 3.00:1, widest channel 11.34
+um, only repeaters, taps and fill in the channels, no SLVT, chains of at
+most 564 flops).
+
+6 Sign-off of run 27
+====================
+
+A whole run (``signoff run signoff/wam_top.toml -j 6 --record``), alone on
+the machine, was killed by the out-of-memory killer 24 minutes in, once it
+had passed sdc: sign-off's Python process grew from 11 GB to 47 GB in
+90 seconds (``Killed process 11727 (python3) total-vm:56596632kB,
+anon-rss:47188948kB``). Before that it had found two faults of the
+configuration, which were then fixed:
+
+- crossings: the hclk scan chain now ends on an access index flop, since the
+  chain is stitched by placement, so the entry that named access_wdata
+  matched nothing and the qualified entry took the path. The 'other' entry
+  now names access_index and comes first (``--only crossings``: 10 of 10
+  items pass).
+- the pending rows for slew and clock slew matched nothing: without the
+  ECO, run 27 has no slew miss and no clock pin over 60 ps at TT, and sign-off
+  asks for a row under which nothing fails to be removed.
+
+The checks were then run in three parts, one after another. The table below
+gives the results.
+
+==========================  ==============================================================
+Part                        Result
+==========================  ==============================================================
+every check but drc, lvs    PARTIAL: 24 pass; open ir (5.95% VDD, 7.90% VSS at u_bank1),
+                            slack (-37.4 ps, 2 SM inputs into the router), levels (the
+                            router's own run); electrical (every port buffered) and clocks
+                            pass
+drc (1,471 s)               FAIL: 486 M6.W.2 markers in the top's power via stacks, 696
+                            markers of 10 rules inside the router's area, in 151 of 752
+                            windows
+lvs                         not finished when this was written
+==========================  ==============================================================
+
+The M6.W.2 markers stand at every crossing of an M5 strap and an M8 strap:
+a stack from M5 to M8 lands on M6 with a shape as tall as the 1.2 um M8
+strap, and the deck allows M6 0.64 um at most. Run 23's 1.6 um straps had
+the same fault, which no earlier sign-off run reached.

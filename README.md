@@ -13,30 +13,38 @@ AHB-Lite register slave and the memory BIST controller.
 
 ![wam_top after detailed routing](runs/wam_top_routed.png)
 
-The picture shows wam_top after detailed routing in run 23 (made by
+The picture shows wam_top after detailed routing in run 27 (made by
 scripts/layout_boxes.tcl and scripts/layout_picture.py): the four banks and the
-router as partitions in one row (blue), and the L2 channel registers, the
-top's own logic and its hold buffers in the strip along the south edge.
+router as partitions in one row (blue), the band of rows between the router
+and the north edge that holds the SM port buffers, and the L2 channel
+registers, the top's own logic and its hold buffers in the strip along the
+south edge.
 
-**Status: not signed off.** Every level is routed to GDS and has been
-through `signoff`. The bank passes all 28 checks (SIGNOFF PASS, run 19). The
-router does not route on its four layers: its detailed routing was stopped
-after five rounds with 104,990 markers (run 22), and its sign-off fails on
-routing, drc, lvs, slack (-252.7 ps at SS, inside the wake logic) and slew,
-each listed in signoff/pending (runs/router_congestion.rst). The top routes
-with no marker (run 23, on the bank's final views and router views written
-from the router's global-route database). Its first sign-off run was stopped
-after 24 checks, once its configuration was found to lack the register
-crossings and the unread AHB inputs; it reported slew, port-buffer, IR-drop
-and clock-slew misses, which stand in signoff/pending. A second run on the
-corrected configuration had passed 21 checks but not finished drc, lvs,
-electrical, clocks, ir, mutants and levels when work stopped, so the top has
-no verdict yet. Flat timing on the routed netlists and SPEFs of
-all levels meets every partition port budget in every mode and corner, but
-misses hold by 10.2 ps at FF from the top's SM ports into the router and
-carries the router's setup misses (run 24). BIST passes on the routed
-netlists of all levels in 2,680 cycles, as in RTL. The RTL is frozen at
-commit 3533503, after the router change for BIST entry under continuous
+**Status: not signed off.** Every level is routed to GDS and has been through
+`signoff`. The bank passes all 28 checks (SIGNOFF PASS, run 19). The router
+does not route on its four layers: its detailed routing was stopped after
+five rounds with 104,990 markers (run 22), and its sign-off fails on routing,
+drc, lvs, slack (-252.7 ps at SS, inside the wake logic) and slew, each
+listed in signoff/pending. Three different attempts beside the plain flow (a
+wider die, a fixed queue placement and smaller mappings) did not bring its
+routing within reach, so hand-off goes on from run 22's database
+(runs/router_congestion.rst). The top (run 27) routes with no marker on the
+bank's and router's routed views, with a buffer at every port and a power
+grid whose rails beside the blocks keep their vias. A whole sign-off run of
+the top does not fit this 48 GB machine (sign-off's own process passed 47 GB
+after its timing checks and was killed), so it ran in parts: every check but
+drc and lvs gives 24 passes with ir, slack and levels open, every port now
+has a buffer, and no slew or clock slew misses; drc fails on 486 M6 width
+markers in the top's power via stacks (the M8 straps are too wide for the
+M6 landings) and on markers inside the router; lvs alone had not finished
+when this was written. The top's static drop stays open for a reason of the tool's (each partition's whole
+power enters one row of its straps), listed with a 'tool:' reason and no own
+check standing in yet. Flat timing on the routed netlists and SPEFs of all
+levels misses four router SM input budgets by up to 59.5 ps at SS, misses
+hold by up to 20.9 ps from the top's scan and L2 inputs, and carries the
+router's setup misses (run 27, runs/top_closure.rst). BIST passes on the
+routed netlists of all levels in 2,680 cycles, as in RTL. The RTL is frozen
+at commit 3533503, after the router change for BIST entry under continuous
 snoop traffic (design review B2); later RTL changes need a reason from a
 report, a review or a failing test.
 
@@ -51,27 +59,28 @@ figures rest on the SRAMs' typical-only Liberty views and are estimates.
 | Placed WNS at SS, bank | >= -0.050 ns | +0.024 ns | run 16 | met |
 | Placed WNS at SS, router | >= -0.050 ns | +0.004 ns | run 14 | met |
 | Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup -252.7 ps (1,369 endpoints, wake logic), hold -4.1 ps, on a layout with 104,990 routing markers | run 22 | open: signoff/pending |
-| Placed WNS at SS, top own logic | >= -0.050 ns | +0.110 ns (on router views from its global-route database) | run 17 | met |
+| Placed WNS at SS, top own logic | >= -0.050 ns | +0.147 ns (on the routed partition views) | run 27 | met |
 | Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +3.0 ps, hold +1.6 ps | run 19 | met |
+| Routed setup and hold, top (sign-off, SS and FF) | >= 0 | setup -37.4 ps on 2 SM inputs into the router (timed through its view), hold met | run 27 | open: signoff/pending |
 | Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 28/30 and 20/20 | `make ci` | met |
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
-| BIST cycles | < 10,000 | 2,680 in RTL and on the routed netlists of all levels (run 24); 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist` | met |
+| BIST cycles | < 10,000 | 2,680 in RTL and on the routed netlists of all levels (run 27); 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist` | met |
 | Utilization, banks | 54% | 53.4% placed | run 19 | met |
 | Utilization, router | 52% | 52.1% placed (run 14), 58.9% on the routed database | `make targets`, run 22 | open: signoff/pending |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
-| Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make SCAN_STAGE=6_final targets`, run 23 | met |
-| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make SCAN_STAGE=6_final scan-order targets`, runs 19, 22 and 23 | met |
-| Scan shift | every chain shifts | bank, router and top pass on the routed databases (top 58 chains, 596 shift cycles) | `make SCAN_STAGE=6_final scan`, runs 19, 22 and 23 | met |
-| SLVT share | <= 25% of cells | 0% at every level | `make SCAN_STAGE=6_final targets`, runs 19, 22 and 23 | met |
+| Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make SCAN_STAGE=6_final targets`, run 27 | met |
+| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make SCAN_STAGE=6_final scan-order targets`, runs 19, 22 and 27 | met |
+| Scan shift | every chain shifts | bank, router and top pass on the routed databases (top 58 chains, 596 shift cycles) | `make SCAN_STAGE=6_final scan`, runs 19, 22 and 27 | met |
+| SLVT share | <= 25% of cells | 0% at every level | `make SCAN_STAGE=6_final targets`, runs 19, 22 and 27 | met |
 | Macro paths | +60 ps setup slack | bank +282.8 ps, router +418.3 ps (placement estimate on the routed databases) | `make SCAN_STAGE=6_final targets`, runs 19 and 22 | met |
 | Cells, all levels | about 123,000 | 140,259 at synthesis, WAYS = 4 | run 1 | open: see runs/first_synthesis.rst |
-| Static IR drop | 1% a partition, 2% top | bank 0.92% (6.4 mV), router passes; top 2.46% VDD and 6.91% VSS | runs 19, 22 and 23 | partitions met; top open: signoff/pending |
-| DRC, LVS | no marker | bank: sign-off's drc and lvs pass; router: 104,990 routing markers and 658 shorted net groups; top: 0 routing markers of its own | runs 19, 22 and 23 | bank met; router open: signoff/pending |
-| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); top 66.9 ps on 7 of 1,202 pins | runs 19 and 23 | bank met; top open: signoff/pending |
-| Flat timing across both levels | budgets met | every port budget met in func, bist and shift at SS and FF; setup -252.7 ps (the router's own paths), hold -10.2 ps at FF (top SM ports into the router) | `make flat-timing`, run 24 | budgets met; slack open |
+| Static IR drop | 1% a partition, 2% top | bank 0.92% (6.4 mV), router passes; top 5.95% VDD and 7.90% VSS at u_bank1, from the tool's model of a partition's current | runs 19, 22 and 27 | partitions met; top open: signoff/pending (tool) |
+| DRC, LVS | no marker | bank: sign-off's drc and lvs pass; router: 104,990 routing markers and 658 shorted net groups; top: 0 routing markers, 486 M6.W.2 markers in its power via stacks and 696 inside the router (sign-off's drc) | runs 19, 22 and 27 | bank met; router and top open: signoff/pending |
+| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); top under 60 ps on every clock pin (sign-off) | runs 19 and 27 | met |
+| Flat timing across both levels | budgets met | 4 router SM inputs over their 500 ps budget at SS (worst 559.5 ps), 1 at FF; setup -252.7 ps (the router's own paths), hold -15.7 ps at SS and -10.2 ps at FF (top scan and L2 inputs) | `make flat-timing`, run 27 | open: signoff/pending |
 
 ## Layout of the repository
 
@@ -112,6 +121,7 @@ Debian's rumur.
 | `make scan-selftest` | The own scan and target checks on their bad inputs, which must fail |
 | `make bist-netlist` | The top bench's BIST runs on the netlists of all levels (GATE_STAGE picks the database) |
 | `make flat-timing` | Flat timing across both levels, one mode and corner a session |
+| `make handoff` | The hand-off views of every level in build/handoff: GDS, netlist, SPEF, SDCs and scan chain order, each partition's abstract and timing models, and the interface datasheet with the BIST register map |
 | `make model` | The Murphi models (outside CI) |
 | `make xcheck` | The four-state reset check alone |
 
