@@ -207,8 +207,8 @@ configuration, which were then fixed:
   ECO, run 27 has no slew miss and no clock pin over 60 ps at TT, and sign-off
   asks for a row under which nothing fails to be removed.
 
-The checks were then run in three parts, one after another. The table below
-gives the results.
+The checks were then run in three parts. The table below gives the
+results.
 
 ==========================  ==============================================================
 Part                        Result
@@ -220,7 +220,9 @@ every check but drc, lvs    PARTIAL: 24 pass; open ir (5.95% VDD, 7.90% VSS at u
 drc (1,471 s)               FAIL: 486 M6.W.2 markers in the top's power via stacks, 696
                             markers of 10 rules inside the router's area, in 151 of 752
                             windows
-lvs                         not finished when this was written
+lvs                         killed: its Python process reached 37.2 GB beside one flow
+                            run (11.6 GB) and was stopped by the kernel, growing as the
+                            whole run's had, at 4 to 6 GB every 10 seconds
 ==========================  ==============================================================
 
 The M6.W.2 markers stand at every crossing of an M5 strap and an M8 strap:

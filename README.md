@@ -36,10 +36,11 @@ after its timing checks and was killed), so it ran in parts: every check but
 drc and lvs gives 24 passes with ir, slack and levels open, every port now
 has a buffer, and no slew or clock slew misses; drc fails on 486 M6 width
 markers in the top's power via stacks (the M8 straps are too wide for the
-M6 landings) and on markers inside the router; lvs alone had not finished
-when this was written. The top's static drop stays open for a reason of the tool's (each partition's whole
-power enters one row of its straps), listed with a 'tool:' reason and no own
-check standing in yet. Flat timing on the routed netlists and SPEFs of all
+M6 landings) and on markers inside the router; lvs, run by itself beside
+one flow run, was killed at 37.2 GB as the whole run had been at 47.2 GB, so
+it stays open with a 'tool:' reason. The top's static
+drop stays open for a reason of the tool's too (each partition's whole power
+enters one row of its straps), with no own check standing in yet. Flat timing on the routed netlists and SPEFs of all
 levels misses four router SM input budgets by up to 59.5 ps at SS, misses
 hold by up to 20.9 ps from the top's scan and L2 inputs, and carries the
 router's setup misses (run 27, runs/top_closure.rst). BIST passes on the
