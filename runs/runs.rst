@@ -45,6 +45,7 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 25    wam_top       sign-off         ---         ---        11,788      ---     top_closure
 26    wam_top       ECO route        -0.076      -0.191     13,794      ---     top_closure
 27    wam_top       routed           -0.033      -0.045     13,780      ---     top_closure
+28    wam_top       routed           -0.035      -0.050     13,792      ---     top_closure
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -74,6 +75,7 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 25    ---            ---                  ---          --- (killed out of memory after 21 min; electrical, clocks, ir open)
 26    +0.005         0                    0            --- (ECO route stopped at 412 markers)
 27    +0.007         0                    0            in parts: 24 pass; open ir, slack, levels; drc FAIL
+28    +0.006         0                    0            drc alone: no M6.W.2; the router's 696 remain
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -89,7 +91,8 @@ final report, with cells at global route. Run 24's are flat timing's, with
 hold at FF.
 Run 26's figures are at global route, before its stopped ECO route. Run 27's
 are the flow's final report, with cells at global route; its flat timing is
-in its record.
+in its record. Run 28 is a scratch build with narrower M8 straps; its
+figures are the flow's final report.
 Run 20's WNS and hold are after the clock tree and its overflow is from a
 probe of its placement. Run 21's figures are after global placement, before
 the placement stage's repair.

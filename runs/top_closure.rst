@@ -229,3 +229,23 @@ The M6.W.2 markers stand at every crossing of an M5 strap and an M8 strap:
 a stack from M5 to M8 lands on M6 with a shape as tall as the 1.2 um M8
 strap, and the deck allows M6 0.64 um at most. Run 23's 1.6 um straps had
 the same fault, which no earlier sign-off run reached.
+
+7 Run 28: narrower M8 straps
+============================
+
+Run 28 (a scratch clone) keeps run 27's flow but for the M8 straps: 0.544 um
+wide, 0.4 um apart, at a 5.4 um pitch (offset 5.12 um, so that one pair
+still lies in the band), which keeps the M8 metal of run 27 and makes each
+stack's M6 landing no taller than the deck allows. Its placement and clock
+tree came out as run 27's, its global route at -78.1 / +4.7 ps, and its
+detailed route ended with no marker in 1,991 s; the final report read
+-35.4 / +5.7 ps.
+
+Flat timing on run 28 misses the same four SM input budgets (553.8 ps at
+worst) and misses hold by more than run 27: -21.0 ps at SS, -20.5 ps at FF
+(TNS -1,090.5 ps) and -28.7 ps in shift at SS. Its drc (``--only drc``,
+1,530 s, the same 151 windows) found no M6.W.2 marker; the 696 markers in
+the router's area remain, in the same 10 rules. The flow keeps run 27's
+settings for now, since run 28's other checks had not finished, its BIST and
+scan runs were not repeated, and its flat hold is worse; the narrower straps
+are the next change of the top's grid.

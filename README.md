@@ -22,32 +22,33 @@ south edge.
 
 **Status: not signed off.** Every level is routed to GDS and has been through
 `signoff`. The bank passes all 28 checks (SIGNOFF PASS, run 19). The router
-does not route on its four layers: its detailed routing was stopped after
-five rounds with 104,990 markers (run 22), and its sign-off fails on routing,
-drc, lvs, slack (-252.7 ps at SS, inside the wake logic) and slew, each
-listed in signoff/pending. Three different attempts beside the plain flow (a
-wider die, a fixed queue placement and smaller mappings) did not bring its
-routing within reach, so hand-off goes on from run 22's database
-(runs/router_congestion.rst). The top (run 27) routes with no marker on the
-bank's and router's routed views, with a buffer at every port and a power
-grid whose rails beside the blocks keep their vias. A whole sign-off run of
-the top does not fit this 48 GB machine (sign-off's own process passed 47 GB
-after its timing checks and was killed), so it ran in parts: every check but
-drc and lvs gives 24 passes with ir, slack and levels open, every port now
-has a buffer, and no slew or clock slew misses; drc fails on 486 M6 width
-markers in the top's power via stacks (the M8 straps are too wide for the
-M6 landings) and on markers inside the router; lvs, run by itself beside
-one flow run, was killed at 37.2 GB as the whole run had been at 47.2 GB, so
-it stays open with a 'tool:' reason. The top's static
-drop stays open for a reason of the tool's too (each partition's whole power
-enters one row of its straps), with no own check standing in yet. Flat timing on the routed netlists and SPEFs of all
-levels misses four router SM input budgets by up to 59.5 ps at SS, misses
-hold by up to 20.9 ps from the top's scan and L2 inputs, and carries the
-router's setup misses (run 27, runs/top_closure.rst). BIST passes on the
-routed netlists of all levels in 2,680 cycles, as in RTL. The RTL is frozen
-at commit 3533503, after the router change for BIST entry under continuous
-snoop traffic (design review B2); later RTL changes need a reason from a
-report, a review or a failing test.
+does not route on its four layers: its detailed routing was stopped after five
+rounds with 104,990 markers (run 22), and its sign-off fails on routing, drc,
+lvs, slack (-252.7 ps at SS, inside the wake logic) and slew, each listed in
+signoff/pending. Three different attempts beside the plain flow (a wider die, a
+fixed queue placement and smaller mappings) did not bring its routing within
+reach, so hand-off goes on from run 22's database (runs/router_congestion.rst).
+The top (run 27) routes with no marker on the bank's and router's routed views,
+with a buffer at every port and a power grid whose rails beside the blocks keep
+their vias. A whole sign-off run of the top does not fit this 48 GB machine
+(sign-off's own process passed 47 GB after its timing checks and was killed),
+so it ran in parts: every check but drc and lvs gives 24 passes with ir, slack
+and levels open, every port now has a buffer, and no slew or clock slew misses;
+drc fails on 486 M6 width markers in the top's power via stacks (the M8 straps
+are too wide for the M6 landings) and on markers inside the router; lvs, run by
+itself beside one flow run, was killed at 37.2 GB as the whole run had been at
+47.2 GB, so it stays open with a 'tool:' reason. A scratch run with M8 straps
+of 0.544 um at half the pitch (run 28) cleared the M6 markers in drc and is the
+next change of the top's grid. The top's static drop stays open for a reason of
+the tool's too (each partition's whole power enters one row of its straps),
+with no own check standing in yet. Flat timing on the routed netlists and SPEFs
+of all levels misses four router SM input budgets by up to 59.5 ps at SS,
+misses hold by up to 20.9 ps from the top's scan and L2 inputs, and carries the
+router's setup misses (run 27, runs/top_closure.rst). BIST passes on the routed
+netlists of all levels in 2,680 cycles, as in RTL. The RTL is frozen at commit
+3533503, after the router change for BIST entry under continuous snoop traffic
+(design review B2); later RTL changes need a reason from a report, a review or
+a failing test.
 
 ## Targets and results
 
