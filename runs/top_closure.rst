@@ -245,7 +245,11 @@ Flat timing on run 28 misses the same four SM input budgets (553.8 ps at
 worst) and misses hold by more than run 27: -21.0 ps at SS, -20.5 ps at FF
 (TNS -1,090.5 ps) and -28.7 ps in shift at SS. Its drc (``--only drc``,
 1,530 s, the same 151 windows) found no M6.W.2 marker; the 696 markers in
-the router's area remain, in the same 10 rules. The flow keeps run 27's
-settings for now, since run 28's other checks had not finished, its BIST and
-scan runs were not repeated, and its flat hold is worse; the narrower straps
-are the next change of the top's grid.
+the router's area remain, in the same 10 rules. Its other checks ran in the
+scratch clone, which holds no sign-off report of the partitions, so sign-off
+counted no partition power there (12.4 mW in all, against 217.3 mW in run
+27) and its drop and levels figures do not count; slack (-43.6 ps on 3 SM
+inputs into the router), electrical, clocks and crossings came out as in run
+27. The flow keeps run 27's settings for now, since run 28's drop, BIST and
+scan were not judged and its flat hold is worse; the narrower straps are the
+next change of the top's grid.
