@@ -250,6 +250,9 @@ scratch clone, which holds no sign-off report of the partitions, so sign-off
 counted no partition power there (12.4 mW in all, against 217.3 mW in run
 27) and its drop and levels figures do not count; slack (-43.6 ps on 3 SM
 inputs into the router), electrical, clocks and crossings came out as in run
-27. The flow keeps run 27's settings for now, since run 28's drop, BIST and
-scan were not judged and its flat hold is worse; the narrower straps are the
-next change of the top's grid.
+27. With the partitions' reports copied into the clone, ``--only ir`` read
+6.28% on VDD and 6.41% on VSS at u_bank1, so the denser M8 straps do not
+change the drop that sign-off's model gives. The flow keeps run 27's
+settings for now, since run 28's BIST and scan were not repeated and its
+flat hold is worse; the narrower straps are the next change of the top's
+grid.

@@ -123,7 +123,7 @@ Debian's rumur.
 | `make scan-selftest` | The own scan and target checks on their bad inputs, which must fail |
 | `make bist-netlist` | The top bench's BIST runs on the netlists of all levels (GATE_STAGE picks the database) |
 | `make flat-timing` | Flat timing across both levels, one mode and corner a session |
-| `make handoff` | The hand-off views of every level in build/handoff: GDS, netlist, SPEF, SDCs and scan chain order, each partition's abstract and timing models, and the interface datasheet with the BIST register map (added in run 27's session, not yet run) |
+| `make handoff` | The hand-off views of every level in build/handoff: GDS, netlist, SPEF, SDCs and scan chain order, each partition's abstract and timing models, and the interface datasheet with the BIST register map (not yet run) |
 | `make model` | The Murphi models (outside CI) |
 | `make xcheck` | The four-state reset check alone |
 
