@@ -326,8 +326,9 @@ So about two thirds of them delay input ports. The SM and tap inputs have a
 minimum input delay of 0 ps from the registers' mean clock arrival, so each
 needs, as delay at FF, its register's hold time, the 8 ps of hold
 uncertainty, the 10 ps of the flow's margin and however late its register is
-clocked against the mean. A timing session on the same database (the router's functional SDC at SS, sign-off's
-parasitics) gave the setup slack of each of the 2,093 SM and tap inputs:
+clocked against the mean. A timing session on the same database (the
+router's functional SDC at SS, sign-off's parasitics) gave the setup slack
+of each of the 2,093 SM and tap inputs:
 
 =======================  ========
 Setup slack at SS        Inputs

@@ -15,8 +15,8 @@ out-of-memory killer had stopped sign-off's own Python process at 39.9 GB of
 resident memory (``Out of memory: Killed process 30167 (python3)
 total-vm:47608816kB, anon-rss:39912288kB``), while its drc and mutants
 checks were running and a second sign-off run (``--only ir``) and a Yosys
-run shared the 48 GB machine. The previous session's run had ended the same
-way. The checks that had finished are listed below.
+run shared the 48 GB machine. An earlier run on the same layout had ended
+the same way. The checks that had finished are listed below.
 
 ==============  =======  ==============================================================
 Check           Result   Figure
