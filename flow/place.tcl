@@ -45,7 +45,10 @@ if {[info exists scan_port_buffer] && $scan_port_buffer ne ""} {
 # trees (scan_en to every scan flop) are built with the ports released.
 unset_case_analysis [get_ports $mode_ports]
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
 global_connect
 stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 

@@ -76,6 +76,9 @@ set place_options      {-routability_driven}
 set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
 set slew_margin        20
 set cap_margin         20
+# Crossbar nets of 75 to 110 um with one load reached 450 to 840 ps of slew
+# on their routed wires (run 31), so a net longer than 60 um is split.
+set repair_design_options {-max_wire_length 60}
 set setup_margin       0
 set repair_tns_percent 100
 
@@ -95,15 +98,9 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set clock_cluster_size     10
 set clock_cluster_diameter 20
 set clock_ndr              none
-# The SM, park and tap input registers stand behind nine clock gates whose
-# subtrees clocked them up to 75 ps after the mean, and their inputs took
-# about 3,300 hold cells (run 22). Their gates are moved up the tree until
-# the registers are clocked 30 ps ahead of the mean, which the inputs' setup
-# slack of mostly over 100 ps allows, within the 50 ps port-skew window.
-set early_input_gates  {g_snoop*.u_input.u_data_gate.u_icg u_park.g_port*.u_port.u_held_gate.u_icg
-                        u_tap_input.u_data_gate.u_icg}
-set early_input_offset 30.0
-set early_input_limit  42.0
+# The input gates stay where the tree builder puts them. Moving them up the
+# tree saved few hold cells and put 110 input registers outside the 50 ps
+# port-skew window once routed (runs 30 and 31).
 set hold_margin            10
 set hold_buffer_percent    40
 set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L

@@ -201,6 +201,7 @@ module wam_router
   logic [SMS-1:0][DATA_W-1:0]                        snp_data;
   logic                                              tap_atomic;
 
+  logic [SOURCES-1:0][BANKS-1:0]                     arrival;
   logic [SOURCES-1:0][BANKS-1:0]                     request;
   logic [SOURCES-1:0]                                dropped;
   logic [SOURCES-1:0]                                dropped_q;
@@ -459,6 +460,7 @@ module wam_router
       .inflight_valid (inflight_valid),
       .inflight_slot  (inflight_slot),
       .drop_all       (bist_mode_q),
+      .arrival        (arrival[k]),
       .request        (request[k]),
       .dropped        (dropped[k]),
       .event_atomic   (event_atomic[k]),
@@ -490,6 +492,7 @@ module wam_router
     .inflight_valid (inflight_valid),
     .inflight_slot  (inflight_slot),
     .drop_all       (bist_mode_q),
+    .arrival        (arrival[TAP]),
     .request        (request[TAP]),
     .dropped        (dropped[TAP]),
     .event_atomic   (event_atomic[TAP]),
@@ -527,6 +530,7 @@ module wam_router
         .clk      (clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
+        .arrival  (arrival[s][b]),
         .request  (request[s][b]),
         .entry_in ({event_atomic[s], event_set[s], event_tag[s], event_mask[s], event_data[s]}),
         .grant    (queue_grant[b][s]),

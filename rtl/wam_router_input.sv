@@ -25,6 +25,7 @@ module wam_router_input
   input  logic [TRACKED-1:0][7:0]     inflight_slot,
   input  logic                        drop_all,
 
+  output logic [BANKS-1:0]            arrival,
   output logic [BANKS-1:0]            request,
   output logic                        dropped,
   output logic                        event_atomic,
@@ -89,7 +90,8 @@ module wam_router_input
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      request[b] = valid_q && occupied && !drop_all && bank == 2'(b);
+      arrival[b] = valid_q && bank == 2'(b);
+      request[b] = arrival[b] && occupied && !drop_all;
     end
   end
 

@@ -9,6 +9,7 @@ module wam_router_queue #(
   input  logic             rst_n,
   input  logic             scan_en,
 
+  input  logic             arrival,
   input  logic             request,
   input  logic [WIDTH-1:0] entry_in,
   input  logic             grant,
@@ -19,6 +20,7 @@ module wam_router_queue #(
 );
 
   logic load;
+  logic entry_load;
   logic entry_clk;
 
   // An entry granted to the feed in this cycle makes room for the next event.
@@ -34,9 +36,15 @@ module wam_router_queue #(
   end
 
   // ---------------------------------------------------------------- entry
+  // The entry is written for every event to this bank that finds room, kept
+  // or dropped, because the set filter's lookup is too slow for the gate's
+  // enable. A dropped event leaves the entry invalid, so its contents are
+  // never read.
+  assign entry_load = arrival & (~valid | grant);
+
   wam_clock_gate u_entry_gate (
     .clk       (clk),
-    .enable    (load),
+    .enable    (entry_load),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );
