@@ -687,3 +687,27 @@ that carry no parasitics (u_router/delaybuf_1, 4, 6 and 10), the clock
 buffers that the input gates' moves left without loads (runs/router_congestion.rst,
 section 13). It gives no figure until the router is rebuilt with the script
 that removes them.
+
+11 Run 33: lvs alone under signoff 1.6d
+=======================================
+
+The top's lvs had never finished: with run 22's router inside, sign-off's
+own process grew past 47 GB and the kernel stopped it (section 6). Under
+signoff 1.6d, lvs was run alone on run 33 (router run 31, banks run 19),
+with nothing else on the machine but the router's global placement, under
+``/usr/bin/time -v``:
+
+.. code-block:: text
+
+   signoff run signoff/wam_top.toml --only lvs --out ...
+   PASS  lvs          7 of 7 items passed, 1260 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: wam_bank, wam_router
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 21:01.71
+   Maximum resident set size (kbytes): 11149356
+
+The check traces the top's metal to the pins of the partitions and cells,
+and takes each partition as checked in its own run (the router's run 31
+and the bank's run 19 both pass lvs). Its peak was 11.1 GB in 21 minutes,
+so the 'tool:' row for lvs is gone. A whole sign-off run of the top has
+still not been tried, because drc alone took 100 minutes (section 10).
