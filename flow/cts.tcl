@@ -118,7 +118,10 @@ foreach pair $macro_clocks {
       [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
-repair_clock_nets
+if {![info exists clock_repair_options]} {
+  set clock_repair_options {}
+}
+repair_clock_nets {*}$clock_repair_options
 
 # ---------------------------------------------------------------- partition trunk
 if {[info exists partition_clock_driver]} {

@@ -139,6 +139,10 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set clock_cluster_size     {}
 set clock_cluster_diameter {}
 set clock_ndr              root_only
+# Leaf nets of 50 to 68 um, driven from one end by the largest buffer, left
+# 15 clock pins at 61 to 68 ps of slew at TT (run 33), so clock nets over
+# 40 um are split.
+set clock_repair_options   {-max_wire_length 40}
 set hold_margin            10
 set hold_buffer_percent    20
 set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
