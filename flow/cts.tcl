@@ -118,10 +118,65 @@ foreach pair $macro_clocks {
       [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
-if {![info exists clock_repair_options]} {
-  set clock_repair_options {}
+
+# ---------------------------------------------------------------- long leaves
+# A leaf net that spans more than clock_leaf_length is split across its
+# longer side, and a copy of its buffer, on the same input net, drives the
+# far half from that half's centre. Both halves stay one level deep, so the
+# split keeps the tree balanced where a repeater would delay the far sinks.
+if {[info exists clock_leaf_length]} {
+  set limit [expr {$clock_leaf_length * [$block getDbUnitsPerMicron]}]
+  foreach leaf $leaf_buffers {
+    lassign $leaf buffer net
+    set sinks {}
+    foreach sink [$net getITerms] {
+      if {[$sink getIoType] eq "INPUT"} {
+        lassign [$sink getAvgXY] found x y
+        lappend sinks [list $sink $x $y]
+      }
+    }
+    set xs [lsort -real [lmap entry $sinks {lindex $entry 1}]]
+    set ys [lsort -real [lmap entry $sinks {lindex $entry 2}]]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $sinks] < 2 || max($width, $height) <= $limit} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sinks [lsort -real -index $axis $sinks]
+    lassign [[$buffer findITerm Y] getAvgXY] found bx by
+    set half [expr {[llength $sinks] / 2}]
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set far  [lrange $sinks $half end]
+    set own [expr {$axis == 1 ? $bx : $by}]
+    set low  [lindex [lindex $near 0] $axis]
+    set high [lindex [lindex $far end] $axis]
+    if {abs($own - $low) > abs($own - $high)} {
+      lassign [list $far $near] near far
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set cx 0.0
+    set cy 0.0
+    foreach entry $far {
+      lassign $entry sink x y
+      $sink disconnect
+      $sink connect $copy_net
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+    }
+    $copy setLocation [expr {int($cx / [llength $far])}] [expr {int($cy / [llength $far])}]
+    $copy setPlacementStatus PLACED
+    puts [format "long leaf: %s spans %.1f by %.1f um, %d of its %d sinks move to %s" [$net getName] \
+      [expr {$width / double([$block getDbUnitsPerMicron])}] [expr {$height / double([$block getDbUnitsPerMicron])}] \
+      [llength $far] [llength $sinks] [$copy getName]]
+  }
+  global_connect
 }
-repair_clock_nets {*}$clock_repair_options
+repair_clock_nets
 
 # ---------------------------------------------------------------- partition trunk
 if {[info exists partition_clock_driver]} {

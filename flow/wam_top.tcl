@@ -140,9 +140,10 @@ set clock_cluster_size     {}
 set clock_cluster_diameter {}
 set clock_ndr              root_only
 # Leaf nets of 50 to 68 um, driven from one end by the largest buffer, left
-# 15 clock pins at 61 to 68 ps of slew at TT (run 33), so clock nets over
-# 40 um are split.
-set clock_repair_options   {-max_wire_length 40}
+# 15 clock pins at 61 to 68 ps of slew at TT (run 33). Repeaters on nets
+# over 40 um cured the slew but clocked 7 L2 port registers 59 ps after the
+# mean (run 35), so such a leaf is split between two copies of its buffer.
+set clock_leaf_length      40
 set hold_margin            10
 set hold_buffer_percent    20
 set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
