@@ -549,3 +549,115 @@ and the 3,983 hold buffers of its clock tree stage (4,156 there in run 14 and
 Run 31's pictures (the run31 files, after the stage's repair) show 137
 horizontal and 4 vertical gcells over capacity, with the two columns under
 the SM pins still the busiest horizontal area.
+
+15 Run 34: the queue gates off the set filter
+=============================================
+
+Run 31's worst setup path ran from the tap's set register through the set
+filter (a 256-to-1 lookup of the occupancy vector and seven in-flight slot
+compares) into the enable of a queue's clock gate, whose clock pin is due
+about 180 ps before the gated subtree that clocks the set register. Run 34
+changes three things, each at its cause:
+
+- The RTL: a queue's entry gate opens on any event to its bank that finds
+  room, kept or dropped (the input's new arrival output), and the queue's
+  valid flag alone takes the set filter's decision. A dropped event leaves
+  the entry invalid, and an invalid entry is never read, so the ports see
+  no change. The router and top benches, mutants and coverage pass again on
+  it in sign-off (lock, design, bench, mutants, coverage).
+- The input gates stay where the tree builder puts them (no early input
+  gates), which ends the port-skew misses that run 30's moves caused.
+- Repair splits nets over 60 um (repair_design -max_wire_length), since the
+  246 slew misses of run 31 were crossbar nets of 75 to 110 um with one load
+  and 41 to 58 fF of wire.
+
+The run used the committed flow from synthesis in the main build, with the
+flow's eight threads.
+
+.. code-block:: text
+
+   1_synth_stat.txt  52,745 cells, 7,864 um2
+   3_place.log       [INFO RSZ-0038] Inserted 3204 buffers in 2463 nets.
+                     worst slack max 10.1   utilization 50.9% (target 52%)
+   4_cts.log         worst slack max -20.1   tns max -25.9   worst slack min 7.8
+                     4,264 hold cells (HB*xp67) in 4_cts.odb
+                     utilization 55.4% (target 52%): 67710 cells of 10140.1 um2
+   5_1_grt.log       M2 71.74%  M3 70.42%  M4 64.19%  M5 37.99%   Total overflow 1228
+                     [INFO RSZ-0038] Inserted 1692 buffers in 1258 nets.
+                     worst slack max -176.7   tns max -8229.0   worst slack min -25.0
+                     utilization 57.9% (target 52%): 71949 cells of 10594.0 um2
+
+The table below sets the stages against run 31.
+
+==============================  ============  ============
+Figure                          Run 31        Run 34
+==============================  ============  ============
+Cells at synthesis              52,737        52,745
+Placed utilization              48.6%         50.9%
+Setup after the tree            -103.7 ps     -20.1 ps
+Hold cells at the tree          3,774         4,264
+First global route overflow     172           1,228
+Setup at the end of GRT         -307.7 ps     -176.7 ps
+Hold at the end of GRT          +3.9 ps       -25.0 ps
+Hold cells after GRT            5,363         6,678
+Utilization after GRT           54.4%         57.9%
+==============================  ============  ============
+
+The queue gates' enables are off the worst paths: after the tree the worst
+endpoint is the park controller's access gate (-18.2 ps after repair), and
+at the end of global routing it is an input path from the banks' wake
+ports (bank1_wake_warp[2] into u_wake.lane_warp_q[34]_reg, -176.7 ps) that
+carries three HB4xp67 hold cells from the tree stage, one of them at 252.7
+ps of slew into a far input buffer.
+
+The long-net repair cost routability. Its 4,896 buffers raise the
+utilization after global routing to 57.9%, above the own target's window
+of 44% to 55%, and the first global route leaves 1,228 overflows, 796 of
+them on M4. The horizontal congestion map (runs/wam_router_grt_run34_*.png)
+shows run 31's two columns under the SM pins, now with 1,269 gcells over
+capacity against 137. Detailed routing converges far more slowly than in
+run 31:
+
+.. code-block:: text
+
+   5_2_route.log  Number of violations = 93157 (round 0), 55256, 54082, 29994, 22508, 19062 (round 5)
+   run 31         Number of violations = 62290 (round 0), 25327, 24019, 5635, 2757, 1616 (round 5)
+
+Run 36 repeats run 34 from its global placement without the long-net split,
+in a scratch clone with three threads, to the end of global routing:
+
+.. code-block:: text
+
+   3_place.log     worst slack max 10.1   utilization 48.6% (target 52%): 58318 cells
+   4_cts.log       worst slack max -25.2   worst slack min 7.9   utilization 53.1%
+   5_1_grt.log     Total overflow 197
+                   worst slack max -210.9   tns max -121662.5   worst slack min -22.3
+                   utilization 54.5% (target 52%): 67223 cells of 9972.0 um2
+
+==============================  ============  ============  ============
+Figure at the end of GRT        Run 31        Run 34        Run 36
+==============================  ============  ============  ============
+Queue gates on the set filter   yes           no            no
+Long nets split                 no            over 60 um    no
+First global route overflow     172           1,228         197
+Setup WNS                       -307.7 ps     -176.7 ps     -210.9 ps
+Setup TNS                       -5.9 ns       -8.2 ns       -121.7 ns
+Hold WNS                        +3.9 ps       -25.0 ps      -22.3 ps
+Utilization                     54.4%         57.9%         54.5%
+==============================  ============  ============  ============
+
+Without the split, the worst paths lie in the wake logic
+(u_wake.lane_valid_q[5]_reg into the reason registers of SM 3's groups,
+-210.9 ps) and the TNS is 15 times run 34's, so the split buys most of the
+timing at global route and costs the routability. The hold misses of both
+runs come from the tree stage's hold cells, which global routing's
+parasitics then find short: hold at the directory's write-data pins fell
+from +24.1 ps after the tree (placement parasitics) to -93.5 ps before the
+global-route repair in run 34.
+
+Not done: run 34's detailed routing was still running when these results
+were recorded, and neither run was signed off. The next attempt keeps the
+split for nets of the wake logic and the crossbar's long single-load nets
+but gives the columns under the SM pins room (a lower placement density
+there, or a split only at global route), and repairs hold with the
+global-route parasitics before the detailed route.

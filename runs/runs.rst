@@ -51,6 +51,12 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 31    wam_router    routed           -0.391      -17.82     66,767      54.4%   router_congestion
 32    wam_top       routed           -0.004      -0.004     ---         ---     top_closure
 33    wam_top       routed           +0.033      0.000      ---         ---     top_closure
+34    wam_router    detailed route   -0.177      -8.229     71,949      57.9%   router_congestion
+35    wam_top       routed           +0.030      0.000      ---         ---     top_closure
+36    wam_router    global route     -0.211      -121.7     67,223      48.6%   router_congestion
+37    wam_top       global route     +0.028      ---        ---         ---     top_closure
+38    wam_top       routed           +0.039      0.000      ---         ---     top_closure
+39    wam_top       ECO route        +0.039      0.000      ---         ---     top_closure
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -86,6 +92,12 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 31    -0.000         172 (10 rounds)      0            FAIL on three stale rows (routing, drc, lvs pass); open slack, clocks, electrical
 32    +0.005         0                    0            --- (run 29 with clock nets on M4 and M5; flat timing only)
 33    +0.007         0                    0            in parts, on run 31's router: setup met; clocks open (slew)
+34    -0.025         1,228 (10 rounds)    17,070       --- (detailed route at round 6 when this was recorded)
+35    +0.007         0                    0            in parts, on run 31's router: clock slew met; port skew and 1 slew pin open
+36    -0.022         197 (10 rounds)      ---          --- (run 34 without the long-net split, to global route)
+37    +0.010         ---                  ---          --- (sink clustering; clock slew estimate 320.7 ps)
+38    +0.007         0                    0            in parts, on run 31's router: clocks met; 1 slew pin open
+39    +0.009         0                    11,589       in parts: clocks, slack, electrical met; routing FAIL (database written after extraction)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -110,6 +122,11 @@ final report.
 Run 20's WNS and hold are after the clock tree and its overflow is from a
 probe of its placement. Run 21's figures are after global placement, before
 the placement stage's repair.
+Run 34's and run 36's WNS, TNS, hold, cells and utilization are at the end
+of global routing (run 36's utilization column is placed); its routing DRC is the detailed router's count after its sixth
+round. Runs 35, 38 and 39 are scratch builds of the top on run 31's router
+from run 33's placement, with sign-off's setup and hold; run 37 stopped at
+global route.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

@@ -711,3 +711,102 @@ and takes each partition as checked in its own run (the router's run 31
 and the bank's run 19 both pass lvs). Its peak was 11.1 GB in 21 minutes,
 so the 'tool:' row for lvs is gone. A whole sign-off run of the top has
 still not been tried, because drc alone took 100 minutes (section 10).
+
+12 Runs 35, 37 and 38: clock slew at the top
+============================================
+
+Run 33 missed the clock slew limit of 60 ps at TT on 15 of its 1,202 clock
+pins (68.2 ps at l2_out_data[247]_reg/CLK). All 15 hang on three leaf nets
+of the L2 channel's strip at the south edge, each driven from one end by a
+BUFx24, the largest clock buffer, so the ECO's driver sizing could not help
+(run 35's first attempt reached the ECO stage and was stopped there):
+
+.. code-block:: text
+
+   clock driver clkbuf_7_101__f_clk stays BUFx24_ASAP7_75t_L, the largest of its family
+   clkbuf_7_101__f_clk  6 pins  x 252.3 to 320.0 um   y 15.4 to 19.2 um
+   clkbuf_7_108__f_clk 10 pins  x 256.6 to 308.7 um   y 10.8 to 18.4 um
+   clkbuf_7_109__f_clk 12 pins  x 256.2 to 309.0 um   y 16.2 to 37.8 um
+
+Three fixes were tried from run 33's placement in scratch clones, each on
+run 31's router and run 19's banks. The table below gives the clock pins'
+worst slew at TT and the clock arrival of the 689 L2 channel registers, both
+from the global-route database with global-route parasitics (the
+estimate read 88.2 ps where run 33's routed sign-off read 68.2 ps), and the
+routed sign-off figures where the run was routed.
+
+==============================  ============  ============  ============  ============
+Figure                          Run 33        Run 35        Run 37        Run 38
+==============================  ============  ============  ============  ============
+Change                          none          repeaters     clusters of   leaf split
+                                              over 40 um    20, 40 um     over 40 um
+Worst clock slew at TT, GRT     88.2 ps       49.1 ps       320.7 ps      57.8 ps
+Pins over 60 ps, GRT            19            0             94            0
+L2 registers' arrival, GRT      355 to 389    352 to 413    339 to 435    355 to 388
+Clock slew, sign-off            68.2 ps       37.1 ps       ---           43.5 ps
+Port skew, sign-off             18.8 ps       58.7 ps       ---           25.8 ps
+==============================  ============  ============  ============  ============
+
+Run 35 split each clock net over 40 um with a repeater (repair_clock_nets
+-max_wire_length 40) after the tree was balanced. The slew passed, but the
+registers behind the repeaters came late, and 7 of the 707 port registers
+missed the port-skew window:
+
+.. code-block:: text
+
+   FAIL  clocks       22 of 25 items passed, 918 s
+           fail port_skew/func/SS/clk: 0.058659 ns (at most 0.05), l2_out_mask[5]_reg/CLK at 0.4947, mean 0.4361; 7 of 707 port registers over
+   FAIL  electrical   16 of 19 items passed, 98 s
+           fail slew/func/SS: 1 pins over; worst l2_out_data[222]_reg/D 0.327 ns (at most 0.32)
+
+Run 37 turned on the tree builder's sink clustering (20 sinks within 40 um)
+and was much worse, as the settings' note on clustering in the thin strip
+expects. Run 38 splits each leaf net that spans over 40 um between its
+buffer and a copy of it on the same input net, placed at the centre of the
+far half of the sinks (flow/cts.tcl, long leaves). Both halves stay one
+level deep, so the L2 registers keep run 33's spread. Six leaves were split:
+
+.. code-block:: text
+
+   long leaf: clknet_7_101__leaf_clk spans 68.9 by 4.1 um, 3 of its 5 sinks move to clkbuf_7_101__f_clk_split
+   long leaf: clknet_7_108__leaf_clk spans 52.0 by 7.7 um, 4 of its 9 sinks move to clkbuf_7_108__f_clk_split
+   long leaf: clknet_7_109__leaf_clk spans 52.8 by 1.9 um, 5 of its 11 sinks move to clkbuf_7_109__f_clk_split
+
+Run 38 routed with no marker, and sign-off's clock checks pass (clock slew
+43.5 ps, port skew 25.8 ps), with setup +39.0 ps and hold +7.2 ps. One data
+pin misses the slew limit at SS, as one did in run 35:
+
+.. code-block:: text
+
+   FAIL  clocks       24 of 25 items passed, 841 s
+           fail pending/slew/*: nothing fails under the pending row wam_top:clocks:slew/*: remove the row
+   FAIL  electrical   16 of 19 items passed, 77 s
+           fail slew/func/SS: 1 pins over; worst place5372/A 0.3356 ns (at most 0.32)
+
+13 Runs 39 and 40: the ECO stage at the top
+===========================================
+
+Run 39 takes run 38's routed database through the ECO stage, which no level
+had used (every level's settings passed it over). Its repair cleared the
+slew pin, and detailed routing ended with no marker:
+
+.. code-block:: text
+
+   before eco:  worst slack max 41.1  worst slack min 7.2  slew: 1 pins over their limit
+   after eco, extracted:  worst slack max 39.7  worst slack min 9.0  slew: 0 pins over their limit
+   eco route: 0 violations left (see build/wam_top/5_3_eco_drc.rpt)
+
+Sign-off's slack, electrical and clocks pass on it (setup +39.3 ps, hold
++9.0 ps, clock slew 43.4 ps, port skew 25.9 ps), but its routing check
+finds 11,589 markers, nearly all corner spacing on M2 to M5:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 21 items passed, 231 s
+           fail rules/Corner_Spacing/M3: 871 in .../routing/violations.txt
+
+The stage wrote its database after extract_parasitics, which drops the
+detailed router's patches. The route and final stages write theirs first.
+flow/eco.tcl now writes the database ahead of extraction, and copies the
+routed database unchanged where it routes nothing. Run 40 repeats the stage
+with that fix.

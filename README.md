@@ -26,43 +26,46 @@ routed router alone is in runs/wam_router_routed.png (run 31).
 
 **Status: not signed off.** No release has been made. Every level is routed
 to GDS and has been through `signoff`. The bank passes all 28 checks (SIGNOFF
-PASS, run 19). The router now routes: with one wake reason per bank (design
-review P1 and C1) it synthesizes to 52,737 cells in place of 59,992, its first
-global route leaves 172 overflows in place of 3,115, and detailed routing ends
-with no marker after 31 rounds (run 31). Its sign-off passes routing, drc, lvs,
-equivalence, the benches, gate-level simulation, mutants, coverage and IR. It
-misses setup by 391.1 ps at SS on 360 endpoints (the tap's set filter into a
-queue's clock-gate enable), slew on 246 pins, since no repair runs after global
-routing, and port skew by up to 27.9 ps on 110 input registers, which the
-moves of their clock gates put too far ahead of the mean; each miss has a row
-in signoff/pending. The top, rebuilt on that router (run 33), routes with no
-marker, meets setup and hold and passes drc in sign-off; its clock slew at TT
-misses on 15 pins. A whole sign-off run of the top has not fitted this 48 GB machine (its
-lvs process passed 47 GB with run 22's router, whose layout had 658 shorted
-net groups), so the top is judged in parts and its lvs has not been run on a
-clean router yet. The top's static drop under sign-off's model stays open for
-a reason of the tool's (each partition's current enters one row of its
-straps); the own check with each partition's current spread along its straps
-gives 0.84% on VDD and 0.85% on VSS for the top's 2% share (`make ir-top`).
-Flat timing could not run on run 33, because four clock nets that the router's
-gate moves left without loads carry no parasitics. BIST passes on the routed
-netlists of runs 19, 31 and 33 in 2,680 cycles, as in RTL. The RTL was frozen
-at commit 3533503; the router's wake decode changed after it at commit
-ec10de0, for the reason recorded in the design review.
+PASS, run 19). The router routes with no marker in run 31, and its sign-off
+passes routing, drc, lvs, equivalence, the benches, gate-level simulation,
+mutants, coverage and IR, but misses setup by 391.1 ps at SS (the tap's set
+filter into a queue's clock-gate enable), slew on 246 pins and port skew on
+110 input registers. Run 34 takes the set filter off the queue gates' enables,
+leaves the input gates where the tree builder puts them and splits nets over
+60 um: its worst setup at the end of global routing is -176.7 ps (run 31:
+-307.7 ps), but the split's 4,896 buffers raised the first global route's
+overflow from 172 to 1,228, and detailed routing had not converged (17,070
+markers after six rounds) when these results were recorded. Run 36, the same
+without the split, gave 197 overflows and -210.9 ps with a TNS of -121.7 ns
+at global route. The top, rebuilt on run 31's router (run 33), routes with no
+marker, meets setup and hold and passes drc in sign-off, and its lvs passes
+when run alone (21 minutes, 11.1 GB). Splitting the top's long clock leaves
+between two copies of their buffer cures its clock slew with the port skew
+unchanged (run 38, on run 33's placement). The top's static drop under
+sign-off's model stays open for a reason of the tool's (each partition's
+current enters one row of its straps); the own check with each partition's
+current spread along its straps gives 0.84% on VDD and 0.85% on VSS for the
+top's 2% share (`make ir-top`, run 33). Flat timing could not run on run 33,
+because four clock nets that run 31's gate moves left without loads carry no
+parasitics. BIST passes on the routed netlists of runs 19, 31 and 33 in 2,680
+cycles, as in RTL. The RTL was frozen at commit 3533503; the router's wake
+decode changed after it at commit ec10de0, for the reason recorded in the
+design review, and its queue gates' enables at commit 2f1a161, with no change
+at the ports.
 
 ## Targets and results
 
 The table below sets each target against the latest measured figure, with the
 run that gave it and the commit whose files built that run (runs 19, 22, 27,
-29, 31 and 33 came from 3ef5f0a, 15b0999, de7a3a6, 0d1132a, 7662b29 and
-b73e546). Runs are
+29, 31, 33, 34 and 38 came from 3ef5f0a, 15b0999, de7a3a6, 0d1132a, 7662b29,
+b73e546, 2f1a161 and 4ab70f1). Runs are
 listed in [runs/runs.rst](runs/runs.rst). Timing figures rest on the SRAMs'
 typical-only Liberty views and are estimates.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +3.0 ps, hold +1.6 ps | run 19 | met |
-| Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup -391.1 ps at SS on 360 endpoints (tap set filter into a queue's clock-gate enable), hold -0.05 ps on 1 path | run 31 | open: signoff/pending |
+| Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup -391.1 ps at SS on 360 endpoints (tap set filter into a queue's clock-gate enable), hold -0.05 ps on 1 path; run 34 at the end of global routing: setup -176.7 ps, hold -25.0 ps, not yet routed | runs 31 and 34 | open: signoff/pending |
 | Routed setup and hold, top (sign-off, SS and FF) | >= 0 | setup +39.3 ps, hold +6.8 ps (through run 31's router views) | run 33 | met |
 | Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 28/30 and 20/20 | `make ci` | met |
@@ -71,7 +74,7 @@ typical-only Liberty views and are estimates.
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
 | BIST cycles | < 10,000 | 2,680 from the START write to the status read that shows DONE, in RTL and on the routed netlists of all levels; the BIST_CYCLES register reads 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist`, runs 19, 31 and 33 | met |
 | Utilization, banks | 54% | 53.4% placed | run 19 | met |
-| Utilization, router | 52% | 48.6% placed, 54.4% routed (window 44% to 55%), at the largest outline that the die-area goal allows | `make SCAN_STAGE=6_final targets`, run 31 | met |
+| Utilization, router | 52% | 48.6% placed, 54.4% routed (window 44% to 55%), at the largest outline that the die-area goal allows; run 34 reaches 57.9% after global routing with its long nets split | `make SCAN_STAGE=6_final targets`, runs 31 and 34 | met on run 31; run 34 over the window |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
 | Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make SCAN_STAGE=6_final targets`, run 33 | met |
 | Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make SCAN_STAGE=6_final scan-order targets`, runs 19, 31 and 33 | met |
@@ -80,8 +83,8 @@ typical-only Liberty views and are estimates.
 | Macro paths | +60 ps setup slack | bank +152.4 ps, router +323.9 ps (extracted parasitics at SS, propagated clocks); on run 31 the check could not run (five clock buffers without loads, see signoff/pending) | `make SCAN_STAGE=6_final targets`, runs 19 and 22 | bank met; router open |
 | Cells, all levels | about 123,000 | 140,259 at synthesis with WAYS = 4 (run 1); the router now synthesizes to 52,737 | runs 1 and 31 | open: see runs/first_synthesis.rst |
 | Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV), router 0.47% (sign-off); top's own share 0.84% on VDD and 0.85% on VSS of 0.63 V with each partition's current spread along its straps, 1.76% and 1.66% with the partitions' own drops (`make ir-top`); sign-off's model of a partition's current gives 6.28% and 6.41% | runs 19, 31 and 33 | partitions and own check met; sign-off's top figure open: signoff/pending (tool) |
-| DRC, LVS | no marker | bank and router: sign-off's routing, drc and lvs pass; top: no routing marker, and sign-off's drc passes in the 151 of 752 windows that its deck ran; top lvs not run (memory) | runs 19, 31 and 33 | bank and router met; top drc met, lvs open: signoff/pending (tool) |
-| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); router 160.0 ps on 9 of 12,389 pins; top 68.2 ps on 15 of 1,202 pins | runs 19, 31 and 33 | bank met; router and top open: signoff/pending |
+| DRC, LVS | no marker | bank and router: sign-off's routing, drc and lvs pass; top: no routing marker, sign-off's drc passes in the 151 of 752 windows that its deck ran, and lvs passes when run alone (21 minutes, 11.1 GB peak) | runs 19, 31 and 33 | met |
+| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); router 160.0 ps on 9 of 12,389 pins; top 43.5 ps with its long leaves split (run 38, on run 31's router; run 33 had 68.2 ps on 15 pins) | runs 19, 31 and 38 | bank and top met; router open: signoff/pending |
 | Flat timing across both levels | budgets met | run 33: could not run (four router clock nets without loads carry no parasitics); run 29 on run 22's router: every SM input within its budget (worst 490.7 ps of 500 at SS), 20 ports miss at SS and 15 at FF (outer banks' scan inputs, router scan outputs), hold -19.1 ps at SS and -33.6 ps in shift from the top's L2 inputs | `make flat-timing`, runs 33 and 29 | open: signoff/pending |
 
 ## Layout of the repository
