@@ -168,11 +168,11 @@ set incremental_route_options {-congestion_iterations 20 -allow_congestion}
 set route_iterations      64
 
 # ---------------------------------------------------------------- eco
-# The stage is passed over. Routing every signal wire again (run 26) was
-# still at 91 markers after 100 minutes, and keeping the untouched nets'
-# wires (run 27) stopped the detailed router on a broken kept net
-# (checkConnectivity, ahb_hsize[0]).
-set eco_pass                1
+# The stage repairs the slew of the routed top and routes every signal wire
+# again: run 40 cleared run 38's one slew pin and routed with no marker in
+# about 40 minutes. Keeping the untouched nets' wires stopped the detailed
+# router on a broken kept net (run 27, checkConnectivity, ahb_hsize[0]).
+set eco_pass                0
 # As in the bank: 10 ps of setup and hold margin, clock drivers sized for
 # 55 ps at TT against the 60 ps limit.
 set eco_setup_margin        10

@@ -57,6 +57,7 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 37    wam_top       global route     +0.028      ---        ---         ---     top_closure
 38    wam_top       routed           +0.039      0.000      ---         ---     top_closure
 39    wam_top       ECO route        +0.039      0.000      ---         ---     top_closure
+40    wam_top       ECO route        +0.039      0.000      ---         ---     top_closure
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -98,6 +99,7 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 37    +0.010         ---                  ---          --- (sink clustering; clock slew estimate 320.7 ps)
 38    +0.007         0                    0            in parts, on run 31's router: clocks met; 1 slew pin open
 39    +0.009         0                    11,589       in parts: clocks, slack, electrical met; routing FAIL (database written after extraction)
+40    +0.009         0                    0            in parts: routing, slack, electrical met (run 39 with the ECO's database written first)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -124,7 +126,7 @@ probe of its placement. Run 21's figures are after global placement, before
 the placement stage's repair.
 Run 34's and run 36's WNS, TNS, hold, cells and utilization are at the end
 of global routing (run 36's utilization column is placed); its routing DRC is the detailed router's count after its sixth
-round. Runs 35, 38 and 39 are scratch builds of the top on run 31's router
+round. Runs 35, 38, 39 and 40 are scratch builds of the top on run 31's router
 from run 33's placement, with sign-off's setup and hold; run 37 stopped at
 global route.
 Run 12's WNS and hold are after the clock tree and its cell count includes the

@@ -810,3 +810,16 @@ detailed router's patches. The route and final stages write theirs first.
 flow/eco.tcl now writes the database ahead of extraction, and copies the
 routed database unchanged where it routes nothing. Run 40 repeats the stage
 with that fix.
+
+Run 40 repeats run 39's ECO stage with the fixed script. Its detailed route
+again ends with no marker, and sign-off's routing, slack and electrical
+checks pass (setup +39.3 ps, hold +9.0 ps, no router marker). Its clock
+checks were not run again. Run 39's clock figures come from the same repair
+and passed. The top's settings now run the ECO stage in place of passing
+it over.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 157 s
+   PASS  electrical   19 of 19 items passed, 185 s
+   PASS  slack        45 of 45 items passed, 185 s

@@ -41,7 +41,9 @@ at global route. The top, rebuilt on run 31's router (run 33), routes with no
 marker, meets setup and hold and passes drc in sign-off, and its lvs passes
 when run alone (21 minutes, 11.1 GB). Splitting the top's long clock leaves
 between two copies of their buffer cures its clock slew with the port skew
-unchanged (run 38, on run 33's placement). The top's static drop under
+unchanged (run 38, on run 33's placement), and the ECO stage, now in the
+top's flow, clears run 38's one data-slew pin and routes with no marker, with
+setup +39.3 ps and hold +9.0 ps in sign-off (run 40). The top's static drop under
 sign-off's model stays open for a reason of the tool's (each partition's
 current enters one row of its straps); the own check with each partition's
 current spread along its straps gives 0.84% on VDD and 0.85% on VSS for the
