@@ -232,10 +232,10 @@ foreach port [all_inputs -no_clocks] {
 # Nets that hold a mode port constant are released for slew and hold, as
 # in placement and global routing, so that shift and BIST paths are seen.
 unset_case_analysis [get_ports $mode_ports]
-if {![info exists repair_design_options]} {
-  set repair_design_options {}
+if {![info exists route_repair_options]} {
+  set route_repair_options {}
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$route_repair_options
 stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]
 

@@ -41,10 +41,10 @@ if {![info exists incremental_route_options]} {
   set incremental_route_options {}
 }
 estimate_parasitics -global_routing
-if {![info exists repair_design_options]} {
-  set repair_design_options {}
+if {![info exists route_repair_options]} {
+  set route_repair_options {}
 }
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_design_options
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$route_repair_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$incremental_route_options \

@@ -76,9 +76,6 @@ set place_options      {-routability_driven}
 set place_dont_use     {*_ASAP7_75t_SL *_ASAP7_75t_R}
 set slew_margin        20
 set cap_margin         20
-# Crossbar nets of 75 to 110 um with one load reached 450 to 840 ps of slew
-# on their routed wires (run 31), so a net longer than 60 um is split.
-set repair_design_options {-max_wire_length 60}
 set setup_margin       0
 set repair_tns_percent 100
 
@@ -113,6 +110,17 @@ set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp6
 # congestion repair and leaves what overflow remains to the detailed router.
 set bottom_layer          M2
 set top_layer             M5
+# The tree is built for M5 wires, but left to all layers global routing put
+# its nets mostly on M2 and M3, and the registers' clock arrivals spread
+# from 297-327 ps (5th to 95th percentile at SS, placement estimate) to
+# 322-444 ps (run 34). Clock nets therefore take M4 and M5 alone.
+set clock_route_layers    {M4 M5}
+# Crossbar nets of 75 to 110 um with one load reached 450 to 840 ps of slew
+# on their routed wires (run 31), so a net longer than 60 um is split, once
+# global routing has given its length. Split at placement, the buffers
+# crowded the columns under the SM pins (run 34: 1,228 overflows at the
+# first global route against 197 without).
+set route_repair_options  {-max_wire_length 60}
 set layer_adjustments     {{M2 0.25} {M3-M5 0.15}}
 set congestion_iterations 10
 set route_options         {-allow_congestion}

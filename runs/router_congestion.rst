@@ -661,3 +661,79 @@ split for nets of the wake logic and the crossbar's long single-load nets
 but gives the columns under the SM pins room (a lower placement density
 there, or a split only at global route), and repairs hold with the
 global-route parasitics before the detailed route.
+
+16 Runs 41 and 42: clock nets on M4 and M5, long nets split at global route
+===========================================================================
+
+The tree is built against M5's wire resistance (set_wire_rc -clock -layer
+M5), but global routing was free to put clock nets on any layer from M2 to
+M5. A count of the clock nets' route guides in run 34's global-route
+database found them mostly on the lower layers, where a micron of wire has
+about twice M5's resistance, and the registers' clock arrivals at SS spread
+out once global routing's parasitics replace the placement estimate:
+
+.. code-block:: text
+
+   run 34, clock guides:  M1 15,878  M2 34,094  M3 18,744  M4 2,898  M5 292
+   register clock arrival at SS, 12,390 registers (5th percentile, median, 95th percentile, maximum)
+   run 34, placement estimate      297.4  316.2  327.1  338.8 ps
+   run 34, global route            322.1  357.3  444.1  486.1 ps
+   run 36, global route            308.7  340.7  376.2  415.8 ps
+
+In run 36 the worst path (-210.9 ps) was launched 118 ps later than its
+capture register was clocked. Clock nets now take M4 and M5 alone
+(clock_route_layers), as at the top.
+
+Run 41 repeats run 34 from its placement with that one change, in the main
+build with eight threads. Run 42 takes run 36's placement, made without the
+long-net split, and splits nets over 60 um at global route only, where the
+routed length is known, also with clock nets on M4 and M5. It ran in a
+scratch clone with four threads to the end of global routing.
+
+.. code-block:: text
+
+   run 41  5_1_grt.log  Total overflow 1309 (first route)
+                        [INFO RSZ-0038] Inserted 1651 buffers in 1201 nets.
+                        worst slack max -166.1   tns max -2547.2   worst slack min -20.2
+                        utilization 57.7% (target 52%): 71603 cells of 10555.4 um2
+   run 42  5_1_grt.log  Total overflow 213 (first route)
+                        [INFO RSZ-0037] Found 2748 long wires.
+                        [INFO RSZ-0038] Inserted 4007 buffers in 2748 nets.
+                        worst slack max -50.0   tns max -622.0   worst slack min -4.4
+                        utilization 55.9% (target 52%): 69606 cells of 10216.6 um2
+
+The table below sets both against runs 34 and 36 at the end of global
+routing. The clock arrivals are read as above, and the overflow after
+repair is counted from the last congestion report.
+
+==============================  ============  ============  ============  ============
+Figure at the end of GRT        Run 34        Run 36        Run 41        Run 42
+==============================  ============  ============  ============  ============
+Long nets split                 placement     no            placement     global route
+Clock nets on                   M2 to M5      M2 to M5      M4, M5        M4, M5
+First global route overflow     1,228         197           1,309         213
+Gcells over after repair        1,299         203           1,224         154
+Clock arrival, 5th to 95th      322-444 ps    309-376 ps    311-406 ps    309-362 ps
+Setup WNS                       -176.7 ps     -210.9 ps     -166.1 ps     -50.0 ps
+Setup TNS                       -8.2 ns       -121.7 ns     -2.5 ns       -0.6 ns
+Hold WNS                        -25.0 ps      -22.3 ps      -20.2 ps      -4.4 ps
+Endpoints with hold misses      2,913         1,882         1,927         615
+Utilization                     57.9%         54.5%         57.7%         55.9%
+==============================  ============  ============  ============  ============
+
+The clock layers narrow the arrivals' spread in both runs, more where the
+lower layers are crowded (run 41). Splitting at global route puts the
+buffers where the routed wires need them: run 42 inserts 4,007 of them
+there against run 34's 4,896 in two stages, and its final congestion is
+that of run 31 (154 gcells over against 141), which routed with no marker.
+Its remaining setup misses lie in the park controller's access-gate enable
+and the set filter's overflow flags (-50.0 ps), and its hold misses in
+shift paths. The congestion pictures of both runs are the run41 and run42
+files. Run 42's utilization after global routing, 55.9%, is 0.9 points over
+the own target's window.
+
+The committed flow now has both changes: placement repairs slew and
+capacitance alone, and the global-route and ECO stages split nets over
+60 um (route_repair_options). Run 42's placement was made with three
+threads in a scratch clone, so a rebuild at the flow's eight threads will
+not repeat it exactly.

@@ -58,6 +58,8 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 38    wam_top       routed           +0.039      0.000      ---         ---     top_closure
 39    wam_top       ECO route        +0.039      0.000      ---         ---     top_closure
 40    wam_top       ECO route        +0.039      0.000      ---         ---     top_closure
+41    wam_router    global route     -0.166      -2.547     71,603      57.7%   router_congestion
+42    wam_router    global route     -0.050      -0.622     69,606      55.9%   router_congestion
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -93,13 +95,15 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 31    -0.000         172 (10 rounds)      0            FAIL on three stale rows (routing, drc, lvs pass); open slack, clocks, electrical
 32    +0.005         0                    0            --- (run 29 with clock nets on M4 and M5; flat timing only)
 33    +0.007         0                    0            in parts, on run 31's router: setup met; clocks open (slew)
-34    -0.025         1,228 (10 rounds)    17,070       --- (detailed route at round 6 when this was recorded)
+34    -0.025         1,228 (10 rounds)    10,539       --- (detailed route stopped by the session's end after its tenth round)
 35    +0.007         0                    0            in parts, on run 31's router: clock slew met; port skew and 1 slew pin open
 36    -0.022         197 (10 rounds)      ---          --- (run 34 without the long-net split, to global route)
 37    +0.010         ---                  ---          --- (sink clustering; clock slew estimate 320.7 ps)
 38    +0.007         0                    0            in parts, on run 31's router: clocks met; 1 slew pin open
 39    +0.009         0                    11,589       in parts: clocks, slack, electrical met; routing FAIL (database written after extraction)
-40    +0.009         0                    0            in parts: routing, slack, electrical met (run 39 with the ECO's database written first)
+40    +0.009         0                    0            in parts: routing, slack, electrical met (run 39 with the ECO's database written first); ir met alone under signoff 1.6d
+41    -0.020         1,309 (10 rounds)    ---          --- (run 34 with clock nets on M4 and M5, to global route)
+42    -0.004         213 (10 rounds)      ---          --- (run 36's placement, long nets split at global route, clock nets on M4 and M5)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -125,8 +129,9 @@ Run 20's WNS and hold are after the clock tree and its overflow is from a
 probe of its placement. Run 21's figures are after global placement, before
 the placement stage's repair.
 Run 34's and run 36's WNS, TNS, hold, cells and utilization are at the end
-of global routing (run 36's utilization column is placed); its routing DRC is the detailed router's count after its sixth
-round. Runs 35, 38, 39 and 40 are scratch builds of the top on run 31's router
+of global routing (run 36's utilization column is placed); run 34's routing
+DRC is the detailed router's count after its tenth round. Runs 41 and 42
+give the same figures at the end of global routing. Runs 35, 38, 39 and 40 are scratch builds of the top on run 31's router
 from run 33's placement, with sign-off's setup and hold; run 37 stopped at
 global route.
 Run 12's WNS and hold are after the clock tree and its cell count includes the

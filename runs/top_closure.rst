@@ -823,3 +823,23 @@ it over.
    PASS  routing      6 of 6 items passed, 157 s
    PASS  electrical   19 of 19 items passed, 185 s
    PASS  slack        45 of 45 items passed, 185 s
+
+14 Run 40: static drop under signoff 1.6d
+=========================================
+
+Sign-off's ir check was run again alone on run 40 under signoff 1.6d
+(`signoff run signoff/wam_top.toml --only ir`). It passes on both rails,
+where runs 27 to 33 read 5.95% to 7.90% at u_bank1 under earlier versions:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 256 s
+           note: static, with ideal supplies: VDD over its 19 pin shapes on M9; VSS over its 19 pin shapes on M9
+   ir/VDD.log   Worstcase IR drop: 5.06e-03 V   Percentage drop  : 0.72 %
+   ir/VSS.log   Worstcase IR drop: 4.88e-03 V   Percentage drop  : 0.70 %
+
+The 'tool:' ir row is therefore removed. The own check (make ir-top) gave
+0.84% and 0.85% on run 33 and stays in the repository as a second view of
+the top's drop with each partition's current spread over its straps. Only
+the ir check was run on run 40 this way. The rest of run 40's checks are
+those of section 13.
