@@ -15,15 +15,15 @@ PARTITIONS := wam_bank wam_router
 
 # ---------------------------------------------------------------- tools
 # Every OpenROAD run takes cores of its own, so that the two partitions can
-# run side by side. The router's stages from the clock tree on take eight
-# threads, since its detailed route is the longest run. A run repeats
-# exactly only at the same thread count.
+# run side by side. The router takes twelve threads, since its detailed
+# route is the longest run (about two hours, run 42). A run repeats exactly
+# only at the same thread count.
 THREADS_wam_bank   := 4
-THREADS_wam_router := 8
+THREADS_wam_router := 12
 THREADS_wam_top    := 4
-CORES_wam_bank     := 4-7
-CORES_wam_router   := 0-3,8-11
-CORES_wam_top      := 4-7
+CORES_wam_bank     := 11-14
+CORES_wam_router   := 0-11
+CORES_wam_top      := 11-14
 
 RUN      := flow/scripts/run.sh
 STAMP    := flow/scripts/stamp.sh

@@ -735,5 +735,8 @@ the own target's window.
 The committed flow now has both changes: placement repairs slew and
 capacitance alone, and the global-route and ECO stages split nets over
 60 um (route_repair_options). Run 42's placement was made with three
-threads in a scratch clone, so a rebuild at the flow's eight threads will
-not repeat it exactly.
+threads in a scratch clone. A rebuild from a clean clone with eight threads
+(run 44, runs/clean_rebuild.rst) gave the same figures through its first
+global route, so placement does not depend on the thread count here.
+Detailed routing does: run 42 routed with twelve threads, and the
+router's settings now take twelve.

@@ -60,6 +60,8 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 40    wam_top       ECO route        +0.039      0.000      ---         ---     top_closure
 41    wam_router    global route     -0.166      -2.547     71,603      57.7%   router_congestion
 42    wam_router    global route     -0.050      -0.622     69,606      55.9%   router_congestion
+43    wam_bank      routed           +0.003      0.000      25,993      53.4%   clean_rebuild
+44    wam_router    global route     ---         ---        ---         48.6%   clean_rebuild
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -104,6 +106,8 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 40    +0.009         0                    0            in parts: routing, slack, electrical met (run 39 with the ECO's database written first); ir met alone under signoff 1.6d
 41    -0.020         1,309 (10 rounds)    ---          --- (run 34 with clock nets on M4 and M5, to global route)
 42    -0.004         213 (10 rounds)      ---          --- (run 36's placement, long nets split at global route, clock nets on M4 and M5)
+43    +0.002         0                    0            PASS: 27 checks (lock not applicable outside the checkout)
+44    ---            213 (10 rounds)      ---          --- (clean clone of 2341594, stopped at global route)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the

@@ -25,49 +25,51 @@ and the north edge. M1 and the M8 and M9 power straps are not drawn. The
 routed router alone is in runs/wam_router_routed.png (run 31).
 
 **Status: not signed off.** No release has been made. Every level is routed
-to GDS and has been through `signoff`. The bank passes all 28 checks (SIGNOFF
-PASS, run 19). The router routes with no marker in run 31, and its sign-off
+to GDS and has been through `signoff`. The bank passes all its checks
+(SIGNOFF PASS, run 19, and again in a rebuild from a clean clone of commit
+2341594). The router routes with no marker in run 31, and its sign-off
 passes routing, drc, lvs, equivalence, the benches, gate-level simulation,
 mutants, coverage and IR, but misses setup by 391.1 ps at SS (the tap's set
 filter into a queue's clock-gate enable), slew on 246 pins and port skew on
-110 input registers. Run 34 takes the set filter off the queue gates' enables,
-leaves the input gates where the tree builder puts them and splits nets over
-60 um: its worst setup at the end of global routing is -176.7 ps (run 31:
--307.7 ps), but the split's 4,896 buffers raised the first global route's
-overflow from 172 to 1,228, and detailed routing had not converged (17,070
-markers after six rounds) when these results were recorded. Run 36, the same
-without the split, gave 197 overflows and -210.9 ps with a TNS of -121.7 ns
-at global route. The top, rebuilt on run 31's router (run 33), routes with no
-marker, meets setup and hold and passes drc in sign-off, and its lvs passes
-when run alone (21 minutes, 11.1 GB). Splitting the top's long clock leaves
-between two copies of their buffer cures its clock slew with the port skew
-unchanged (run 38, on run 33's placement), and the ECO stage, now in the
-top's flow, clears run 38's one data-slew pin and routes with no marker, with
-setup +39.3 ps and hold +9.0 ps in sign-off (run 40). The top's static drop under
-sign-off's model stays open for a reason of the tool's (each partition's
-current enters one row of its straps); the own check with each partition's
-current spread along its straps gives 0.84% on VDD and 0.85% on VSS for the
-top's 2% share (`make ir-top`, run 33). Flat timing could not run on run 33,
-because four clock nets that run 31's gate moves left without loads carry no
-parasitics. BIST passes on the routed netlists of runs 19, 31 and 33 in 2,680
-cycles, as in RTL. The RTL was frozen at commit 3533503; the router's wake
-decode changed after it at commit ec10de0, for the reason recorded in the
-design review, and its queue gates' enables at commit 2f1a161, with no change
-at the ports.
+110 input registers. Three changes since then address those misses: the
+queue gates' enables no longer wait for the set filter (RTL, commit
+2f1a161), clock nets route on M4 and M5 only, whose resistance the tree is
+built for, and nets over 60 um are split once global routing has given
+their length. With all three, run 42 ends global routing at -50.0 ps of
+setup (TNS -0.6 ns) and -4.4 ps of hold, with run 31's congestion (154
+gcells over, against 141), where run 31 stood at -307.7 ps; its detailed
+route was still converging when these results were recorded, and it has
+not been signed off. Its utilization after global routing is 55.9%, 0.9
+points over the own window. The top, rebuilt on run 31's router (run 33),
+routes with no marker, meets setup and hold and passes drc in sign-off,
+and its lvs passes when run alone (21 minutes, 11.1 GB). Splitting the
+top's long clock leaves between two copies of their buffer cures its clock
+slew (run 38), and the ECO stage, now in the top's flow, clears run 38's
+one data-slew pin and routes with no marker, with setup +39.3 ps and hold
++9.0 ps in sign-off (run 40). Sign-off's static drop passes on run 40 under
+signoff 1.6d (0.72% on VDD, 0.70% on VSS). Flat timing could not run on
+run 33 or 40, because four clock nets that run 31's gate moves left
+without loads carry no parasitics. BIST passes on the routed netlists of
+runs 19, 31 and 33 in 2,680 cycles, as in RTL. The RTL was frozen at
+commit 3533503; the router's wake decode changed after it at commit
+ec10de0, for the reason recorded in the design review, and its queue
+gates' enables at commit 2f1a161, with no change at the ports.
 
 ## Targets and results
 
 The table below sets each target against the latest measured figure, with the
 run that gave it and the commit whose files built that run (runs 19, 22, 27,
 29, 31, 33, 34 and 38 came from 3ef5f0a, 15b0999, de7a3a6, 0d1132a, 7662b29,
-b73e546, 2f1a161 and 4ab70f1). Runs are
+b73e546, 2f1a161 and 4ab70f1, and run 40 from 1bd26c4; run 42 came from a
+scratch clone with the settings that 2341594 committed, and runs 43 and 44
+from a clean clone of 2341594). Runs are
 listed in [runs/runs.rst](runs/runs.rst). Timing figures rest on the SRAMs'
 typical-only Liberty views and are estimates.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +3.0 ps, hold +1.6 ps | run 19 | met |
-| Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup -391.1 ps at SS on 360 endpoints (tap set filter into a queue's clock-gate enable), hold -0.05 ps on 1 path; run 34 at the end of global routing: setup -176.7 ps, hold -25.0 ps, not yet routed | runs 31 and 34 | open: signoff/pending |
+| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +3.0 ps, hold +1.6 ps, the same in the clean rebuild (run 43) | runs 19 and 43 | met |
+| Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup -391.1 ps at SS on 360 endpoints (tap set filter into a queue's clock-gate enable), hold -0.05 ps on 1 path; run 42 at the end of global routing: setup -50.0 ps (TNS -0.6 ns), hold -4.4 ps, not yet signed off | runs 31 and 42 | open: signoff/pending |
 | Routed setup and hold, top (sign-off, SS and FF) | >= 0 | setup +39.3 ps, hold +6.8 ps (through run 31's router views) | run 33 | met |
 | Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 28/30 and 20/20 | `make ci` | met |
@@ -76,7 +78,7 @@ typical-only Liberty views and are estimates.
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
 | BIST cycles | < 10,000 | 2,680 from the START write to the status read that shows DONE, in RTL and on the routed netlists of all levels; the BIST_CYCLES register reads 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist`, runs 19, 31 and 33 | met |
 | Utilization, banks | 54% | 53.4% placed | run 19 | met |
-| Utilization, router | 52% | 48.6% placed, 54.4% routed (window 44% to 55%), at the largest outline that the die-area goal allows; run 34 reaches 57.9% after global routing with its long nets split | `make SCAN_STAGE=6_final targets`, runs 31 and 34 | met on run 31; run 34 over the window |
+| Utilization, router | 52% | 48.6% placed, 54.4% routed (window 44% to 55%), at the largest outline that the die-area goal allows; run 42 reaches 55.9% after global routing with its long nets split there | `make SCAN_STAGE=6_final targets`, runs 31 and 42 | met on run 31; run 42 over the window |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
 | Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make SCAN_STAGE=6_final targets`, run 33 | met |
 | Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make SCAN_STAGE=6_final scan-order targets`, runs 19, 31 and 33 | met |
@@ -84,7 +86,7 @@ typical-only Liberty views and are estimates.
 | SLVT share | <= 25% of cells | 0% at every level | `make SCAN_STAGE=6_final targets`, runs 19, 31 and 33 | met |
 | Macro paths | +60 ps setup slack | bank +152.4 ps, router +323.9 ps (extracted parasitics at SS, propagated clocks); on run 31 the check could not run (five clock buffers without loads, see signoff/pending) | `make SCAN_STAGE=6_final targets`, runs 19 and 22 | bank met; router open |
 | Cells, all levels | about 123,000 | 140,259 at synthesis with WAYS = 4 (run 1); the router now synthesizes to 52,737 | runs 1 and 31 | open: see runs/first_synthesis.rst |
-| Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV), router 0.47% (sign-off); top's own share 0.84% on VDD and 0.85% on VSS of 0.63 V with each partition's current spread along its straps, 1.76% and 1.66% with the partitions' own drops (`make ir-top`); sign-off's model of a partition's current gives 6.28% and 6.41% | runs 19, 31 and 33 | partitions and own check met; sign-off's top figure open: signoff/pending (tool) |
+| Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV), router 0.47% (sign-off); top 0.72% on VDD and 0.70% on VSS in sign-off under signoff 1.6d (run 40); the own check with each partition's current spread along its straps gave 0.84% and 0.85% (`make ir-top`, run 33) | runs 19, 31, 33 and 40 | met |
 | DRC, LVS | no marker | bank and router: sign-off's routing, drc and lvs pass; top: no routing marker, sign-off's drc passes in the 151 of 752 windows that its deck ran, and lvs passes when run alone (21 minutes, 11.1 GB peak) | runs 19, 31 and 33 | met |
 | Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); router 160.0 ps on 9 of 12,389 pins; top 43.5 ps with its long leaves split (run 38, on run 31's router; run 33 had 68.2 ps on 15 pins) | runs 19, 31 and 38 | bank and top met; router open: signoff/pending |
 | Flat timing across both levels | budgets met | run 33: could not run (four router clock nets without loads carry no parasitics); run 29 on run 22's router: every SM input within its budget (worst 490.7 ps of 500 at SS), 20 ports miss at SS and 15 at FF (outer banks' scan inputs, router scan outputs), hold -19.1 ps at SS and -33.6 ps in shift from the top's L2 inputs | `make flat-timing`, runs 33 and 29 | open: signoff/pending |
