@@ -130,14 +130,13 @@ Level       Run  Power (mW)  Static drop
 ==========  ===  ==========  ========================================================
 wam_bank    19   43.27       0.92% (6.4 mV), within 1%
 wam_router  22   31.87       0.51% (3.6 mV), within 1%
-wam_top     27   217.33      5.95% on VDD and 7.90% on VSS at u_bank1, against 2%
+wam_top     40   217.33      0.72% on VDD (5.1 mV) and 0.70% on VSS, within 2%
 ==========  ===  ==========  ========================================================
 
-The top's power includes the partitions' own. Its drop figure comes from
-sign-off's model, which feeds each partition's whole current into one row of
-its straps. It stays open, and no own check stands in for it. With run 28's
-narrower M8 straps (0.544 um wide at a 5.4 um pitch) the same model read 6.28%
-on VDD and 6.41% on VSS.
+The top's power includes the partitions' own, and is run 27's figure. Its
+drop was read by sign-off's ir check alone on run 40, under signoff 1.6d.
+Earlier versions fed each partition's whole current into one row of its
+straps and read 5.95% to 7.90% at u_bank1 (runs 27 to 33).
 
 4 Clocks
 ========
@@ -354,7 +353,6 @@ The following figures have not been produced by any run:
 
 - The input capacitance and output drive of the top's pins, since no timing
   view of wam_top is written.
-- The top's static drop from its own layout's current, and its lvs.
 - Timing of the block with the chip's clock tree, beyond the mean arrivals of
   section 4.2.
 - BIST and scan shift with delays. Both were simulated on the routed netlists
