@@ -732,6 +732,18 @@ shift paths. The congestion pictures of both runs are the run41 and run42
 files. Run 42's utilization after global routing, 55.9%, is 0.9 points over
 the own target's window.
 
+Run 42's detailed route ran with twelve threads in the same clone. It fell
+as run 31's did and then slowed in its last markers:
+
+.. code-block:: text
+
+   5_2_route.log  Number of violations = 66568 (round 0), 27548, 6402, 1877, 804, 308, 114, 42, 15, 9, 8 (round 20)
+   run 31         Number of violations = 62290 (round 0), 25327, 5635, 1616, 717, 223, 65, 45, 31, 6, 0 (round 30)
+
+It was still running, at 8 markers after about three and a quarter hours,
+when these results were recorded, so run 42 has no final database, views
+or sign-off yet.
+
 The committed flow now has both changes: placement repairs slew and
 capacitance alone, and the global-route and ECO stages split nets over
 60 um (route_repair_options). Run 42's placement was made with three
