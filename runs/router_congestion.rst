@@ -741,9 +741,8 @@ as run 31's did and then slowed in its last markers:
    run 31         Number of violations = 62290 (round 0), 25327, 5635, 1616, 717, 223, 65, 45, 31, 6, 0 (round 30)
 
 It was still running, at 8 markers after 34 rounds and about three and a
-quarter hours,
-when these results were recorded, so run 42 has no final database, views
-or sign-off yet.
+quarter hours, when these results were recorded, so run 42 has no final
+database, views or sign-off yet.
 
 The committed flow now has both changes: placement repairs slew and
 capacitance alone, and the global-route and ECO stages split nets over
