@@ -37,14 +37,17 @@ femtosecond.
 
 The router's placement ran with the flow's eight threads (run 36, whose
 placement run 42 took, ran with three) and gave the same cells,
-utilization and slack at every stage that both reached, and the same first
-global route:
+utilization and slack at every stage that both reached, through the end of
+global routing:
 
 .. code-block:: text
 
    3_place.log   utilization 48.6% (target 52%): 58318 cells of 8892.6 um2   (run 36: the same)
    4_cts.log     worst slack max -25.2   tns max -32.1   worst slack min 7.9  (run 42: the same)
    5_1_grt.log   Total   2248581   1369412   60.90%   5 / 1 / 213          (run 42: the same)
+                 [INFO RSZ-0038] Inserted 4007 buffers in 2748 nets.     (run 42: the same)
+                 worst slack max -50.0   tns max -622.0   worst slack min -4.4
+                 utilization 55.9% (target 52%): 69606 cells of 10216.6 um2   (run 42: the same)
 
 Not done: the router's detailed route, final stage, views and sign-off,
 the whole top, and the own checks. The router's settings now take twelve

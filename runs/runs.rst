@@ -61,7 +61,7 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 41    wam_router    global route     -0.166      -2.547     71,603      57.7%   router_congestion
 42    wam_router    global route     -0.050      -0.622     69,606      55.9%   router_congestion
 43    wam_bank      routed           +0.003      0.000      25,993      53.4%   clean_rebuild
-44    wam_router    global route     ---         ---        ---         48.6%   clean_rebuild
+44    wam_router    global route     -0.050      -0.622     69,606      55.9%   clean_rebuild
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -107,7 +107,7 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 41    -0.020         1,309 (10 rounds)    ---          --- (run 34 with clock nets on M4 and M5, to global route)
 42    -0.004         213 (10 rounds)      ---          --- (run 36's placement, long nets split at global route, clock nets on M4 and M5)
 43    +0.002         0                    0            PASS: 27 checks (lock not applicable outside the checkout)
-44    ---            213 (10 rounds)      ---          --- (clean clone of 2341594, stopped at global route)
+44    -0.004         213 (10 rounds)      ---          --- (clean clone of 2341594, stopped at the end of global routing)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -134,8 +134,8 @@ probe of its placement. Run 21's figures are after global placement, before
 the placement stage's repair.
 Run 34's and run 36's WNS, TNS, hold, cells and utilization are at the end
 of global routing (run 36's utilization column is placed); run 34's routing
-DRC is the detailed router's count after its tenth round. Runs 41 and 42
-give the same figures at the end of global routing. Runs 35, 38, 39 and 40 are scratch builds of the top on run 31's router
+DRC is the detailed router's count after its tenth round. Runs 41, 42 and
+44 give the same figures at the end of global routing. Runs 35, 38, 39 and 40 are scratch builds of the top on run 31's router
 from run 33's placement, with sign-off's setup and hold; run 37 stopped at
 global route.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
