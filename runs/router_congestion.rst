@@ -737,12 +737,13 @@ as run 31's did and then slowed in its last markers:
 
 .. code-block:: text
 
-   5_2_route.log  Number of violations = 66568 (round 0), 27548, 6402, 1877, 804, 308, 114, 42, 15, 9, 8 (round 34)
+   5_2_route.log  Number of violations = 66568 (round 0), 27548, 6402, 1877, 804, 308, 114, 42, 15, 9, 8 (rounds 32 to 41)
    run 31         Number of violations = 62290 (round 0), 25327, 5635, 1616, 717, 223, 65, 45, 31, 6, 0 (round 30)
 
-It was still running, at 8 markers after 34 rounds and about three and a
-quarter hours, when these results were recorded, so run 42 has no final
-database, views or sign-off yet.
+It was still running, at 8 markers from round 32 to round 41 and nearly
+four hours in, when these results were recorded, so run 42 has no final
+database, views or sign-off yet. The router's 64 rounds would have ended
+about three hours later.
 
 The committed flow now has both changes: placement repairs slew and
 capacitance alone, and the global-route and ECO stages split nets over

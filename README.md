@@ -38,8 +38,8 @@ built for, and nets over 60 um are split once global routing has given
 their length. With all three, run 42 ends global routing at -50.0 ps of
 setup (TNS -0.6 ns) and -4.4 ps of hold, with run 31's congestion (154
 gcells over, against 141), where run 31 stood at -307.7 ps; its detailed
-route was at 8 markers after 34 rounds (run 31 reached none after 30)
-when these results were recorded, and it has not been signed off. Its
+route had stood at 8 markers from round 32 to round 41 (run 31 reached
+none after 30) when these results were recorded, and it has not been signed off. Its
 utilization after global routing is 55.9%, 0.9 points over the own window.
 A rebuild of the router from a clean clone of 2341594 repeats run 42's
 figures through the end of global routing (run 44). The top, rebuilt on run 31's router (run 33),
