@@ -16,8 +16,8 @@ PARTITIONS := wam_bank wam_router
 # ---------------------------------------------------------------- tools
 # Every OpenROAD run takes cores of its own, so that the two partitions can
 # run side by side. The router takes twelve threads, since its detailed
-# route is the longest run (about two hours, run 42). A run repeats exactly
-# only at the same thread count.
+# route is the longest run (four hours in run 42, not yet ended). A run
+# repeats exactly only at the same thread count.
 THREADS_wam_bank   := 4
 THREADS_wam_router := 12
 THREADS_wam_top    := 4
