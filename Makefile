@@ -80,7 +80,7 @@ PDN_SECTIONS       := power_grid
 PLACE_SECTIONS     := placement
 CTS_SECTIONS       := placement,clock_tree
 GRT_SECTIONS       := placement,clock_tree,routing
-ROUTE_SECTIONS     := routing
+ROUTE_SECTIONS     := routing,detailed_routing
 ECO_SECTIONS       := placement,clock_tree,routing,eco
 FINAL_SECTIONS     := fill
 

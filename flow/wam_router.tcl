@@ -130,6 +130,13 @@ set incremental_route_options {-congestion_iterations 10 -allow_congestion}
 # to the tool's 64 rounds, as at the top.
 set route_iterations      64
 
+# ---------------------------------------------------------------- detailed routing
+# The router's detailed route stops after 32 rounds, not the 64 above. In run
+# 42 it stood at eight shorts on M2 to M4 from round 32 to round 43, and each
+# stubborn-tiles round took 10 to 15 minutes. Sign-off's routing check lists
+# what is left.
+set route_iterations      32
+
 # ---------------------------------------------------------------- eco
 # The stage routes every signal wire again, which on the router costs as
 # much as its detailed route, so the router's routed database passes on.
