@@ -753,3 +753,55 @@ threads in a scratch clone. A rebuild from a clean clone with eight threads
 global route, so placement does not depend on the thread count here.
 Detailed routing does: run 42 routed with twelve threads, and the
 router's settings now take twelve.
+
+17 Run 46: eight markers at one VSS via stack
+=============================================
+
+Run 46 is the router of the build in runs/release_build.rst: run 42's
+global route, detailed routing stopped after 32 rounds. Its eight markers
+all lie within 0.2 um of x = 44.77 um, between y = 84.8 and 124.2 um:
+
+.. code-block:: text
+
+   5_2_route_drc.rpt  Short  g_bank[0].u_arbiter.tag_next[20] / net17008  (44.635, 100.890) M2
+                      Short  _05488_ / VSS                                  (44.727, 98.803)  M3
+                      Short  VSS / net17309                                 (44.720, 100.428) M4
+                      Short  event_data[222] / VSS                          (44.720, 100.991) M4
+                      Short  _07385_ / _09527_                              (44.635, 95.688)  M2
+                      Short  _08919_ / net17342                             (44.635, 94.032)  M2
+                      Short  VSS / clknet_leaf_16_..._queue.entry_clk        (44.727, 84.763)  M3
+                      Metal Spacing  _03809_ / VSS                          (44.720, 124.212) M4
+
+The power grid database puts one of the M5 VSS straps there, with its via
+stack down to the M2 rail at every VSS rail, 0.54 um apart:
+
+.. code-block:: text
+
+   2_2_pdn.odb  VSS via 44.712 44.832 99.337 99.383
+                VSS M3  44.727 44.817 99.343 99.377
+                VSS via 44.712 44.832 99.877 99.923
+
+The place is the north-west quarter under SM1's pins, the most crowded
+part of the router. Global routing's congestion report at the end of the
+stage agrees: of its 154 gcells over capacity, 58 lie in the column from
+x = 44.46 to 45.03 um, and 42, 21 and 16 in the columns at 55.29, 66.12 and
+82.08 um. Each of those columns holds a whole VDD and VSS strap pair (0.19
+um apart, 5.4 um pitch), whose two via stacks take M3 and M4 tracks that
+horizontal wires need to cross it.
+
+Two ways to clear the markers were tried on spare cores, neither adopted:
+
+- The ECO stage's detailed route with kept wires, on run 31's routed
+  database with 64 nets' wires removed (a probe script, three threads). The
+  router stopped twice with DRT-1231 on a scan-enable pin of a net that
+  kept its wires (event_data[764]_reg/SE, then a queue entry's SE). With
+  the wires of all 284 nets that reach an SE pin removed as well, it ran:
+  10,859 markers in round 0, 60 after round 8. A route over kept wires
+  therefore leaves more than it clears here, and the router's ECO stage
+  would have to route every wire again (2 h 38 min in run 46).
+- Run 48 (scratch, from synthesis with four threads): the VSS straps moved
+  to the middle between the VDD straps (2.7 um apart), so that no gcell
+  holds both stacks. The pin placement's keep-outs then count each strap
+  on its own. The first global route leaves 151 overflows against run
+  42's 213, and the overflowed gcells gather in other columns (x = 74.10,
+  55.29, 76.38 and 44.46 um hold 44, 35, 22 and 10 of 131).

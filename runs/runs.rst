@@ -62,6 +62,8 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 42    wam_router    global route     -0.050      -0.622     69,606      55.9%   router_congestion
 43    wam_bank      routed           +0.003      0.000      25,993      53.4%   clean_rebuild
 44    wam_router    global route     -0.050      -0.622     69,606      55.9%   clean_rebuild
+45    wam_bank      routed           +0.003      0.000      25,993      53.4%   release_build
+46    wam_router    routed           -0.124      -25.710    69,606      55.9%   release_build
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -108,6 +110,8 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 42    -0.004         213 (10 rounds)      ---          --- (run 36's placement, long nets split at global route, clock nets on M4 and M5)
 43    +0.002         0                    0            PASS: 27 checks (lock not applicable outside the checkout)
 44    -0.004         213 (10 rounds)      ---          --- (clean clone of 2341594, stopped at the end of global routing)
+45    +0.002         0                    0            PASS: 28 checks, lock compared (the detailed route run again, same database)
+46    -0.012         213 (10 rounds)      8            FAIL: routing, drc, lvs (8 markers at one VSS via stack); slack, clocks, electrical open
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -138,6 +142,10 @@ DRC is the detailed router's count after its tenth round. Runs 41, 42 and
 44 give the same figures at the end of global routing. Runs 35, 38, 39 and 40 are scratch builds of the top on run 31's router
 from run 33's placement, with sign-off's setup and hold; run 37 stopped at
 global route.
+Runs 45 and 46 are the bank and the router of one clone of a1e1a09
+beside the checkout, whose build folder kept runs 43 and 44's stages. Their
+WNS, TNS and hold are sign-off's, and their cells and utilization those at
+the end of global routing.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

@@ -1,0 +1,78 @@
+.. ============================================================================
+.. release_build.rst: the build of every level from one clone
+.. ============================================================================
+
+==========================================
+Runs 45 to 47: one clone, every level
+==========================================
+
+1 What was run
+==============
+
+Commit a1e1a09 was cloned beside the project's checkout, so that sign-off
+compares the lock, and its build folder is the one that runs 43 and 44
+filled from an empty folder (a clean clone of 2341594). The commits between
+the two change the router's detailed route alone (a new settings section
+that stops it after 32 rounds, and the route stage's stamp that counts that
+section), so make kept every stage whose inputs' content had not changed
+and ran the rest:
+
+- the bank's detailed route, whose stamp now names the new section (run 45),
+- the router's detailed route, final stage, GDS and views (run 46),
+- the whole top, on those views (run 47),
+- `make signoff-wam_bank`, `make signoff-wam_router` and the top's sign-off.
+
+Not done in this build: the own checks (`make signoff-own`) and
+`make handoff`. The release is not made from it, because the router is not
+signed off (section 3).
+
+2 Bank (run 45)
+===============
+
+The detailed route ran again and gave the same database: the final,
+GDS and views stages that follow it found their inputs unchanged, and the
+final report and sign-off's figures are run 43's.
+
+.. code-block:: text
+
+   5_2_route.log   Number of violations = 0.          run time 1990 s (4 threads)
+   6_final.log     worst slack max 1.8   worst slack min 3.8
+   signoff         setup_slack_ns=0.003031 hold_slack_ns=0.001628
+   SIGNOFF PASS wam_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With the lock compared, the bank passes 28 checks, one more than in run 43.
+
+3 Router (run 46)
+=================
+
+The detailed route repeated run 42's rounds exactly (66,568 markers in
+round 0, 15 in round 21, 8 in round 32) and stopped after round 32 with
+eight markers, in 2 h 38 min on twelve threads. The final report reads
+-123.7 ps of setup at SS, where global routing had ended at -50.0 ps.
+
+.. code-block:: text
+
+   5_2_route.log   Number of violations = 8.   run time 9456 s
+   6_final.log     worst slack max -123.7   tns max -25772.5   worst slack min -11.9
+
+Sign-off's results are in the table below, next to run 31's, the last
+router that was signed off.
+
+==============================  ==========================  ==========================
+Check                           Run 31                      Run 46
+==============================  ==========================  ==========================
+routing                         pass                        8 markers, all at x 44.6 to 44.8 um
+drc                             pass                        2 M4.S.1 at (44.77, 124.21)
+lvs                             pass                        4 shorts (the same markers)
+setup at SS                     -391.1 ps, 360 endpoints    -123.7 ps, 816 endpoints, 25.7 ns
+output setup at SS              -45.4 ps, 4 endpoints       -30.8 ps, 9 endpoints
+hold at FF                      -0.05 ps, 1 endpoint        -11.9 ps, 33 endpoints
+slew at SS                      246 pins, worst 844.4 ps    76 pins, worst 509.9 ps
+==============================  ==========================  ==========================
+
+The worst setup path runs from a park port's held warp into the park
+controller's tag register, and the next ones from the set filter into its
+overflow flags. The worst hold path is a scan shift within a wake group.
+Equivalence, the benches, gate-level simulation, mutants, coverage,
+crossings, IR and power pass. The markers are discussed in
+runs/router_congestion.rst, section 17.
