@@ -137,7 +137,8 @@ set strap_keepouts {}
 foreach strap $core_straps {
   lassign $strap layer width spacing pitch offset
   for {set x [expr {$core_margin_x + $offset}]} {$x < $die_width} {set x [expr {$x + $pitch}]} {
-    lappend strap_keepouts [list $layer [expr {$x - 0.1}] [expr {$x + 2 * $width + $spacing + 0.1}]]
+    lappend strap_keepouts [list $layer [expr {$x - 0.1}] [expr {$x + $width + 0.1}]]
+    lappend strap_keepouts [list $layer [expr {$x + $width + $spacing - 0.1}] [expr {$x + 2 * $width + $spacing + 0.1}]]
   }
 }
 

@@ -58,9 +58,14 @@ lappend pin_groups \
 
 # ---------------------------------------------------------------- power grid
 # As in the bank: M1 and M2 rails, M5 straps that are also the supply pins.
+# Each strap's via stack down to the rails takes M3 and M4 tracks, and a
+# gcell that held both stacks of a pair could not pass the crossbar's
+# horizontal wires (run 46: its 8 routing markers at one VSS stack, 58 of
+# the 154 gcells over capacity in that column). The VSS straps therefore
+# stand halfway between the VDD straps (run 48: 95 gcells over).
 set supply_pin_layers M5
 set core_straps {
-  {M5 0.12 0.072 5.4 0.3 POWER}
+  {M5 0.12 2.58 5.4 0.3 POWER}
 }
 set core_connects {{{M1 M2}} {{M2 M5}}}
 set macro_grids [list \
