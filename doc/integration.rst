@@ -130,13 +130,15 @@ Level       Run  Power (mW)  Static drop
 ==========  ===  ==========  ========================================================
 wam_bank    19   43.27       0.92% (6.4 mV), within 1%
 wam_router  22   31.87       0.51% (3.6 mV), within 1%
-wam_top     40   217.33      0.72% on VDD (5.1 mV) and 0.70% on VSS, within 2%
+wam_top     47   216.37      0.93% on VDD (5.84 mV) and 0.80% on VSS, within 2%
 ==========  ===  ==========  ========================================================
 
-The top's power includes the partitions' own, and is run 27's figure. Its
-drop was read by sign-off's ir check alone on run 40, under signoff 1.6d.
-Earlier versions fed each partition's whole current into one row of its
-straps and read 5.95% to 7.90% at u_bank1 (runs 27 to 33).
+The top's power includes the partitions' own (203.2 mW of it). Its drop is
+the project's own check (`make ir-top`), which spreads each partition's
+current along its M5 supply pins. With the partitions' own figures the
+worst sums are 1.84% on VDD and 1.61% on VSS, within 3%. Sign-off's ir check
+feeds each partition's whole current into one row of its straps and reads
+6.28% on VDD and 6.41% on VSS at u_bank1 (run 47).
 
 4 Clocks
 ========

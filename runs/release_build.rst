@@ -76,3 +76,43 @@ overflow flags. The worst hold path is a scan shift within a wake group.
 Equivalence, the benches, gate-level simulation, mutants, coverage,
 crossings, IR and power pass. The markers are discussed in
 runs/router_congestion.rst, section 17.
+
+4 Top (run 47)
+==============
+
+The top was built from synthesis on run 45's and run 46's views. Global
+routing ended at +41.0 ps of setup and +10.0 ps of hold, the detailed
+route with no marker after 39 minutes, and the ECO stage (its resized
+clock drivers and repairs, every signal wire routed again) with no marker
+either.
+
+.. code-block:: text
+
+   5_1_grt.log     worst slack max 41.0   worst slack min 10.0
+   5_2_route.log   Number of violations = 0.   run time 2368 s
+   5_3_eco.log     eco route: 0 violations left
+                   clock slew at TT: worst 64.0 ps, 6 pins over 60 ps, 6 over 55 ps
+                   clock driver clkbuf_7_89__f_clk stays BUFx24_ASAP7_75t_L, the largest of its family
+
+Sign-off ran in two parts, with its own folders: every check but drc
+(SIGNOFF FAIL: 25 passed; failed: ir, clocks; open: levels), and drc alone.
+Setup, hold, electrical, routing, lvs, equivalence, the benches,
+gate-level simulation, mutants, coverage, crossings and power pass.
+
+.. code-block:: text
+
+   FAIL  clocks  slew/func/TT: 63.987 ps (at most 60), l2_out_data[94]_reg/CLK; 6 of 1202 pins over
+   FAIL  ir      drop/VDD: 6.2819 % (at most 2), 44 mV at u_bank1 (111.688, 85.344)
+                 drop/VSS: 6.4091 % (at most 2), 44.9 mV at u_bank1 (111.88, 85.348)
+   OPEN  levels  wam_router: build/signoff/wam_router/report.json says FAIL
+
+The clock slew sits on one leaf whose driver is already the largest
+buffer. Run 40, with the same flow on run 31's router, had 43.5 ps.
+
+The ir figure is that of runs 27 and 29, where the tool puts each
+partition's whole power into one row of its straps. Session records of
+XX
+That run had only the ir check, and its drop script's total power was
+13.3 mW, the top's own cells, against 216 mW here with the partitions'
+power. The 'tool:' row and the own check `make ir-top` therefore stand
+again.

@@ -804,4 +804,44 @@ Two ways to clear the markers were tried on spare cores, neither adopted:
   holds both stacks. The pin placement's keep-outs then count each strap
   on its own. The first global route leaves 151 overflows against run
   42's 213, and the overflowed gcells gather in other columns (x = 74.10,
-  55.29, 76.38 and 44.46 um hold 44, 35, 22 and 10 of 131).
+  55.29, 76.38 and 44.46 um hold 44, 35, 22 and 10 of 131), each of them
+  again at a single strap's stack.
+
+Run 48 ends global routing better on every figure than runs 42 and 46:
+
+.. code-block:: text
+
+   5_1_grt.log  [INFO RSZ-0038] Inserted 3867 buffers in 2702 nets.
+                worst slack max -26.9   tns max -69.8   worst slack min 4.9
+                utilization 55.7% (target 52%): 69271 cells of 10185.6 um2
+
+==============================  ============  ============
+Figure at the end of GRT        Run 46        Run 48
+==============================  ============  ============
+First global route overflow     213           151
+Gcells over after repair        154           95
+Setup WNS                       -50.0 ps      -26.9 ps
+Setup TNS                       -0.62 ns      -0.07 ns
+Hold WNS                        -4.4 ps       +4.9 ps
+Utilization                     55.9%         55.7%
+==============================  ============  ============
+
+The committed flow takes the spread straps. Run 48 has not been routed,
+and its utilization is still over the own window.
+
+The router's ECO stage was also tried on run 46's routed database with
+the stage enabled (scratch, seven threads), to see whether a repair after
+the detailed route could take back its setup loss. It stopped in its
+first round of setup repair, as it had on run 31's database:
+
+.. code-block:: text
+
+   5_3_eco.log  [INFO RSZ-0038] Inserted 320 buffers in 313 nets.
+                0* | ... | -149.795 | -8387.5 | -28368.7 | 1007 | u_park.u_access_gate.u_icg/ENA
+                [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+With the incremental global route left out (the stage then has to route
+every net again in any case), the same repairs ran to the end in 13
+minutes and estimated -63.5 ps of setup and +1.3 ps of hold, before any
+routing. That variant of the stage is not in the flow yet.
+

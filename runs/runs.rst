@@ -64,6 +64,8 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 44    wam_router    global route     -0.050      -0.622     69,606      55.9%   clean_rebuild
 45    wam_bank      routed           +0.003      0.000      25,993      53.4%   release_build
 46    wam_router    routed           -0.124      -25.710    69,606      55.9%   release_build
+47    wam_top       ECO route        +0.073      0.000      13,511      8.2%    release_build
+48    wam_router    global route     -0.027      -0.070     69,271      55.7%   router_congestion
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -112,6 +114,8 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 44    -0.004         213 (10 rounds)      ---          --- (clean clone of 2341594, stopped at the end of global routing)
 45    +0.002         0                    0            PASS: 28 checks, lock compared (the detailed route run again, same database)
 46    -0.012         213 (10 rounds)      8            FAIL: routing, drc, lvs (8 markers at one VSS via stack); slack, clocks, electrical open
+47    +0.009         0                    0            in two parts: FAIL on ir (tool's model) and clock slew, levels open; drc run apart
+48    +0.005         151 (10 rounds)      ---          --- (VSS straps halfway between the VDD straps, to global route)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -145,7 +149,10 @@ global route.
 Runs 45 and 46 are the bank and the router of one clone of a1e1a09
 beside the checkout, whose build folder kept runs 43 and 44's stages. Their
 WNS, TNS and hold are sign-off's, and their cells and utilization those at
-the end of global routing.
+the end of global routing. Run 47 is the top of the same clone, with
+sign-off's setup and hold and its cells at global route. Run 48 is a
+scratch build of the router from synthesis, with its figures at the end of
+global routing.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

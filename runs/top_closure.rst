@@ -838,7 +838,13 @@ where runs 27 to 33 read 5.95% to 7.90% at u_bank1 under earlier versions:
    ir/VDD.log   Worstcase IR drop: 5.06e-03 V   Percentage drop  : 0.72 %
    ir/VSS.log   Worstcase IR drop: 4.88e-03 V   Percentage drop  : 0.70 %
 
-The 'tool:' ir row is therefore removed. The own check (make ir-top) gave
+The drop script's total power in that run was 13.3 mW, the top's own
+cells only, since the power check did not run beside it. With the power
+check in the same run (run 47, runs/release_build.rst, 216 mW) the figures
+are those of runs 27 to 33 (6.28% and 6.41% at u_bank1), so the pass above
+does not show the tool's model mended, and the 'tool:' row stands again.
+
+The 'tool:' ir row was removed on this result. The own check (make ir-top) gave
 0.84% and 0.85% on run 33 and stays in the repository as a second view of
 the top's drop with each partition's current spread over its straps. Only
 the ir check was run on run 40 this way. The rest of run 40's checks are
