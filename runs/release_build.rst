@@ -116,3 +116,47 @@ That run had only the ir check, and its drop script's total power was
 13.3 mW, the top's own cells, against 216 mW here with the partitions'
 power. The 'tool:' row and the own check `make ir-top` therefore stand
 again.
+
+5 Own checks
+============
+
+The own checks ran on the final databases of runs 45 to 47. The first
+command, `make signoff-own`, stopped at the router's target check, so the
+rest ran with `make -k`.
+
+.. code-block:: text
+
+   SCAN PASS wam_bank: 8 chains, 3889 flops, 519 shift cycles
+   SCAN PASS wam_router: 22 chains, 12389 flops, 596 shift cycles
+   SCAN PASS wam_top: 58 chains, 29147 flops, 596 shift cycles
+   TARGETS PASS wam_bank
+   FAIL  utilization     55.9% against 52% (window 44% to 55%), 10216.6 um2 of cells over 18291.6 um2
+   PASS  macro_paths     worst 153.7 ps at u_park.u_directory.u_macro/rd_out[16] (output), limit 60 ps
+   TARGETS FAIL wam_router: 1 checks
+   TARGETS PASS wam_top
+   PASS  bist: BENCH PASS, FIGURE bist_cycles 2680 as in RTL
+   PASS  fault_22: BIST_STATUS and the fail masks name the macro
+   PASS  fault_36: BIST_STATUS and the fail masks name the macro
+   IR TOP PASS   top/VDD 0.927 %, top/VSS 0.803 %, sum/VDD 1.843 %, sum/VSS 1.613 %
+
+Each check's bad cases failed as they must. `make ir-top` read the top's
+sign-off reports from the part run's folder (IR_BUILD pointed at a folder
+of links).
+
+Flat timing (`make -j 3 flat-timing`) ran in every mode and corner:
+
+.. code-block:: text
+
+   func_SS   FLAT setup WNS -123.7 ps   hold WNS -5.8 ps    28 partition ports miss their budgets
+   func_FF   FLAT setup WNS  187.0 ps   hold WNS -11.9 ps    7 partition ports miss their budgets
+   shift_SS  FLAT setup WNS 2142.2 ps   hold WNS -11.6 ps
+   shift_FF  FLAT setup WNS 2241.6 ps   hold WNS -11.9 ps
+   BUDGET MISS u_bank3/scan_in[5] input arrival 625.1 ps against 500.0 ps
+   BUDGET MISS u_router/bank0_feed_op[2] output arrival 279.9 ps against 250.0 ps
+   BUDGET MISS u_router/scan_out[12] output arrival 302.6 ps against 300.0 ps
+
+The bist mode gives the func figures. The setup miss and the hold miss at
+FF (a scan shift in a wake group) are the router's own. The hold miss at
+SS runs from the top's L2 input l2_in_sector[42] into tap_sector[42]_reg
+(-11.6 ps in shift). Every SM input meets its budget.
+`make handoff` was not run on this build.

@@ -48,7 +48,11 @@ and sign-off ran on each level.
   Run 40's ir pass in the last records counted only the top's own cells,
   because the ir check ran alone.
 - Scan shift passes at every level (58 chains at the top), and the
-  targets pass for the bank and the top.
+  targets pass for the bank and the top. BIST passes on the routed
+  netlists of all three levels in 2,680 cycles, as in RTL, and names the
+  failing macro in both fault cases. Flat timing runs on these netlists
+  for the first time since run 29; it fails on the router's own setup and
+  hold misses and on 28 port budgets at SS (signoff/pending).
 
 The committed flow has changed once since that build: the router's VSS
 straps now stand halfway between its VDD straps. A scratch build with that
@@ -80,7 +84,7 @@ typical-only Liberty views and are estimates.
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
-| BIST cycles | < 10,000 | 2,680 from the START write to the status read that shows DONE, in RTL and on the routed netlists of all levels; the BIST_CYCLES register reads 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist`, runs 19, 31 and 33 | met |
+| BIST cycles | < 10,000 | 2,680 from the START write to the status read that shows DONE, in RTL and on the routed netlists of all levels; the BIST_CYCLES register reads 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist`, runs 45 to 47 | met |
 | Utilization, banks | 54% | 53.4% placed | run 19 | met |
 | Utilization, router | 52% | 48.6% placed, 55.9% after global routing, where 4,007 buffers split the long nets (window 44% to 55%), at the largest outline that the die-area goal allows; run 31 had 54.4% | `make SCAN_STAGE=6_final targets`, run 46 | open: signoff/pending |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
@@ -93,7 +97,7 @@ typical-only Liberty views and are estimates.
 | Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV), router 0.38% (sign-off); top 0.93% on VDD and 0.80% on VSS with each partition's current spread along its straps, 1.84% and 1.61% with the partitions' own (`make ir-top`); sign-off's model reads 6.28% and 6.41% at u_bank1 (a 'tool:' row) | runs 45 to 47 | met by the own check; sign-off open |
 | DRC, LVS | no marker | bank: sign-off's routing, drc and lvs pass; router: 8 routing markers at one VSS via stack, 2 drc markers and 4 lvs shorts on the same spot; top: no routing marker, lvs passes, drc not finished in this build (run 33 passed in the 151 windows its deck ran) | runs 45 to 47 | bank and top met; router open |
 | Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); router 153.5 ps on 5 of 12,389 pins; top 64.0 ps on 6 of 1,202 pins on one leaf (run 40 had 43.5 ps on run 31's router) | runs 45 to 47 | bank met; router and top open: signoff/pending |
-| Flat timing across both levels | budgets met | run 33: could not run (four router clock nets without loads carry no parasitics); run 29 on run 22's router: every SM input within its budget (worst 490.7 ps of 500 at SS), 20 ports miss at SS and 15 at FF (outer banks' scan inputs, router scan outputs), hold -19.1 ps at SS and -33.6 ps in shift from the top's L2 inputs | `make flat-timing`, runs 33 and 29 | open: signoff/pending |
+| Flat timing across both levels | budgets met | every mode at SS and FF with extracted parasitics: every SM input within its budget; 28 ports miss at SS and 7 at FF (the banks' scan inputs, worst u_bank3 scan_in[5] at 625.1 ps of 500; the router's bank0 feed valid and op outputs at up to 279.9 ps of 250; router scan_out[12] at 302.6 ps of 300); setup -123.7 ps inside the router; hold -5.8 ps at SS (-11.6 ps in shift) from the top's L2 inputs and -11.9 ps at FF inside the router | `make flat-timing`, runs 45 to 47 | open: signoff/pending |
 
 ## Layout of the repository
 
