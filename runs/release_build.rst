@@ -20,11 +20,12 @@ and ran the rest:
 - the bank's detailed route, whose stamp now names the new section (run 45),
 - the router's detailed route, final stage, GDS and views (run 46),
 - the whole top, on those views (run 47),
-- `make signoff-wam_bank`, `make signoff-wam_router` and the top's sign-off.
+- `make signoff-wam_bank`, `make signoff-wam_router`, the top's sign-off
+  in two parts (drc apart from the rest), and the own checks.
 
-Not done in this build: the own checks (`make signoff-own`) and
-`make handoff`. The release is not made from it, because the router is not
-signed off (section 3).
+Not done in this build: `make handoff`, and the end of the top's drc run,
+which had not finished when these records were written. The release is not
+made from it, because the router is not signed off (section 3).
 
 2 Bank (run 45)
 ===============

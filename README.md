@@ -41,7 +41,8 @@ and sign-off ran on each level.
   missed setup by 391.1 ps. The router's utilization after global routing
   is 55.9%, over the own window of 44% to 55%.
 - The top (run 47, on runs 45 and 46) routes with no marker and meets
-  setup and hold in sign-off. Its clock slew is 64.0 ps on 6 pins at TT,
+  setup and hold in sign-off, and its lvs passes. Its drc run had not
+  finished when these figures were recorded. Its clock slew is 64.0 ps on 6 pins at TT,
   its levels check fails on the router, and sign-off's static drop reads
   6.28% at u_bank1, where the tool puts each partition's whole power into
   one row of its straps; the own check `make ir-top` stands in for it.
