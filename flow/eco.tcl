@@ -142,7 +142,13 @@ proc legalize {} {
   global_connect
 }
 
-global_route -start_incremental
+# A level may route every net again after the repairs, where the incremental
+# global route stops on nets whose detailed wires it cannot read back
+# (GRT-0703 on the router, runs 31 and 46).
+set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
+if {!$full_route} {
+  global_route -start_incremental
+}
 
 # ---------------------------------------------------------------- clock drivers
 # A driver of a clock pin over the target takes the next size of its
@@ -193,8 +199,8 @@ legalize
 # (EST-0104), such as the resized clock nets, and the stored guides of some
 # nets reach only part of their pins (RSZ-0074). A placement estimate avoids
 # both: the repairs estimate the nets that they touch from Steiner trees,
-# and every other net keeps its extracted parasitics. The global router,
-# started before the edits, routes all the touched nets at the end.
+# and every other net keeps its extracted parasitics. The global router
+# routes the touched nets, or every net, at the end.
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out_dir/5_2_route.spef
@@ -249,7 +255,17 @@ stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]
 
 legalize
-global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion.rpt
+if {$full_route} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations $congestion_iterations {*}$route_options \
+    -congestion_report_file $out_dir/5_3_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion.rpt
+}
 check_placement -verbose
 check_supplies
 report_figures "after repair, estimated"

@@ -13,6 +13,26 @@ set ::clock_tree_built 1
 stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
+
+# ---------------------------------------------------------------- wire estimate
+# A level may scale the kit's layer capacitances, which were fitted on
+# sparser designs, to match its own extraction.
+if {[info exists wire_cap_scale]} {
+  set rc_file [open $kit_dir/setRC.tcl]
+  set scaled {}
+  foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $wire_cap_scale}]
+      lappend scaled $layer
+    }
+  }
+  close $rc_file
+  if {[llength $scaled] == 0} {
+    error "wire estimate: no layer capacitance read from $kit_dir/setRC.tcl"
+  }
+  puts "wire estimate: capacitance of $scaled scaled by $wire_cap_scale"
+}
+
 set_dont_use [concat $dont_use $place_dont_use]
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells $hold_cells]

@@ -127,6 +127,12 @@ set clock_route_layers    {M4 M5}
 # first global route against 197 without).
 set route_repair_options  {-max_wire_length 60}
 set layer_adjustments     {{M2 0.25} {M3-M5 0.15}}
+# On routed run 46, nets over 2 fF carry 14 to 18% more extracted
+# capacitance than their global-route estimate, while resistance agrees
+# within 4%. The kit's layer capacitances leave out most of the coupling
+# between the crossbar's dense wires, and setup lost 74 ps from global
+# route to sign-off, so repairs from global routing on use them scaled.
+set wire_cap_scale        1.17
 set congestion_iterations 10
 set route_options         {-allow_congestion}
 set incremental_route_options {-congestion_iterations 10 -allow_congestion}
