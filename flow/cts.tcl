@@ -53,33 +53,46 @@ set_propagated_clock [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}$clustering -apply_ndr $clock_ndr -repair_clock_nets
 
-# ---------------------------------------------------------------- macro leaves
-# Leaf nets are found by walking the ungated tree from the clock port
-# through buffers alone, so that no SRAM lands behind a clock gate.
-set leaf_buffers {}
-set nets [list $clock_net]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set loads 0
-  foreach sink [$net getITerms] {
-    if {[$sink getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$sink getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
+# ---------------------------------------------------------------- leaf nets
+# Each net of the tree below the port that drives a load other than a
+# buffer, with its driver. The walk passes buffers and, if asked, clock
+# gates, which otherwise count as loads.
+proc clock_leaves {root through_gates} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach sink [$net getITerms] {
+      if {[$sink getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$sink getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && $through_gates} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        incr loads
+        continue
+      }
       if {$output ne "NULL"} {
         lappend nets $output
       }
-    } else {
-      incr loads
+    }
+    if {$loads > 0 && $net ne $root} {
+      lappend leaves [list [[$net getFirstOutput] getInst] $net]
     }
   }
-  if {$loads > 0 && $net ne $clock_net} {
-    lappend leaf_buffers [list [[$net getFirstOutput] getInst] $net]
-  }
+  return $leaves
 }
+
+# ---------------------------------------------------------------- macro leaves
+# The SRAMs join leaves of the ungated tree, so that none lands behind a
+# clock gate.
+set leaf_buffers [clock_leaves $clock_net 0]
 foreach pair $macro_clocks {
   lassign $pair iterm root
   lassign [$iterm getAvgXY] found x y
@@ -120,25 +133,48 @@ foreach pair $macro_clocks {
 }
 
 # ---------------------------------------------------------------- long leaves
-# A leaf net that spans more than clock_leaf_length is split across its
-# longer side, and a copy of its buffer, on the same input net, drives the
-# far half from that half's centre. Both halves stay one level deep, so the
-# split keeps the tree balanced where a repeater would delay the far sinks.
+# A leaf buffer that stands more than clock_leaf_length from the centre of
+# its sinks moves there, since the tree builder can leave one far from them
+# (run 47: 75 um, 64 ps of slew at TT behind a BUFx24). A leaf net whose
+# sinks then span more than clock_leaf_length is split across its longer
+# side, and a copy of its buffer, on the same input net, drives the far half
+# from that half's centre. Both halves stay one level deep, so the split
+# keeps the tree balanced where a repeater would delay the far sinks. Only
+# registers and macros move, and leaves behind clock gates count too.
 if {[info exists clock_leaf_length]} {
   set limit [expr {$clock_leaf_length * [$block getDbUnitsPerMicron]}]
-  foreach leaf $leaf_buffers {
+  foreach leaf [clock_leaves $clock_net 1] {
     lassign $leaf buffer net
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
     set sinks {}
+    set branches 0
     foreach sink [$net getITerms] {
-      if {[$sink getIoType] eq "INPUT"} {
-        lassign [$sink getAvgXY] found x y
-        lappend sinks [list $sink $x $y]
+      if {[$sink getIoType] ne "INPUT"} {
+        continue
       }
+      set master [[[$sink getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        incr branches
+        continue
+      }
+      lassign [$sink getAvgXY] found x y
+      lappend sinks [list $sink $x $y]
     }
     set xs [lsort -real [lmap entry $sinks {lindex $entry 1}]]
     set ys [lsort -real [lmap entry $sinks {lindex $entry 2}]]
     set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
     set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    lassign [[$buffer findITerm Y] getAvgXY] found bx by
+    set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set distance [expr {abs($bx - $centre_x) + abs($by - $centre_y)}]
+    if {$branches == 0 && $distance > $limit} {
+      $buffer setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
+      puts [format "far leaf: %s moves %.1f um to the centre of its %d sinks" [$buffer getName] \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}] [llength $sinks]]
+    }
     if {[llength $sinks] < 2 || max($width, $height) <= $limit} {
       continue
     }

@@ -100,6 +100,10 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 set clock_cluster_size     10
 set clock_cluster_diameter 20
 set clock_ndr              none
+# The tree builder left registers on branch nets of the gated input trees
+# that span up to 65 um, at up to 153.5 ps of slew at TT (run 46), so long
+# leaves are split as at the top.
+set clock_leaf_length      40
 # The input gates stay where the tree builder puts them. Moving them up the
 # tree saved few hold cells and put 110 input registers outside the 50 ps
 # port-skew window once routed (runs 30 and 31).
