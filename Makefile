@@ -136,7 +136,7 @@ PICTURE_CORES := 12
 RUN_TAG       ?=
 
 define layout_rules
-.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) picture-$(1) picture-grt-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) picture-$(1) picture-grt-$(1) wire-caps-$(1)
 cts-$(1):   $(BUILD)/$(1)/4_cts.odb
 grt-$(1):   $(BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(BUILD)/$(1)/5_2_route.odb
@@ -193,6 +193,14 @@ picture-grt-$(1):
 	GRT_ODB=$(BUILD)/$(1)/5_1_grt.odb PICTURE_PREFIX=runs/$(1)_grt$(if $(RUN_TAG),_$(RUN_TAG)) \
 	  RUN_TAG=$(RUN_TAG) QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(PICTURE_CORES) openroad -gui -no_init -no_splash -exit scripts/grt_picture.tcl
+
+# The global route's wire estimate, on the kit's layer values, against the
+# routed level's extraction, net by net.
+wire-caps-$(1):
+	LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" \
+	  WIRE_CAPS_SPEF=$(BUILD)/$(1)/5_1_grt_estimate.spef \
+	  taskset -c $(PICTURE_CORES) openroad -no_init -no_splash -exit scripts/wire_caps.tcl
+	$(PYTHON_EXE) scripts/wire_caps.py $(BUILD)/$(1)/5_1_grt_estimate.spef $(BUILD)/$(1)/6_final.spef
 endef
 
 # ---------------------------------------------------------------- partition views
