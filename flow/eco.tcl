@@ -94,6 +94,11 @@ proc report_figures {stage} {
 
 report_figures "before eco"
 
+# A level may route every net again after the repairs, where the incremental
+# global route stops on nets whose detailed wires it cannot read back
+# (GRT-0703 on the router, runs 31 and 46).
+set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
+
 # ---------------------------------------------------------------- placement state
 # Each cell's master and place, and each net's pins, before any change.
 proc cell_state {inst} {
@@ -124,12 +129,14 @@ foreach net [$block getNets] {
 
 # Cells that keep their master and place are locked while the new and
 # resized ones are legalized, so that the rest of the routing stays valid.
+# Where every net is routed again nothing is locked, because in the router's
+# full rows locked neighbours pushed new cells up to 26.7 um away (run 46).
 proc legalize {} {
-  global block cells_before
+  global block cells_before full_route
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+    if {!$full_route && [$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
         [dict get $cells_before $name] eq [cell_state $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -142,10 +149,6 @@ proc legalize {} {
   global_connect
 }
 
-# A level may route every net again after the repairs, where the incremental
-# global route stops on nets whose detailed wires it cannot read back
-# (GRT-0703 on the router, runs 31 and 46).
-set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
 if {!$full_route} {
   global_route -start_incremental
 }

@@ -153,11 +153,14 @@ set route_iterations      64
 set route_iterations      32
 
 # ---------------------------------------------------------------- eco
-# The stage routes every signal wire again, which on the router costs as
-# much as its detailed route, so the router's routed database passes on.
-set eco_pass                1
 # As in the bank: 10 ps of setup and hold margin, clock drivers sized for
 # 55 ps at TT against the 60 ps limit, and every signal wire routed again.
+# The global route is redone in full, since the incremental one stops on
+# GRT-0703 here, and the detailed route stops after 32 rounds as in the
+# route stage. With the spread straps that route takes about an hour
+# (run 49).
+set eco_pass                0
+set eco_full_route          1
 set eco_setup_margin        10
 set eco_hold_margin         10
 set eco_hold_buffer_percent 5
@@ -170,7 +173,7 @@ set eco_clock_sizes {
   {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 }
 set eco_keep_wires          0
-set eco_route_iterations    64
+set eco_route_iterations    32
 
 # ---------------------------------------------------------------- fill
 # The clock gates are RVT, so their rows need RVT fillers beside the LVT ones.
