@@ -211,7 +211,9 @@ foreach corner $corners {
 
 # ---------------------------------------------------------------- port buffers
 # An input that reaches logic with no buffer (a scan input stitched after
-# buffer_ports) gets one. Ports left unbuffered on purpose are skipped.
+# buffer_ports) gets one. Ports left unbuffered on purpose are skipped. A
+# hold buffer at the port counts as its buffer: taken for logic, the SM and
+# tap inputs of the router got 2,418 needless buffers (run 52).
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
   set skip 0
@@ -226,7 +228,7 @@ foreach port [all_inputs -no_clocks] {
   }
   set logic 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set logic 1
     }
   }

@@ -153,14 +153,15 @@ set route_iterations      64
 set route_iterations      32
 
 # ---------------------------------------------------------------- eco
+# The routed database passes on. The incremental global route stops on
+# GRT-0703 here (runs 31 and 46), and the stage's variant that routes every
+# net again (eco_full_route) left 1,522 congested gcells after its one
+# global route, against 105 in the route stage's, and 36,468 markers after
+# four rounds of detailed routing, against 6,356 (run 52).
+set eco_pass                1
+set eco_full_route          1
 # As in the bank: 10 ps of setup and hold margin, clock drivers sized for
 # 55 ps at TT against the 60 ps limit, and every signal wire routed again.
-# The global route is redone in full, since the incremental one stops on
-# GRT-0703 here, and the detailed route stops after 32 rounds as in the
-# route stage. With the spread straps that route takes about an hour
-# (run 49).
-set eco_pass                0
-set eco_full_route          1
 set eco_setup_margin        10
 set eco_hold_margin         10
 set eco_hold_buffer_percent 5

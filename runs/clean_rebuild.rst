@@ -13,8 +13,8 @@ Commit 2341594 was cloned into an empty folder with an empty build folder,
 and the bank (run 43) and the router (run 44) were built from synthesis
 with the committed settings. The bank was built to GDS and its views, and
 `make signoff-wam_bank` ran sign-off on it. The router was built to the end
-of global routing and stopped there, since its detailed route could not end
-before the session did. The top was not built. The clone sat outside the
+of global routing and stopped there, since its detailed route took over
+four hours in run 42. The top was not built. The clone sat outside the
 project's checkout, where sign-off finds no lock file, so its lock check
 reads not applicable.
 

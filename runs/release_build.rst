@@ -111,8 +111,8 @@ The clock slew sits on one leaf whose driver is already the largest
 buffer. Run 40, with the same flow on run 31's router, had 43.5 ps.
 
 The ir figure is that of runs 27 and 29, where the tool puts each
-partition's whole power into one row of its straps. Session records of
-XX
+partition's whole power into one row of its straps. Run 40's pass
+(0.72%, runs/top_closure.rst section 14) does not stand against it.
 That run had only the ir check, and its drop script's total power was
 13.3 mW, the top's own cells, against 216 mW here with the partitions'
 power. The 'tool:' row and the own check `make ir-top` therefore stand
