@@ -66,6 +66,10 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 46    wam_router    routed           -0.124      -25.710    69,606      55.9%   release_build
 47    wam_top       ECO route        +0.073      0.000      13,511      8.2%    release_build
 48    wam_router    global route     -0.027      -0.070     69,271      55.7%   router_congestion
+49    wam_router    routed           -0.119      -21.190    69,271      55.7%   router_congestion
+50    wam_router    routed           -0.061      -1.871     69,624      56.1%   router_congestion
+51    wam_top       ECO route        +0.030      0.000      13,526      8.2%    top_closure
+52    wam_router    ECO route        ---         ---        ---         ---     router_congestion
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -116,6 +120,10 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 46    -0.012         213 (10 rounds)      8            FAIL: routing, drc, lvs (8 markers at one VSS via stack); slack, clocks, electrical open
 47    +0.009         0                    0            in two parts: FAIL on ir (tool's model) and clock slew, levels open; drc run apart
 48    +0.005         151 (10 rounds)      ---          --- (VSS straps halfway between the VDD straps, to global route)
+49    -0.007         151 (10 rounds)      0            stopped after slack, routing, drc and lvs: routing, drc and lvs pass; slack open
+50    -0.004         163 (10 rounds)      0            FAIL on three stale pending rows (routing, drc, lvs pass); slack, clocks, electrical open
+51    +0.008         0                    0            in two parts: clocks fail on a stale pending row, ir open (tool's model), levels not run; drc apart
+52    ---            1,522 gcells         36,468       --- (stopped after four detailed-route rounds)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -152,7 +160,13 @@ WNS, TNS and hold are sign-off's, and their cells and utilization those at
 the end of global routing. Run 47 is the top of the same clone, with
 sign-off's setup and hold and its cells at global route. Run 48 is a
 scratch build of the router from synthesis, with its figures at the end of
-global routing.
+global routing. Run 49 routes run 48 in a clone of 1aa5b43, and run 50
+(scratch, the files of 29c03c5) routes run 48's placement again with the
+scaled wire estimate; their WNS, TNS and hold are sign-off's, and their
+cells and utilization those at the end of global routing. Run 51 is the
+top of a clone of dd6539d on runs 45 and 50, with the WNS and hold of the
+flow's last report and its cells at global route. Run 52 is the router's
+ECO stage on run 50, stopped in its detailed route.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

@@ -17,18 +17,18 @@ wam_bank,timed_endpoints,25291
 wam_bank,wire_length_um,159045
 wam_router,bench_cycles,2584
 wam_router,bench_lookups_per_100_cycles,400
-wam_router,cell_area_um2,10154.5
+wam_router,cell_area_um2,10195.8
 wam_router,core_area_um2,18642.7
 wam_router,die_area_um2,19238.6
 wam_router,excepted_endpoints,0
 wam_router,exceptions,2
-wam_router,hold_slack_ns,-0.011907
+wam_router,hold_slack_ns,-0.003553
 wam_router,period_ns,1
-wam_router,power_mw,30.1248
-wam_router,setup_slack_ns,-0.123729
+wam_router,power_mw,30.2212
+wam_router,setup_slack_ns,-0.061061
 wam_router,synth_cells,52744
 wam_router,timed_endpoints,78991
-wam_router,wire_length_um,826983
+wam_router,wire_length_um,822102
 wam_top,bench_bist_cycles,2680
 wam_top,bench_lookups_per_100_cycles,400
 wam_top,bench_wake_latency_cycles,12

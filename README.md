@@ -13,7 +13,7 @@ AHB-Lite register slave and the memory BIST controller.
 
 ![wam_top after detailed routing](runs/wam_top_routed.png)
 
-The picture is drawn from the GDS of wam_top in run 47 by `make picture-wam_top`
+The picture is drawn from the GDS of wam_top in run 51 by `make picture-wam_top`
 (scripts/layout_picture.py). The four banks and the router lie in one row, with
 the SRAM macros in orange and each partition's own wiring on M2 to M5 (blue,
 green, yellow and magenta) over its cell rows, which are tan where logic cells
@@ -22,46 +22,55 @@ are placed and light grey where fillers and decaps are. The top's wiring on M6
 south edge, which holds the L2 channel registers, the top's own logic and its
 hold buffers. The SM port buffers lie in the band of rows between the router
 and the north edge. M1 and the M8 and M9 power straps are not drawn. The
-routed router alone is in runs/wam_router_routed.png (run 46).
+routed router alone is in runs/wam_router_routed.png (run 50).
 
-**Status: not signed off.** No release has been made. The latest build
-(runs 45 to 47, runs/release_build.rst) made every level in one clone of
-commit a1e1a09 beside the checkout. Its build folder kept the stages of a
-rebuild from an empty folder (runs 43 and 44) whose inputs had not changed,
-and sign-off ran on each level.
+**Status: not signed off.** No release has been made. The latest set
+(runs 45, 50 and 51) is the bank of run 45 (commit a1e1a09, unchanged
+since), the router of run 50 and the top built on them in run 51, from
+the flow of commit 29c03c5 (runs/router_congestion.rst sections 18 and 19,
+runs/top_closure.rst section 15). Sign-off ran on each level.
 
-- The bank is SIGNOFF PASS, 28 checks with the lock compared (run 45, the
-  same database as runs 19 and 43).
-- The router is SIGNOFF FAIL (run 46). It routes with 8 markers, all at one
-  VSS strap's via stack in the crowded band under SM1's pins, and drc and
-  lvs fail on the same spot. Setup misses by 123.7 ps at SS on 816
-  endpoints and is met at TT, hold misses by 11.9 ps at FF on 33 shift
-  paths, 76 pins are over the slew limit, port skew is 66.5 ps against 50
-  ps and 5 clock pins are over 60 ps. Run 31 routed with no marker but
-  missed setup by 391.1 ps. The router's utilization after global routing
-  is 55.9%, over the own window of 44% to 55%.
-- The top (run 47, on runs 45 and 46) routes with no marker and meets
-  setup and hold in sign-off, and its lvs passes. Its drc run had not
-  finished when these figures were recorded. Its clock slew is 64.0 ps on 6 pins at TT,
-  its levels check fails on the router, and sign-off's static drop reads
-  6.28% at u_bank1, where the tool puts each partition's whole power into
-  one row of its straps; the own check `make ir-top` stands in for it.
-  Run 40's ir pass in the last records counted only the top's own cells,
-  because the ir check ran alone.
-- Scan shift passes at every level (58 chains at the top), and the
-  targets pass for the bank and the top. BIST passes on the routed
-  netlists of all three levels in 2,680 cycles, as in RTL, and names the
-  failing macro in both fault cases. Flat timing runs on these netlists
-  for the first time since run 29; it fails on the router's own setup and
-  hold misses and on 28 port budgets at SS (signoff/pending).
+- The bank is SIGNOFF PASS, 28 checks with the lock compared (run 45).
+- The router routes with no marker, and its routing, drc and lvs pass
+  (run 50; run 49, the committed grid without the later changes, also
+  routed clean). It is SIGNOFF FAIL on setup (-61.1 ps at SS on 139
+  endpoints, met at TT), output setup (-1.5 ps), hold (-3.6 ps at FF on 2
+  endpoints), slew on 63 pins, port skew (73.0 ps against 50 ps) and one
+  clock pin at 100.35 ps. Its utilization after global routing is 56.1%,
+  over the own window of 44% to 55%.
+- The top (run 51) meets setup (+30.3 ps in the flow's last report) and
+  hold in sign-off, and its routing, lvs, clocks and electrical checks
+  pass. Sign-off's static drop reads 6.28% at u_bank1, where the tool puts
+  each partition's whole power into one row of its straps; the own check
+  `make ir-top` stands in for it (0.91% and 0.94%). Its levels check fails
+  on the router. Its drc (DRCTOP).
+- Scan shift passes at every level (58 chains at the top), and the targets
+  pass for the bank and the top. BIST on the routed netlists of all three
+  levels passes in 2,680 cycles and names the failing macro in both fault
+  cases.
+  Flat timing fails on the router's own setup miss, on hold from the top's
+  L2 inputs into its tap registers (-23.5 ps at SS) and on 18 bank scan
+  inputs at SS; every router port meets its budget (signoff/pending).
+- `make handoff` collected the views of runs 45, 50 and 51 in that clone's
+  build folder (GDS, netlist, SPEF and the three mode SDCs of every level,
+  its scan chain order, and each partition's abstract and timing models at
+  SS, TT and FF). The abstracts and slow models were read by the top's
+  placement and sign-off in run 51, and the netlists and SPEF by flat
+  timing. They come from scratch builds, not from one clean run.
 
-The committed flow has changed once since that build: the router's VSS
-straps now stand halfway between its VDD straps. A scratch build with that
-change (run 48) ends global routing with 95 gcells over capacity (run 46:
-154), -26.9 ps of setup and +4.9 ps of hold, and has not been routed. The
-RTL was frozen at commit 3533503; the router's wake decode changed after
-it at commit ec10de0, for the reason recorded in the design review, and
-its queue gates' enables at commit 2f1a161, with no change at the ports.
+Two changes took the router from run 46's 8 markers and -123.7 ps to run
+50. The VSS straps stand halfway between the VDD straps, so that no gcell
+holds two via stacks, and the detailed route now ends with no marker in
+about an hour. The global route's wire estimate is scaled to the router's
+own extraction, which carries 14 to 18% more capacitance on nets over 2 fF
+than the kit's layer values give (`make wire-caps-wam_router`), so that the
+repairs at global route see the delays that sign-off sees. The router's ECO
+stage, which would have to route every net again, is still off: in run 52
+it stalled on 2,418 needless port buffers, and the step that put them there
+is mended but has not been run again. The RTL was frozen at commit 3533503;
+the router's wake decode changed after it at commit ec10de0, for the reason
+recorded in the design review, and its queue gates' enables at commit
+2f1a161, with no change at the ports.
 
 ## Targets and results
 
@@ -70,35 +79,46 @@ run that gave it and the commit whose files built that run (runs 19, 22, 27,
 29, 31, 33, 34 and 38 came from 3ef5f0a, 15b0999, de7a3a6, 0d1132a, 7662b29,
 b73e546, 2f1a161 and 4ab70f1, and run 40 from 1bd26c4; run 42 came from a
 scratch clone with the settings that 2341594 committed, runs 43 and 44
-from a clean clone of 2341594, and runs 45 to 47 from a clone of a1e1a09
-that kept their stages). Runs are
+from a clean clone of 2341594, runs 45 to 47 from a clone of a1e1a09
+that kept their stages, run 50 from the files of 29c03c5 and run 51 from
+dd6539d on runs 45 and 50). Runs are
 listed in [runs/runs.rst](runs/runs.rst). Timing figures rest on the SRAMs'
 typical-only Liberty views and are estimates.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
 | Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +3.0 ps, hold +1.6 ps, the same in runs 43 and 45 | runs 19, 43 and 45 | met |
-| Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup -123.7 ps at SS on 816 endpoints (a park port's held warp into the park controller's tag register), met at TT; hold -11.9 ps at FF on 33 scan shift paths; run 31 had -391.1 ps | run 46 | open: signoff/pending |
-| Routed setup and hold, top (sign-off, SS and FF) | >= 0 | setup +73.5 ps, hold +8.7 ps (through run 46's router views) | run 47 | met |
+| Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup -61.1 ps at SS on 139 endpoints (a park port's held warp into the park controller's access gate), met at TT; hold -3.6 ps at FF on 2 endpoints; run 46 had -123.7 ps and -11.9 ps | run 50 | open: signoff/pending |
+| Routed setup and hold, top (sign-off, SS and FF) | >= 0 | met at every mode and corner; the flow's last report gives setup +30.3 ps and hold +8.0 ps (through run 50's router views) | run 51 | met |
 | Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 28/30 and 20/20 | `make ci` | met |
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
-| BIST cycles | < 10,000 | 2,680 from the START write to the status read that shows DONE, in RTL and on the routed netlists of all levels; the BIST_CYCLES register reads 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist`, runs 45 to 47 | met |
+| BIST cycles | < 10,000 | 2,680 from the START write to the status read that shows DONE, in RTL and on the routed netlists of all levels; the BIST_CYCLES register reads 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist`, runs 45, 50 and 51 | met |
 | Utilization, banks | 54% | 53.4% placed | run 19 | met |
-| Utilization, router | 52% | 48.6% placed, 55.9% after global routing, where 4,007 buffers split the long nets (window 44% to 55%), at the largest outline that the die-area goal allows; run 31 had 54.4% | `make SCAN_STAGE=6_final targets`, run 46 | open: signoff/pending |
+| Utilization, router | 52% | 48.6% placed, 56.1% after global routing, where the long-net split and the repairs add about 4,000 buffers (window 44% to 55%), at the largest outline that the die-area goal allows; run 31 had 54.4% | `make SCAN_STAGE=6_final targets`, run 50 | open: signoff/pending |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
-| Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make SCAN_STAGE=6_final targets`, run 47 | met |
-| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make SCAN_STAGE=6_final scan-order targets`, runs 45 to 47 | met |
-| Scan shift | every chain shifts | bank, router and top pass on the routed databases (bank 8 chains and 519 shift cycles, router 22 chains, top 58 chains, 596 shift cycles) | `make SCAN_STAGE=6_final scan`, runs 45 to 47 | met |
-| SLVT share | <= 25% of cells | 0% at every level | `make SCAN_STAGE=6_final targets`, runs 45 to 47 | met |
-| Macro paths | +60 ps setup slack | bank +152.4 ps, router +153.7 ps (extracted parasitics at SS, propagated clocks) | `make SCAN_STAGE=6_final targets`, runs 45 and 46 | met |
+| Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make SCAN_STAGE=6_final targets`, run 51 | met |
+| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make SCAN_STAGE=6_final scan-order targets`, runs 45, 50 and 51 | met |
+| Scan shift | every chain shifts | bank, router and top pass on the routed databases (bank 8 chains and 519 shift cycles, router 22 chains, top 58 chains, 596 shift cycles) | `make SCAN_STAGE=6_final scan`, runs 45, 50 and 51 | met |
+| SLVT share | <= 25% of cells | 0% at every level | `make SCAN_STAGE=6_final targets`, runs 45, 50 and 51 | met |
+| Macro paths | +60 ps setup slack | bank +152.4 ps, router +184.7 ps (extracted parasitics at SS, propagated clocks) | `make SCAN_STAGE=6_final targets`, runs 45 and 50 | met |
 | Cells, all levels | about 123,000 | 140,259 at synthesis with WAYS = 4 (run 1); the router now synthesizes to 52,737 | runs 1 and 31 | open: see runs/first_synthesis.rst |
-| Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV), router 0.38% (sign-off); top 0.93% on VDD and 0.80% on VSS with each partition's current spread along its straps, 1.84% and 1.61% with the partitions' own (`make ir-top`); sign-off's model reads 6.28% and 6.41% at u_bank1 (a 'tool:' row) | runs 45 to 47 | met by the own check; sign-off open |
-| DRC, LVS | no marker | bank: sign-off's routing, drc and lvs pass; router: 8 routing markers at one VSS via stack, 2 drc markers and 4 lvs shorts on the same spot; top: no routing marker, lvs passes, drc not finished in this build (run 33 passed in the 151 windows its deck ran) | runs 45 to 47 | bank and top met; router open |
-| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); router 153.5 ps on 5 of 12,389 pins; top 64.0 ps on 6 of 1,202 pins on one leaf (run 40 had 43.5 ps on run 31's router) | runs 45 to 47 | bank met; router and top open: signoff/pending |
-| Flat timing across both levels | budgets met | every mode at SS and FF with extracted parasitics: every SM input within its budget; 28 ports miss at SS and 7 at FF (the banks' scan inputs, worst u_bank3 scan_in[5] at 625.1 ps of 500; the router's bank0 feed valid and op outputs at up to 279.9 ps of 250; router scan_out[12] at 302.6 ps of 300); setup -123.7 ps inside the router; hold -5.8 ps at SS (-11.6 ps in shift) from the top's L2 inputs and -11.9 ps at FF inside the router | `make flat-timing`, runs 45 to 47 | open: signoff/pending |
+| Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV), router 0.33% (sign-off); top 0.91% on VDD and 0.94% on VSS with each partition's current spread along its straps, 1.83% and 1.75% with the partitions' own (`make ir-top`); sign-off's model reads 6.28% and 6.41% at u_bank1 (a 'tool:' row) | runs 45, 50 and 51 | met by the own check; sign-off open |
+| DRC, LVS | no marker | bank, router and top: sign-off's routing and lvs pass; drc passes on the bank and the router, and on the top DRCROW | runs 45, 50 and 51 | DRCSTATE |
+| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); router 100.35 ps on 1 of 12,389 pins; top within 60 ps on every pin (sign-off) | runs 45, 50 and 51 | bank and top met; router open: signoff/pending |
+| Flat timing across both levels | budgets met | every mode at SS and FF with extracted parasitics: every router port and every SM input within its budget; 18 bank scan inputs miss at SS and 10 at FF (worst u_bank3 scan_in[4] at 629.1 ps of 500); setup -61.1 ps inside the router; hold -23.5 ps at SS (-25.0 ps in shift) and -9.4 ps at FF from the top's L2 inputs into its tap registers | `make flat-timing`, runs 45, 50 and 51 | open: signoff/pending |
+
+The mutants that survive change nothing at the ports. In the router, the
+tap data gate's test pin inverted leaves that gate open, and the tap
+register is read only while it holds a valid event. At the top, bank1's
+tag collar fail flag stuck at 0 turns the sticky flag into a pulse, and the
+BIST controller keeps its own sticky copy of every collar's flag (sign-off's
+proof found this mutant equivalent in one run and left it undecided in
+another); the directory's BIST address bit 5 inverted only reorders the
+March C- addresses. No test that the specification supports can catch them,
+and none was added.
 
 ## Layout of the repository
 
@@ -142,6 +162,7 @@ Debian's rumur.
 | `make handoff` | The hand-off views of every level in build/handoff: GDS, netlist, SPEF (one set of extraction rules serves every corner), SDCs and scan chain order, each partition's abstract and timing models, the interface datasheet with the BIST register map and the integration notes |
 | `make ir-top`, `make ir-top-cases` | The own check of the top's static drop, and its case that must fail |
 | `make picture-wam_top`, `make picture-grt-wam_router` | The layout picture from the GDS, and the placement and congestion pictures of a global-route database |
+| `make wire-caps-wam_router` | The global route's wire estimate on the kit's layer values against the routed extraction, net by net |
 | `make model` | The Murphi models (outside CI) |
 | `make xcheck` | The four-state reset check alone |
 
