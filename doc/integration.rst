@@ -10,18 +10,25 @@ Penpont-WAM integration notes
 ========
 
 wam_top is delivered as one hard block in ASAP7, 466.56 um wide and 155.52 um
-tall (3.00:1), timed at 1.0 GHz at SS (0.63 V, 100 C). It holds four watch-bank
-partitions and the router partition in one row, with the L2 channel registers
+tall (3.00:1), timed at 1.0 GHz at SS (0.63 V, 100 C). Its core is 464.40 um
+by 153.36 um, inset 1.08 um from the die edge (run 51). It holds four
+watch-bank partitions and the router partition in one row, with the L2 channel registers
 and the top's own logic in a strip along the south edge. The top routes its
 signals on M2 to M7, the partitions on M1 to M5, and the power grid takes M8
 and M9 over the whole die.
 
-The block is not signed off. The bank passes sign-off (run 19). The router's
-layout holds 104,990 routing markers (run 22). The top routes with no marker
-(run 27), but sign-off's drc finds 486 M6.W.2 markers in its power via stacks
-and 696 markers inside the router, and its lvs has not completed. Every figure
-below names the run that produced it, and figures that no run has produced are
-listed in section 10.
+The block is not signed off. The bank is SIGNOFF PASS (run 45). The router
+routes with no marker, and its routing, drc and lvs pass, but its sign-off
+misses setup, hold, slew and port skew, and one clock pin is over the clock
+slew limit (run 50). The top of run 51, built on them, meets setup and hold in
+sign-off, its routing, lvs and electrical checks pass, and its port skew and
+clock slew are within their limits. Its ir check
+stands as a tool row, and the project's own drop check stands in for it
+(section 3.2). Its levels check fails on the router, and its drc has not
+completed. Flat timing across both levels still misses the hold of the top's
+L2 inputs, the router's own setup and some bank scan input budgets, which
+sign-off lists as pending (section 5). Every figure below names the run that
+produced it, and figures that no run has produced are listed in section 10.
 
 The hand-off views of the top are its GDS, netlist, SPEF, mode SDCs and scan
 chain order (``make handoff``). No abstract or timing view of wam_top itself is
@@ -36,32 +43,32 @@ written.
 Every signal pin is a rectangle 0.3 um deep at the die edge, as wide as its
 layer's minimum width. Pins of one group on one layer stand at least two
 tracks apart. The table below gives the pins of each edge, the span that the
-floorplan settings give them and the span that they took in run 27.
+floorplan settings give them and the span that they took in run 51.
 
 ======  =============================  =====  ===================  ===================  ==========
-Edge    Ports                          Pins   Span in settings     Span in run 27       Layers
+Edge    Ports                          Pins   Span in settings     Span in run 51       Layers
 ======  =============================  =====  ===================  ===================  ==========
 West    ``l2_in_*``                    352    y = 2 to 27 um       y = 2.028 to 26.960  M4, M6
 East    ``l2_out_*``                   352    y = 2 to 27 um       y = 2.028 to 26.960  M4, M6
 South   clock, reset, AHB-Lite and     208    x = 170 to 310 um    x = 170.316 to       M5, M7
         test pins                                                  309.648
 North   ``smK_*`` of the four SMs      1,920  over the router's    x = 161.145 to       M3, M5
-                                              own SM pins          303.516
+                                              own SM pins          303.852
 ======  =============================  =====  ===================  ===================  ==========
 
 The west and east groups alternate M4 and M6 pin by pin, and the south group
 alternates M5 and M7. The SM pins take the layer of the router pin that each
-meets, so their positions move with the router's layout. The spans of run 27
-rest on the router of run 22.
+meets, so their positions move with the router's layout. The spans of run 51
+rest on the router of run 50.
 
 2.2 South edge
 --------------
 
 The south pins are placed in name order. The table below gives their
-positions in run 27.
+positions in run 51.
 
 ==================  =====  ===================  ==========
-Ports               Pins   x in run 27 (um)     Layers
+Ports               Pins   x in run 51 (um)     Layers
 ==================  =====  ===================  ==========
 ``ahb_*``           86     170.316 to 227.536   M5, M7
 ``clk``             1      228.636              M5
@@ -78,15 +85,15 @@ Ports               Pins   x in run 27 (um)     Layers
 --------------
 
 Each SM has 480 pins (snoop, park and wake ports). The table below gives the
-span of each SM's pins in run 27.
+span of each SM's pins in run 51.
 
 =====  ====================
-SM     x in run 27 (um)
+SM     x in run 51 (um)
 =====  ====================
 0      161.145 to 195.180
-1      197.253 to 231.612
+1      197.253 to 231.420
 2      233.361 to 267.420
-3      269.505 to 303.516
+3      269.505 to 303.852
 =====  ====================
 
 3 Power
@@ -96,7 +103,7 @@ SM     x in run 27 (um)
 --------------------------
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, each running
-over the core height (y = 1.071 to 154.449 um in run 27). The chip's grid must
+over the core height (y = 1.071 to 154.449 um in run 51). The chip's grid must
 meet them at their positions, on M9 or from above. The table below gives the
 straps of the top's grid. The offset is measured from the core's lower left
 corner (1.08, 1.08 um) to the centre of the first ``VDD`` strap, and each
@@ -107,17 +114,20 @@ Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Strap cent
 =====  ==========  ==========  ============  ==========  ===========  ======================
 M5     vertical    0.12        0.072         5.4         0.3          VDD x = 1.38 + 5.4k,
                                                                       VSS x = 1.572 + 5.4k
-M8     horizontal  1.2         0.4           10.8        10.54        VDD y = 11.62 + 10.8k,
-                                                                      VSS y = 13.22 + 10.8k
+M8     horizontal  0.544       0.4           5.4         5.12         VDD y = 6.2 + 5.4k,
+                                                                      VSS y = 7.144 + 5.4k
 M9     vertical    1.6         1.6           25.0        2.0          VDD x = 3.08 + 25.0k,
                                                                       VSS x = 6.28 + 25.0k
 =====  ==========  ==========  ============  ==========  ===========  ======================
 
-The settings are those of run 27, which holds 86 pairs of M5 straps, 14 pairs
-of M8 straps and 19 pairs of M9 straps (k = 0 to 18). The top pair of M8 straps lies in the band between the
-router and the north edge. Under the straps the top's own cells have M1 and M2
-rails, 0.018 um wide at a pitch of 0.54 um. Over the partitions the M8 straps
-drop to the partitions' own M5 supply pins. M6 and M7 carry no straps.
+The settings are those of run 51, which holds 86 pairs of M5 straps, 28 pairs
+of M8 straps (k = 0 to 27) and 19 pairs of M9 straps (k = 0 to 18). The top
+pair of M8 straps lies in the band between the router and the north edge.
+M8 straps of 0.544 um keep the via stacks down to M5 within the deck's M6.W.2
+rule, which the earlier straps of 1.2 um broke (run 29).
+Under the straps the top's own cells have M1 and M2 rails, 0.018 um wide at a
+pitch of 0.54 um. Over the partitions the M8 straps drop to the partitions'
+own M5 supply pins. M6 and M7 carry no straps.
 
 3.2 Power and static drop
 -------------------------
@@ -128,17 +138,19 @@ partition. The table below gives sign-off's power and drop figures.
 ==========  ===  ==========  ========================================================
 Level       Run  Power (mW)  Static drop
 ==========  ===  ==========  ========================================================
-wam_bank    19   43.27       0.92% (6.4 mV), within 1%
-wam_router  22   31.87       0.51% (3.6 mV), within 1%
-wam_top     47   216.37      0.93% on VDD (5.84 mV) and 0.80% on VSS, within 2%
+wam_bank    45   43.27       0.92% (6.4 mV), within 1%
+wam_router  50   30.22       0.33% (2.3 mV), within 1%
+wam_top     51   186.20      0.91% on VDD (5.76 mV) and 0.94% on VSS, within 2%
 ==========  ===  ==========  ========================================================
 
-The top's power includes the partitions' own (203.2 mW of it). Its drop is
-the project's own check (`make ir-top`), which spreads each partition's
-current along its M5 supply pins. With the partitions' own figures the
-worst sums are 1.84% on VDD and 1.61% on VSS, within 3%. Sign-off's ir check
-feeds each partition's whole current into one row of its straps and reads
-6.28% on VDD and 6.41% on VSS at u_bank1 (run 47).
+The top's sign-off ran its power check before the router's own run had
+written its report, so its total holds the banks' 173.06 mW and the top's
+own cells but not the router's 30.22 mW. The top's drop is the project's own check (`make ir-top`), which
+spreads the partitions' own power along their M5 supply pins (203.28 mW
+with the router's, run 51). With the partitions' own figures the worst sums are
+1.83% on VDD and 1.75% on VSS, within 3%. Sign-off's ir check feeds each
+partition's whole current into one row of its straps and reads 6.28% on VDD
+and 6.41% on VSS at u_bank1 (run 51).
 
 4 Clocks
 ========
@@ -173,40 +185,42 @@ registers only, and its skew and slew are the worst of its two clocks.
 ==========  ===  =====  ==============================  =========  ===============
 Level       Run  Clock  Mean arrival SS / TT / FF (ps)  Skew (ps)  Slew at TT (ps)
 ==========  ===  =====  ==============================  =========  ===============
-wam_top     27   clk    518.3 / 392.5 / 319.9           22.1       51.9
-wam_top     27   hclk   76.2 / 56.1 / 45.2              ---        ---
-wam_bank    19   clk    243.6 / 178.1 / 142.5           53.6       30.5
-wam_router  22   clk    428.9 / 318.6 / 257.8           171.9      215.9
+wam_top     51   clk    439.5 / 331.7 / 269.6           33.1       21.2
+wam_top     51   hclk   73.9 / 54.2 / 43.5              ---        ---
+wam_bank    45   clk    243.6 / 178.1 / 142.5           53.6       30.5
+wam_router  50   clk    351.4 / 258.2 / 205.6           141.2      100.4
 ==========  ===  =====  ==============================  =========  ===============
 
-The router's figures come from a layout with shorts, and its port registers
-stand up to 102.1 ps from its mean at SS against a limit of 50 ps. That miss
-and its clock slew are open in its sign-off.
+The router's port registers stand up to 73.0 ps from its mean at SS
+(``sm0_wake_warp[11]_reg``) against the specification's limit of 50 ps, and
+one of its 12,389 clock pins has 100.35 ps of slew at TT against 60 ps. Both
+misses are open in its sign-off of run 50. The top's port registers stand
+within 14.5 ps of its mean on ``clk`` and 1.6 ps on ``hclk`` (run 51).
 
 The top's tree gives each partition's clock pin a branch of its own from the
 ``clk`` port, with delay buffers that aim to bring the partition's flops 10 ps
 ahead of the mean arrival of the top's registers, averaged over SS and FF. The
-table below gives that balance from run 27's clock-tree stage, before routing.
+table below gives that balance from run 51's clock-tree stage, before routing.
 A partition's flops arrive at its pin arrival plus the insertion delay of its
-timing view (bank 224.2 ps at SS and 137.1 ps at FF, router 375.1 ps and
-245.2 ps).
+timing view (bank 224.2 ps at SS and 137.1 ps at FF, router 324.9 ps and
+206.2 ps).
 
 ==================  ===================  ===================
 Clock sinks         SS (ps)              FF (ps)
 ==================  ===================  ===================
-top registers       477.5 to 494.6,      285.1 to 301.0,
-                    mean 481.3           mean 288.0
-u_bank0 flops       454.4                280.1
-u_bank1 flops       472.1                284.0
-u_bank2 flops       474.4                285.8
-u_bank3 flops       457.5                282.6
-u_router flops      455.4                290.9
+top registers       424.9 to 440.7,      257.2 to 267.4,
+                    mean 428.8           mean 260.1
+u_bank0 flops       396.2                257.1
+u_bank1 flops       417.2                255.5
+u_bank2 flops       421.4                259.0
+u_bank3 flops       401.8                261.8
+u_router flops      401.6                250.2
 ==================  ===================  ===================
 
 The port budgets of section 5 count from the mean arrival of the top's own
 registers. The chip's tree must therefore treat the ``clk`` pin as one sink
-whose insertion delay is the mean arrival above (518.3 ps at SS in run 27),
-and the ``hclk`` pin likewise (76.2 ps).
+whose insertion delay is the mean arrival above (439.5 ps at SS in run 51),
+and the ``hclk`` pin likewise (73.9 ps).
 
 5 Port budgets
 ==============
@@ -237,11 +251,20 @@ check. ``test_mode`` and ``scan_en`` are static in each mode, so the chip must
 hold them steady while a mode runs. The budgets between the partitions are
 given in the Penpont-WAM partition interfaces.
 
-The budgets are not all met. Sign-off of run 27 misses setup by 37.4 ps on two
-SM inputs into the router. Flat timing of run 27 across both levels finds four
-router SM inputs over their 500 ps share at SS (sm2_snp_data[115] at
-559.5 ps) and one at FF (511.8 ps), and misses hold by 15.7 ps at SS and
-10.2 ps at FF from the top's scan and L2 inputs, and by 20.9 ps at SS in shift.
+The budgets are not all met. The top's sign-off of run 51 meets them in
+every mode, with 28.9 ps of setup slack at SS (``sm2_snp_valid`` into the
+router) and 8.0 ps of hold slack at FF. Flat timing of runs 45, 50 and 51
+across both levels, in every mode at SS and FF with extracted parasitics,
+finds every SM input and every router port within its share. It misses hold
+by 23.5 ps at SS and 9.4 ps at FF from the top's L2 inputs into its tap
+registers (``l2_in_sector[27]`` into ``tap_sector[27]_reg`` at SS), and by
+25.0 ps at SS and 5.1 ps at FF on the same paths in shift. Flat timing counts
+those inputs from a mean arrival of 361.9 ps at SS, while the tap registers
+are clocked at 482.7 ps, and where that mean comes from has not been traced.
+In func and bist 18 bank scan inputs miss their 500 ps share at SS and 10 at
+FF, the worst being ``scan_in[4]`` of u_bank3 at 629.1 ps at SS and 553.9 ps
+at FF. Flat
+timing also finds the router's own setup miss of 61.1 ps at SS.
 
 6 L2 request channel
 ====================
@@ -304,7 +327,7 @@ reset still passes one register of the top and one of the partition.
 The test pins are ``test_mode``, ``scan_en``, ``scan_in[57:0]`` and
 ``scan_out[57:0]``. Every chain stays within one partition instance or the top
 and within one clock domain, so no chain needs a lockup latch. The table below
-gives the chains of the routed databases of runs 19, 22 and 27, which the scan
+gives the chains of the routed databases of runs 45, 50 and 51, which the scan
 chain order of the hand-off lists flop by flop.
 
 =========  ==================  ======  =====================================  =====
@@ -336,7 +359,8 @@ A shift runs as follows:
    inverted when L is odd (487, 545, 69 and 377).
 
 Loading every chain takes 564 edges. The scan shift simulation passes on the
-routed netlists of all levels with 596 shift cycles (run 27).
+routed databases of all levels, with 519 shift cycles for the bank (run 45)
+and 596 for the router (run 50) and the top (run 51).
 
 9 BIST
 ======
@@ -346,7 +370,10 @@ SRAM macros with March C-. The register fields, the order of a run, its length
 and the table from macro number to macro instance are in the Penpont-WAM
 interface datasheet, section BIST. While a run lasts, every park port holds
 ``ready`` low and every parked warp gets a spurious wake, which the SMs take as
-any other wake. No pin of the block takes part in BIST.
+any other wake. No pin of the block takes part in BIST. On the routed
+netlists of runs 45, 50 and 51, a run takes 2,680 cycles from the START write
+to the status read that shows DONE, as in RTL, and a fault in macro 22 or
+macro 36 is named in BIST_STATUS and the fail masks.
 
 10 Figures not measured
 =======================
@@ -358,7 +385,6 @@ The following figures have not been produced by any run:
 - Timing of the block with the chip's clock tree, beyond the mean arrivals of
   section 4.2.
 - BIST and scan shift with delays. Both were simulated on the routed netlists
-  without delays, so the router's shorts are not seen there.
-- BIST and scan shift on run 28's layout, whose drc, drop and flat timing
-  alone were run.
+  of runs 45, 50 and 51 without delays.
+- The top's drc on run 51, which has not completed.
 - Scan capture and test patterns.
