@@ -24,8 +24,8 @@ slew limit (run 50). The top of run 51, built on them, meets setup and hold in
 sign-off, its routing, lvs and electrical checks pass, and its port skew and
 clock slew are within their limits. Its ir check
 stands as a tool row, and the project's own drop check stands in for it
-(section 3.2). Its levels check fails on the router, and its drc has not
-completed. Flat timing across both levels still misses the hold of the top's
+(section 3.2). Its levels check fails on the router, and its drc passes in
+the 151 windows that the deck ran. Flat timing across both levels still misses the hold of the top's
 L2 inputs, the router's own setup and some bank scan input budgets, which
 sign-off lists as pending (section 5). Every figure below names the run that
 produced it, and figures that no run has produced are listed in section 10.
@@ -386,5 +386,5 @@ The following figures have not been produced by any run:
   section 4.2.
 - BIST and scan shift with delays. Both were simulated on the routed netlists
   of runs 45, 50 and 51 without delays.
-- The top's drc on run 51, which has not completed.
+- The top's drc outside the 151 of its 752 windows that the deck ran on run 51.
 - Scan capture and test patterns.

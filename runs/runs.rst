@@ -122,7 +122,7 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 48    +0.005         151 (10 rounds)      ---          --- (VSS straps halfway between the VDD straps, to global route)
 49    -0.007         151 (10 rounds)      0            stopped after slack, routing, drc and lvs: routing, drc and lvs pass; slack open
 50    -0.004         163 (10 rounds)      0            FAIL on three stale pending rows (routing, drc, lvs pass); slack, clocks, electrical open
-51    +0.008         0                    0            in two parts: clocks fail on a stale pending row, ir open (tool's model), levels not run; drc apart
+51    +0.008         0                    0            in parts: clocks fail on a stale pending row, ir open (tool's model), levels open on the router; drc passes (151 windows)
 52    ---            1,522 gcells         36,468       --- (stopped after four detailed-route rounds)
 ====  =============  ===================  ===========  ============================================
 
