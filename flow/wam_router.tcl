@@ -157,7 +157,10 @@ set route_iterations      32
 # GRT-0703 here (runs 31 and 46), and the stage's variant that routes every
 # net again (eco_full_route) left 1,522 congested gcells after its one
 # global route, against 105 in the route stage's, and 36,468 markers after
-# four rounds of detailed routing, against 6,356 (run 52).
+# four rounds of detailed routing, against 6,356 (run 52). With needless
+# port buffers left out it routed clean, but no repair followed its new
+# global route, and one net of the set filter reached 97.4 fF and -871.5 ps
+# (run 53).
 set eco_pass                1
 set eco_full_route          1
 # As in the bank: 10 ps of setup and hold margin, clock drivers sized for

@@ -70,6 +70,7 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 50    wam_router    routed           -0.061      -1.871     69,624      56.1%   router_congestion
 51    wam_top       ECO route        +0.030      0.000      13,526      8.2%    top_closure
 52    wam_router    ECO route        ---         ---        ---         ---     router_congestion
+53    wam_router    ECO route        -0.872      -88.387    ---         ---     router_congestion
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -124,6 +125,7 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 50    -0.004         163 (10 rounds)      0            FAIL on three stale pending rows (routing, drc, lvs pass); slack, clocks, electrical open
 51    +0.008         0                    0            in parts: clocks fail on a stale pending row, ir open (tool's model), levels open on the router; drc passes (151 windows)
 52    ---            1,522 gcells         36,468       --- (stopped after four detailed-route rounds)
+53    -0.007         ---                  0            --- (the stage's own extracted report; not signed off)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -166,7 +168,8 @@ scaled wire estimate; their WNS, TNS and hold are sign-off's, and their
 cells and utilization those at the end of global routing. Run 51 is the
 top of a clone of dd6539d on runs 45 and 50, with the WNS and hold of the
 flow's last report and its cells at global route. Run 52 is the router's
-ECO stage on run 50, stopped in its detailed route.
+ECO stage on run 50, stopped in its detailed route, and run 53 repeats it
+with the mended port-buffer step, with the stage's own extracted figures.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

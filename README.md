@@ -65,9 +65,10 @@ about an hour. The global route's wire estimate is scaled to the router's
 own extraction, which carries 14 to 18% more capacitance on nets over 2 fF
 than the kit's layer values give (`make wire-caps-wam_router`), so that the
 repairs at global route see the delays that sign-off sees. The router's ECO
-stage, which would have to route every net again, is still off: in run 52
-it stalled on 2,418 needless port buffers, and the step that put them there
-is mended but has not been run again. The RTL was frozen at commit 3533503;
+stage, which would have to route every net again, is still off. In run 52
+it stalled on 2,418 needless port buffers. With that step mended, run 53
+routed clean, but no repair followed its new global route, and its own
+report gives -871.5 ps on one net of 97.4 fF. The RTL was frozen at commit 3533503;
 the router's wake decode changed after it at commit ec10de0, for the reason
 recorded in the design review, and its queue gates' enables at commit
 2f1a161, with no change at the ports.
