@@ -28,12 +28,16 @@ routed router alone is in runs/wam_router_routed.png (run 50).
 (runs 45, 50 and 51) is the bank of run 45 (commit a1e1a09, unchanged
 since), the router of run 50 and the top built on them in run 51, from
 the flow of commit 29c03c5 (runs/router_congestion.rst sections 18 and 19,
-runs/top_closure.rst section 15). Sign-off ran on each level.
+runs/top_closure.rst section 15). Sign-off ran on each level. The
+committed flow differs from that set's in the ECO stage's port-buffer step,
+which would leave out 352 of the top's port buffers, and in comments.
 
 - The bank is SIGNOFF PASS, 28 checks with the lock compared (run 45).
 - The router routes with no marker, and its routing, drc and lvs pass
   (run 50; run 49, the committed grid without the later changes, also
-  routed clean). It is SIGNOFF FAIL on setup (-61.1 ps at SS on 139
+  routed clean). Its sign-off read SIGNOFF FAIL only on the three pending
+  rows for routing, drc and lvs, which nothing failed under any more and
+  which are gone now. It stays open on setup (-61.1 ps at SS on 139
   endpoints, met at TT), output setup (-1.5 ps), hold (-3.6 ps at FF on 2
   endpoints), slew on 63 pins, port skew (73.0 ps against 50 ps) and one
   clock pin at 100.35 ps. Its utilization after global routing is 56.1%,
@@ -48,7 +52,7 @@ runs/top_closure.rst section 15). Sign-off ran on each level.
   pass for the bank and the top. BIST on the routed netlists of all three
   levels passes in 2,680 cycles and names the failing macro in both fault
   cases.
-  Flat timing fails on the router's own setup miss, on hold from the top's
+- Flat timing fails on the router's own setup miss, on hold from the top's
   L2 inputs into its tap registers (-23.5 ps at SS) and on 18 bank scan
   inputs at SS; every router port meets its budget (signoff/pending).
 - `make handoff` collected the views of runs 45, 50 and 51 in that clone's
