@@ -145,7 +145,7 @@ final-$(1): $(BUILD)/$(1)/6_final.odb
 gds-$(1):   $(BUILD)/$(1)/6_final.gds
 
 $(call stage_rule,$(1),4_cts,\
-  flow/cts.tcl flow/scripts/partition_clock.tcl flow/scripts/early_inputs.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
+  flow/cts.tcl flow/scripts/partition_clock.tcl flow/scripts/port_skew.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
   $(BUILD)/$(1)/3_place.odb,$(CTS_SECTIONS),,odb,\
   $(call openroad_stage,$(1),cts,4_cts))
 
@@ -160,7 +160,8 @@ $(call stage_rule,$(1),5_2_route,\
   $(call openroad_stage,$(1),detail_route,5_2_route))
 
 $(call stage_rule,$(1),5_3_eco,\
-  flow/eco.tcl flow/scripts/threshold_swap.tcl flow/scripts/apply_swaps.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) \
+  flow/eco.tcl flow/scripts/threshold_swap.tcl flow/scripts/apply_swaps.tcl flow/scripts/port_skew.tcl \
+  flow/scripts/partition_clock.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) \
   $(call constraints,$(1)) $(BUILD)/$(1)/5_2_route.odb,$(ECO_SECTIONS),,odb,\
   $(call openroad_stage,$(1),eco,5_3_eco))
 

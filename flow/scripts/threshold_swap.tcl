@@ -229,3 +229,61 @@ proc hold_swaps {corner margin setup_floor rounds} {
   }
   return $swaps
 }
+
+# Port skew, with the port registers and reports of port_skew.tcl.
+# On the routed database: a clock buffer above a port register outside the
+# window less margin takes its SLVT twin (late register) or RVT twin (early
+# register), if every port register below it keeps room inside the other
+# side and they are at most limit. Returns the number of swaps.
+proc skew_swaps {clock pins corner window margin room limit rounds} {
+  set swapped {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [report_port_skew "swap round $round" $clock $pins $corner] mean arrivals
+    set low [expr {$mean - $window + $margin}]
+    set high [expr {$mean + $window - $margin}]
+    set below [dict create]
+    dict for {iterm time} $arrivals {
+      foreach inst [clock_cells_above $iterm] {
+        dict lappend below $inst $time
+      }
+    }
+    set count 0
+    dict for {iterm time} $arrivals {
+      if {$time >= $low && $time <= $high} {
+        continue
+      }
+      foreach inst [clock_cells_above $iterm] {
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $swapped $inst] >= 0 || ![regexp {^(BUF.*)_ASAP7_75t_L$} $master -> stem]} {
+          continue
+        }
+        set times [dict get $below $inst]
+        if {[llength $times] > $limit} {
+          break
+        }
+        if {$time > $high} {
+          if {[tcl::mathfunc::min {*}$times] < $low + $room} {
+            continue
+          }
+          set twin ${stem}_ASAP7_75t_SL
+        } else {
+          if {[tcl::mathfunc::max {*}$times] > $high - $room} {
+            continue
+          }
+          set twin ${stem}_ASAP7_75t_R
+        }
+        replace_cell [get_cells [$inst getName]] $twin
+        puts [format "skew swap: %s %s to %s, %d port registers below, from %+.1f ps" [$inst getName] \
+          $master $twin [llength $times] [expr {$time - $mean}]]
+        lappend swapped $inst
+        incr count
+        break
+      }
+    }
+    sta::find_timing_cmd 1
+    if {$count == 0} {
+      break
+    }
+  }
+  return [llength $swapped]
+}
