@@ -145,13 +145,14 @@ set clock_route_layers    {M4 M5}
 # crowded the columns under the SM pins (run 34: 1,228 overflows at the
 # first global route against 197 without).
 set route_repair_options  {-max_wire_length 60}
-# The setup repair that follows took 93 buffers out again and resized
-# drivers, and run 54 ended global routing with 29 pins over the slew limit
-# (613 ps at SS once routed, on crossbar nets of 84 to 124 um). The setup
-# repair therefore keeps the buffers, and the slew and long-wire repair runs
-# once more after it.
+# The setup repair that follows took 93 buffers out again, and run 54 ended
+# global routing with 29 pins over the slew limit (613 ps at SS once routed,
+# on crossbar nets of 84 to 124 um), so it keeps the buffers. A second slew
+# and long-wire repair after it put 878 buffers on 804 nets and left setup
+# at -208.2 ps and TNS at -21.2 ns at the end of global routing, against
+# -76.8 ps after the setup repair (run 57, stopped), so it does not run.
 set route_setup_options   {-skip_buffer_removal}
-set route_repair_after_setup 1
+set route_repair_after_setup 0
 set layer_adjustments     {{M2 0.25} {M3-M5 0.15}}
 # On routed run 46, nets over 2 fF carry 14 to 18% more extracted
 # capacitance than their global-route estimate, while resistance agrees
