@@ -262,18 +262,6 @@ slew at the registers under 60 ps at TT. No clock net takes a wider routing
 rule, because global routing then dropped the rule net by net, each time with a
 new round of congestion repair, and stalled.
 
-In the router the port budgets count from the mean arrival of all its
-registers, which the twenty queue entry trees set, while its port registers
-sit behind the snoop data, feed and park clock gates or on the ungated tree.
-Once the tree is built, registers that the builder left on branch nets move
-behind leaf buffers of their own. A clock gate whose earliest port register
-lies more than 20 ps before the mean then gets a BUFx4 on its gated clock, one
-buffer of the builder's delay chain ahead of the ungated tree is taken out
-while that tree's port registers lie late on average, and a leaf more than
-15 ps late takes its input from one level up. On the routed router, clock
-buffers above port registers still more than 42 ps from the mean at SS take
-their SLVT or RVT twin.
-
 The top builds its register tree without sink clustering, with the partitions'
 clock pins taken off the net. Each partition's clock pin then gets a branch of
 its own from the clock port, and delay buffers at the register tree's root and

@@ -132,52 +132,6 @@ foreach pair $macro_clocks {
   }
 }
 
-# ---------------------------------------------------------------- mixed nets
-# A branch net of the tree that also drives registers clocks them a level
-# early over a long wire (run 54: 66 ps before the mean, and 98.3 ps of
-# slew at TT). Its registers move behind a leaf buffer of their own at their
-# centre.
-if {[info exists clock_leaf_buffer]} {
-  set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
-  foreach leaf [clock_leaves $clock_net 1] {
-    lassign $leaf driver net
-    set sinks {}
-    set branches 0
-    foreach sink [$net getITerms] {
-      if {[$sink getIoType] ne "INPUT"} {
-        continue
-      }
-      set master [[[$sink getInst] getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        incr branches
-      } else {
-        lappend sinks $sink
-      }
-    }
-    if {$branches == 0 || [llength $sinks] == 0} {
-      continue
-    }
-    set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
-    set buffer [odb::dbInst_create $block $leaf_master ${name}_leaf]
-    set leaf_net [odb::dbNet_create $block ${name}_leaf]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf_net
-    set cx 0.0
-    set cy 0.0
-    foreach sink $sinks {
-      lassign [$sink getAvgXY] found x y
-      $sink disconnect
-      $sink connect $leaf_net
-      set cx [expr {$cx + $x}]
-      set cy [expr {$cy + $y}]
-    }
-    $buffer setLocation [expr {int($cx / [llength $sinks])}] [expr {int($cy / [llength $sinks])}]
-    $buffer setPlacementStatus PLACED
-    puts "mixed net: [$net getName] drives $branches branches, its [llength $sinks] registers move to [$buffer getName]"
-  }
-}
-
 # ---------------------------------------------------------------- long leaves
 # A leaf buffer that stands more than clock_leaf_length from the centre of
 # its sinks moves there, since the tree builder can leave one far from them
@@ -275,21 +229,6 @@ set ::clock_tree_built 1
 stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# ---------------------------------------------------------------- port skew
-if {[info exists port_skew_early]} {
-  source flow/scripts/port_skew.tcl
-  set port_pins [port_clock_pins [port_skew_skip $mode_ports]]
-  balance_port_skew clk $port_pins $corner $port_skew_early $port_skew_late $port_skew_window \
-    $port_skew_step $port_skew_buffer $port_skew_rounds
-  report_port_skew "balanced" clk $port_pins $corner
-  foreach view_corner [lrange $corners 1 end] {
-    report_port_skew "balanced" clk $port_pins $view_corner
-  }
-  stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 unset_case_analysis [get_ports $mode_ports]

@@ -110,16 +110,6 @@ if {[info exists eco_swap_only] && $eco_swap_only} {
   # state open (a crash in addDirtyNet without it, run 50's router). No net
   # is routed: the state is never closed.
   global_route -start_incremental
-  if {[info exists eco_skew_window]} {
-    source flow/scripts/port_skew.tcl
-    set port_pins [port_clock_pins [port_skew_skip $mode_ports]]
-    puts "threshold swap: [skew_swaps clk $port_pins $eco_skew_corner $eco_skew_window $eco_skew_margin \
-      $eco_skew_room $eco_skew_limit $eco_swap_rounds] clock buffers for port skew"
-    foreach view_corner $corners {
-      report_port_skew "after skew swaps" clk $port_pins $view_corner
-    }
-    report_figures "after skew swaps"
-  }
   setup_swaps $eco_setup_margin
   report_figures "after setup swaps"
   puts "threshold swap: [slew_swaps $eco_clock_corner $eco_clock_slew $eco_swap_rounds] drivers to SLVT for slew"
@@ -156,11 +146,6 @@ if {[info exists eco_swap_only] && $eco_swap_only} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 -corner FF > $out_dir/5_3_eco_hold.rpt
   report_figures "after threshold swaps, extracted"
-  if {[info exists eco_skew_window]} {
-    foreach view_corner $corners {
-      report_port_skew "after threshold swaps, extracted" clk $port_pins $view_corner
-    }
-  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_flavours
   report_utilization $target_utilization

@@ -71,13 +71,7 @@ global_route -end_incremental {*}$incremental_route_options \
   -congestion_report_file $out_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-if {![info exists route_setup_options]} {
-  set route_setup_options {}
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent {*}$route_setup_options
-if {[info exists route_repair_after_setup] && $route_repair_after_setup} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$route_repair_options
-}
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 unset_case_analysis [get_ports $mode_ports]
 if {[info exists hold_kept_nets]} {
   set_dont_touch [get_nets $hold_kept_nets]

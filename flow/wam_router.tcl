@@ -104,24 +104,9 @@ set clock_ndr              none
 # that span up to 65 um, at up to 153.5 ps of slew at TT (run 46), so long
 # leaves are split as at the top.
 set clock_leaf_length      40
-# Registers that the tree builder left on branch nets get leaf buffers of
-# their own.
-set clock_leaf_buffer      BUFx8_ASAP7_75t_L
-# Port skew counts from the mean of all 12,389 registers, which the queues'
-# entry trees set. In run 54 the snoop data, feed and park port trees sat up
-# to 51 ps before it and the ungated tree's port registers 22 ps after it on
-# average, and routing moved the gated trees 12 to 23 ps further from the
-# mean than the clock-tree stage's estimate, and a few ungated leaves up to
-# 50 ps later. Gated port trees are therefore brought to 20 ps of the mean
-# at this stage, the ungated tree is centred, a buffer of about 20 ps at a
-# time, and leaves more than 15 ps late move a level up, all within 40 ps of
-# the mean.
-set port_skew_early        20
-set port_skew_late         15
-set port_skew_window       40
-set port_skew_step         20
-set port_skew_buffer       BUFx4_ASAP7_75t_L
-set port_skew_rounds       6
+# The input gates stay where the tree builder puts them. Moving them up the
+# tree saved few hold cells and put 110 input registers outside the 50 ps
+# port-skew window once routed (runs 30 and 31).
 set hold_margin            10
 set hold_buffer_percent    40
 set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
@@ -145,14 +130,6 @@ set clock_route_layers    {M4 M5}
 # crowded the columns under the SM pins (run 34: 1,228 overflows at the
 # first global route against 197 without).
 set route_repair_options  {-max_wire_length 60}
-# The setup repair that follows took 93 buffers out again, and run 54 ended
-# global routing with 29 pins over the slew limit (613 ps at SS once routed,
-# on crossbar nets of 84 to 124 um), so it keeps the buffers. A second slew
-# and long-wire repair after it put 878 buffers on 804 nets and left setup
-# at -208.2 ps and TNS at -21.2 ns at the end of global routing, against
-# -76.8 ps after the setup repair (run 57, stopped), so it does not run.
-set route_setup_options   {-skip_buffer_removal}
-set route_repair_after_setup 0
 set layer_adjustments     {{M2 0.25} {M3-M5 0.15}}
 # On routed run 46, nets over 2 fF carry 14 to 18% more extracted
 # capacitance than their global-route estimate, while resistance agrees
@@ -195,16 +172,6 @@ set eco_full_route          1
 # reference register 8.2 ps earlier than the flow's at FF (the tap's valid
 # input in run 50: flow +4.6 ps, sign-off -3.6 ps). A cell slowed for hold
 # keeps 40 ps of setup slack at its output.
-# Port skew: clock buffers above port registers outside 42 ps of the mean at
-# SS take a threshold twin, if the other port registers below them keep
-# 5 ps inside the other side. On run 54's tree such swaps reached -51.3 to
-# +42.0 ps, but a buffer above 1,071 port registers left hold at -48.6 ps, so
-# a swapped buffer has at most 100 port registers below it.
-set eco_skew_corner         SS
-set eco_skew_window         50
-set eco_skew_margin         8
-set eco_skew_room           5
-set eco_skew_limit          100
 set eco_swap_hold_corner    FF
 set eco_swap_setup_floor    40
 set eco_swap_rounds         10
