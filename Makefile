@@ -16,14 +16,14 @@ PARTITIONS := wam_bank wam_router
 # ---------------------------------------------------------------- tools
 # Every OpenROAD run takes cores of its own, so that the two partitions can
 # run side by side. The router takes twelve threads, since its detailed
-# route is the longest run (four hours in run 42, not yet ended). A run
-# repeats exactly only at the same thread count.
+# route is the longest run (four hours in run 42, not yet ended), and the
+# top three beside it. A run repeats exactly only at the same thread count.
 THREADS_wam_bank   := 4
 THREADS_wam_router := 12
-THREADS_wam_top    := 4
+THREADS_wam_top    := 3
 CORES_wam_bank     := 11-14
 CORES_wam_router   := 0-11
-CORES_wam_top      := 11-14
+CORES_wam_top      := 12-14
 
 RUN      := flow/scripts/run.sh
 STAMP    := flow/scripts/stamp.sh
@@ -145,7 +145,7 @@ final-$(1): $(BUILD)/$(1)/6_final.odb
 gds-$(1):   $(BUILD)/$(1)/6_final.gds
 
 $(call stage_rule,$(1),4_cts,\
-  flow/cts.tcl flow/scripts/partition_clock.tcl flow/scripts/port_skew.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
+  flow/cts.tcl flow/scripts/partition_clock.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) $(call constraints,$(1)) \
   $(BUILD)/$(1)/3_place.odb,$(CTS_SECTIONS),,odb,\
   $(call openroad_stage,$(1),cts,4_cts))
 
@@ -160,8 +160,7 @@ $(call stage_rule,$(1),5_2_route,\
   $(call openroad_stage,$(1),detail_route,5_2_route))
 
 $(call stage_rule,$(1),5_3_eco,\
-  flow/eco.tcl flow/scripts/threshold_swap.tcl flow/scripts/apply_swaps.tcl flow/scripts/port_skew.tcl \
-  flow/scripts/partition_clock.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) \
+  flow/eco.tcl flow/scripts/threshold_swap.tcl flow/scripts/apply_swaps.tcl $(VIEWS_KIT) flow/$(1).tcl $(BLOCK_VIEWS_$(1)) \
   $(call constraints,$(1)) $(BUILD)/$(1)/5_2_route.odb,$(ECO_SECTIONS),,odb,\
   $(call openroad_stage,$(1),eco,5_3_eco))
 
