@@ -16,14 +16,14 @@ PARTITIONS := wam_bank wam_router
 # ---------------------------------------------------------------- tools
 # Every OpenROAD run takes cores of its own, so that the two partitions can
 # run side by side. The router takes twelve threads, since its detailed
-# route is the longest run (four hours in run 42, not yet ended), and the
-# top three beside it. A run repeats exactly only at the same thread count.
+# route is the longest run (four hours in run 42, not yet ended). A run
+# repeats exactly only at the same thread count.
 THREADS_wam_bank   := 4
 THREADS_wam_router := 12
-THREADS_wam_top    := 3
+THREADS_wam_top    := 4
 CORES_wam_bank     := 11-14
 CORES_wam_router   := 0-11
-CORES_wam_top      := 12-14
+CORES_wam_top      := 11-14
 
 RUN      := flow/scripts/run.sh
 STAMP    := flow/scripts/stamp.sh

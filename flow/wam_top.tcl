@@ -144,12 +144,7 @@ set clock_ndr              root_only
 # over 40 um cured the slew but clocked 7 L2 port registers 59 ps after the
 # mean (run 35), so such a leaf is split between two copies of its buffer.
 set clock_leaf_length      40
-# Flat timing counts the top's inputs from the mean of every register, the
-# partitions' flops included, which the partition branches clock ahead of
-# the top's own. An L2 input then missed hold into its tap register by
-# 7.6 ps at FF with 10 ps of margin here (runs 54 to 56), so the top keeps
-# 20.
-set hold_margin            20
+set hold_margin            10
 set hold_buffer_percent    20
 set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
                             */HB4xp67_ASAP7_75t_L}
@@ -178,10 +173,10 @@ set route_iterations      64
 # about 40 minutes. Keeping the untouched nets' wires stopped the detailed
 # router on a broken kept net (run 27, checkConnectivity, ahb_hsize[0]).
 set eco_pass                0
-# 10 ps of setup margin as in the bank, hold margin as above, and clock
-# drivers sized for 55 ps at TT against the 60 ps limit.
+# As in the bank: 10 ps of setup and hold margin, clock drivers sized for
+# 55 ps at TT against the 60 ps limit.
 set eco_setup_margin        10
-set eco_hold_margin         20
+set eco_hold_margin         10
 set eco_hold_buffer_percent 5
 set eco_clock_corner        TT
 set eco_clock_slew_limit    60

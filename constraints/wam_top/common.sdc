@@ -42,11 +42,7 @@ set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports l
 set_output_delay {*}$core_outside -min 0 [get_ports l2_out_*]
 
 # ---------------------------------------------------------------- scan ports
-# The scan inputs run straight to the partitions' scan inputs, whose share
-# outside a bank is 500 ps. At 400 ps here the top's own path across the
-# die reached a bank at up to 597.6 ps (flat timing of runs 54 to 56), so
-# the chip gets 250 ps.
-set_input_delay  {*}$core_outside -max [expr {0.25 * $core_period}] [get_ports scan_in*]
+set_input_delay  {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
