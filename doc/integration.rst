@@ -268,10 +268,14 @@ paths in shift. In func and bist it also misses hold by 2.4 ps at SS on one
 SM input into the router (``sm3_snp_data[105]`` into ``event_data[873]_reg``).
 In func at SS flat timing counts the top's inputs from a mean arrival of
 375.8 ps, while the tap register of the closest L2 path (``tap_sector[21]_reg``)
-is clocked at 465.9 ps and the router's register at 479.5 ps. Where that mean
-comes from has not been traced. In func and bist 28 bank scan inputs miss
-their 500 ps share at SS and 7 at FF, the worst being ``scan_in[1]`` of
-u_bank3 at 597.6 ps at SS and 528.8 ps at FF.
+is clocked at 465.9 ps and the router's register at 479.5 ps. That mean is
+taken over every register of both levels, most of them the partitions' flops,
+which the top's partition branches clock ahead of its own registers. In func
+and bist 28 bank scan inputs miss their 500 ps share at SS and 7 at FF, the
+worst being ``scan_in[1]`` of u_bank3 at 597.6 ps at SS and 528.8 ps at FF.
+A share of 250 ps for the scan inputs would leave the top's path room to
+reach the banks in time, but the specification holds the scan inputs'
+budget at 40% of the period or more.
 
 6 L2 request channel
 ====================

@@ -74,6 +74,10 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 54    wam_router    ECO swaps        +0.007      0.000      69,624      56.1%   release_candidate
 55    wam_bank      routed           +0.003      0.000      25,993      53.4%   release_candidate
 56    wam_top       ECO route        +0.077      0.000      13,536      8.2%    release_candidate
+57    wam_router    global route     -0.208      -21.218    72,024      57.7%   port_skew
+58    wam_bank      routed           +0.003      0.000      25,993      53.4%   port_skew
+59    wam_router    global route     -0.227      -11.169    71,152      57.1%   port_skew
+60    wam_top       ECO route        +0.072      0.000      14,346      8.7%    port_skew
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -132,6 +136,10 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 54    +0.002         163 (10 rounds)      0            OPEN: 26 passed; clocks (port skew, one clock pin) and electrical (slew on 41 pins) open
 55    +0.002         0                    0            PASS: 28 checks, lock compared (built from an empty folder)
 56    +0.009         0                    0            OPEN: 27 passed; ir (tool's model) and levels (router OPEN) open; drc passes (151 windows)
+57    +0.008         141 (10 rounds)      ---          --- (rebuilt clock tree, second slew repair; stopped at the end of global routing)
+58    +0.002         0                    0            PASS: 28 checks, lock compared (the same databases as run 55)
+59    +0.010         141 (10 rounds)      ---          --- (rebuilt clock tree; detailed route stopped in its fourth round)
+60    +0.019         0                    0            FAIL on sdc (scan-input budget under the specification's bound); ir (tool's model) and levels open; 26 passed; flat timing met
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -181,6 +189,10 @@ Runs 54 to 56 are the release candidate, every level in one clone of
 routed database, with sign-off's WNS and hold; run 55 the bank from an
 empty folder; run 56 the top on them, with the WNS and hold of the
 flow's last report and its cells at global route.
+Runs 57 and 59 give their figures at the end of global routing, run 58
+is the bank of run 55 built again with sign-off's figures, and run 60 is
+a trial of the top on runs 54 and 55, with the WNS and hold of the flow's
+last report and its cells at global route.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

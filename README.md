@@ -29,10 +29,14 @@ candidate (runs 54, 55 and 56) was built in one clone of commit 3e95c96
 beside the checkout, every level from one commit, with the router's
 stages up to the detailed route taken from run 50 under the same stamps
 (runs/release_candidate.rst). Later commits change only records,
-documents, signoff/pending and the own drop check's failing case.
+documents, signoff/pending and the own drop check's failing case, and
+remove a clock-tree script that no level used, with the lines that read
+it.
 
 - The bank is SIGNOFF PASS, 28 checks with the lock compared (run 55,
-  built from an empty folder, the same figures as runs 43 and 45).
+  built from an empty folder, the same figures as runs 43 and 45; built
+  again from its clock tree in run 58, with identical databases and the
+  same verdict).
 - The router is SIGNOFF OPEN for the first time (run 54): 26 checks
   pass, among them setup (+7.2 ps) and hold (+2.0 ps) in every mode and
   corner, routing, drc and lvs. Its ECO stage repairs the routed
@@ -40,7 +44,12 @@ documents, signoff/pending and the own drop check's failing case.
   SLVT, 200 to RVT). What stays open is slew on 41 pins of long crossbar
   nets (worst 613.0 ps against 320 ps), port skew (73.0 ps against 50 ps
   at SS) and one clock pin at 98.3 ps against 60 ps. Its utilization
-  after global routing is 56.1%, over the own window of 44% to 55%.
+  after global routing is 56.1%, over the own window of 44% to 55%. A
+  clock tree rebuilt for port skew met the window at the clock-tree stage
+  (-19.6 to +15.0 ps against the mean of all registers at SS), but it
+  doubled the hold endpoints at global routing and left setup at
+  -226.5 ps there (runs 57 and 59, runs/port_skew.rst), so the flow keeps
+  run 54's tree.
 - The top (run 56, rebuilt from synthesis on runs 54 and 55) is SIGNOFF
   OPEN: 27 checks pass, among them setup (+72.5 ps), hold (+8.9 ps),
   clocks, electrical, routing, lvs and drc (in the 151 of 752 windows that
@@ -55,7 +64,10 @@ documents, signoff/pending and the own drop check's failing case.
 - Flat timing meets setup in every mode, the router's included. It
   misses hold from the top's L2 inputs into its tap registers (-7.6 ps at
   FF), from one SM input into the router (-2.4 ps at SS), and 28 bank scan
-  input budgets at SS (signoff/pending).
+  input budgets at SS (signoff/pending). A trial top with 20 ps of hold
+  margin and 250 ps for the scan inputs met every budget and hold in
+  func and shift (run 60), but the specification bounds the scan inputs'
+  budget at 40% of the period or more, so that top was not kept.
 - `make handoff` collected every view of runs 54 to 56 in the clone's
   build folder (GDS, netlist, SPEF and the three mode SDCs of every level,
   its scan chain order, and each partition's abstract and timing models
@@ -111,7 +123,7 @@ typical-only Liberty views and are estimates.
 | Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV), router 0.33% (sign-off); top 0.99% on VDD and 0.87% on VSS with each partition's current spread along its straps, 1.90% and 1.68% with the partitions' own (`make ir-top`); sign-off's model reads 6.28% and 6.41% at u_bank1 (a 'tool:' row) | runs 54, 55 and 56 | met by the own check; sign-off open |
 | DRC, LVS | no marker | bank, router and top: sign-off's routing and lvs pass; drc passes on the bank and the router, and on the top in the 151 of its 752 windows that the deck ran | runs 54, 55 and 56 | met |
 | Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); router 98.3 ps on 1 of 12,389 pins; top within 60 ps on every pin (sign-off; 41.2 ps worst in the flow) | runs 54, 55 and 56 | bank and top met; router open: signoff/pending |
-| Flat timing across both levels | budgets met | every mode at SS and FF with extracted parasitics: setup met in every mode (+10.2 ps at SS); every router port within its budget; 28 bank scan inputs miss at SS and 7 at FF (worst u_bank3 scan_in[1] at 597.6 ps of 500); hold -7.6 ps at FF (-4.7 ps at SS in shift) from the top's L2 inputs into its tap registers and -2.4 ps at SS from sm3_snp_data[105] into the router | `make flat-timing`, runs 54, 55 and 56 | open: signoff/pending |
+| Flat timing across both levels | budgets met | every mode at SS and FF with extracted parasitics: setup met in every mode (+10.2 ps at SS); every router port within its budget; 28 bank scan inputs miss at SS and 7 at FF (worst u_bank3 scan_in[1] at 597.6 ps of 500); hold -7.6 ps at FF (-4.7 ps at SS in shift) from the top's L2 inputs into its tap registers and -2.4 ps at SS from sm3_snp_data[105] into the router; a trial top with 20 ps of hold margin and a 250 ps scan-input budget met all of them in func and shift (run 60), but that budget breaks the specification | `make flat-timing`, runs 54 to 56 and 60 | open: signoff/pending |
 
 The mutants that survive change nothing at the ports. In the router, the
 tap data gate's test pin inverted leaves that gate open, and the tap
