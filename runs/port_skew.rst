@@ -2,9 +2,9 @@
 .. port_skew.rst: router clock tree rebuilt for port skew, and the top
 .. ============================================================================
 
-==========================================
+===================================================
 Runs 57 to 60: port skew at the router's clock tree
-==========================================
+===================================================
 
 1 What was run
 ==============
