@@ -131,9 +131,19 @@ the pin drives the long wire to the register.
 
 The ECO stage's threshold swaps took run 50 from -61.1 ps to +7.2 ps, so
 a route from -226.5 ps cannot close. The changes were therefore taken out
-of the flow. Where the added hold requirement comes from (the delayed
-gated trees, the removed delay buffer, or the fast corner, which the
-balance did not look at) was not traced.
+of the flow.
+
+Part of the added hold requirement was traced on the two clock-tree
+databases with the placement estimate at FF. The input delays count from
+the one register that the constraints pick as nearest the mean at every
+corner. In run 54 that register (u_wake.g_sm[0].u_port.returned_q[3]_reg)
+is clocked 12.0 ps before the mean of 183.6 ps at FF, and in run 59
+(pending[187]_reg) 18.1 ps before the mean of 183.3 ps, since the balance
+at SS moved the trees' arrivals at FF apart by other amounts. Every input
+therefore reaches its register 6.4 ps earlier at FF against the same
+clock, and hold repair has that much more to add on each input path. The
+rest of the doubling (the delayed gated trees' own inputs, the corners'
+spread) was not traced.
 
 4 Top (run 60)
 ==============
