@@ -62,15 +62,38 @@ foreach width [list $bank_width $bank_width $router_width $bank_width] {
 # SM ports stand over the router's own SM pins. The L2 channel enters on the
 # west edge and leaves on the east edge beside the strip, and the AHB-Lite,
 # clock, reset and test pins sit at the middle of the south edge.
+#
+# A bank's scan ports have 100 ps from the top's pins to the bank's (400 ps
+# outside, 500 ps for the bank). From the middle of the edge to bank0 took
+# 159 ps after routing and to bank3 165 ps (run 56), so each bank's scan pins
+# stand on the south edge below the bank's own pins, at the channel beside
+# the bank.
 set pin_length          0.3
 set pin_distance_tracks 2
 set pin_follows {
   {top u_router {sm0_* sm1_* sm2_* sm3_*}}
 }
+set scan_chains   58
+set bank_chains   8
+set bank_scan_pin [list [expr {$row_x + $bank_width}] \
+                        [expr {$row_x + 2 * $bank_width + $channel}] \
+                        [expr {$router_end + $channel}] \
+                        [expr {$router_end + 2 * $channel + $bank_width}]]
 set pin_groups {
   {left   2   27  {M4 M6} 0.5 {l2_in_*}}
   {right  2   27  {M4 M6} 0.5 {l2_out_*}}
-  {bottom 170 310 {M5 M7} 0.5 {clk rst_n hclk hresetn ahb_* test_mode scan_*}}
+}
+set middle_ports {clk rst_n hclk hresetn ahb_* test_mode scan_en}
+for {set chain [expr {4 * $bank_chains}]} {$chain < $scan_chains} {incr chain} {
+  lappend middle_ports [format "scan_in\[%d\]" $chain] [format "scan_out\[%d\]" $chain]
+}
+lappend pin_groups [list bottom 170 305 {M5 M7} 0.5 $middle_ports]
+foreach bank {0 1 2 3} x $bank_scan_pin {
+  set ports {}
+  for {set chain [expr {$bank * $bank_chains}]} {$chain < ($bank + 1) * $bank_chains} {incr chain} {
+    lappend ports [format "scan_in\[%d\]" $chain] [format "scan_out\[%d\]" $chain]
+  }
+  lappend pin_groups [list bottom [expr {$x - 9}] [expr {$x + 9}] {M5 M7} 0.5 $ports]
 }
 
 # ---------------------------------------------------------------- power grid
@@ -144,7 +167,12 @@ set clock_ndr              root_only
 # over 40 um cured the slew but clocked 7 L2 port registers 59 ps after the
 # mean (run 35), so such a leaf is split between two copies of its buffer.
 set clock_leaf_length      40
-set hold_margin            10
+# Flat timing counts the top's inputs from the mean of every register, the
+# partitions' flops included, which the partition branches clock ahead of
+# the top's own. An L2 input then missed hold into its tap register by
+# 7.6 ps at FF with 10 ps of margin here (runs 54 to 56), and 20 ps cleared
+# it (run 60).
+set hold_margin            20
 set hold_buffer_percent    20
 set hold_cells             {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L
                             */HB4xp67_ASAP7_75t_L}
@@ -173,10 +201,10 @@ set route_iterations      64
 # about 40 minutes. Keeping the untouched nets' wires stopped the detailed
 # router on a broken kept net (run 27, checkConnectivity, ahb_hsize[0]).
 set eco_pass                0
-# As in the bank: 10 ps of setup and hold margin, clock drivers sized for
-# 55 ps at TT against the 60 ps limit.
+# 10 ps of setup margin as in the bank, hold margin as above, and clock
+# drivers sized for 55 ps at TT against the 60 ps limit.
 set eco_setup_margin        10
-set eco_hold_margin         10
+set eco_hold_margin         20
 set eco_hold_buffer_percent 5
 set eco_clock_corner        TT
 set eco_clock_slew_limit    60
