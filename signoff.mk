@@ -5,14 +5,18 @@
 # The partitions are judged first, since the top's level check reads their
 # runs. Each run writes build/signoff/NAME, and a run that ends OPEN or FAIL
 # still lets the next level go on, so that one pass shows every miss; the
-# target fails at the end unless every level passed.
+# target fails at the end unless every level and every own check passed.
 SIGNOFF_OUT  := $(BUILD)/signoff
 SIGNOFF_RUNJ := 8
 
 .PHONY: signoff signoff-levels signoff-own
-signoff: signoff-levels signoff-own
-	@grep -h "^SIGNOFF" $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).log)
-	@! grep -h "^SIGNOFF" $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).log) | grep -qv "SIGNOFF PASS"
+signoff: signoff-levels
+	@status=0; $(MAKE) signoff-own || status=1; \
+	grep -h "^SIGNOFF" $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).log); \
+	if grep -h "^SIGNOFF" $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).log) | grep -qv "SIGNOFF PASS"; then \
+	  status=1; \
+	fi; \
+	exit $$status
 
 signoff-levels: $(addprefix signoff-,$(LEVELS))
 
@@ -29,8 +33,12 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # ---------------------------------------------------------------- own checks
 # The checks that signoff does not make, on the routed databases: scan
-# shift, targets, BIST on the netlists and flat timing.
+# shift, targets, BIST on the netlists and flat timing. They follow the
+# sign-off of every level, and each runs even where one before it failed,
+# so that a known miss (the router's utilization) hides nothing after it.
 signoff-own: layout $(addprefix views-,$(PARTITIONS))
-	$(MAKE) SCAN_STAGE=6_final scan targets scan-selftest
-	$(MAKE) GATE_STAGE=6_final bist-netlist
-	$(MAKE) -j 3 flat-timing
+	@status=0; \
+	$(MAKE) -k SCAN_STAGE=6_final scan targets scan-selftest || status=1; \
+	$(MAKE) GATE_STAGE=6_final bist-netlist || status=1; \
+	$(MAKE) -j 3 flat-timing || status=1; \
+	exit $$status
