@@ -98,10 +98,11 @@ from   = ["u_core_reset.synced_n_reg", "u_fabric_reset.synced_n_reg"]
 reason = "each domain's synchronized reset, synchronized again into the other domain"
 
 # The hclk chain is stitched by placement, which decides its last flop (an
-# access index flop in run 27); this entry comes first to take that path.
+# access index flop in run 27, an access data flop once the banks' scan pins
+# moved in run 63); this entry comes first to take that path.
 [[crossing]]
 scheme = "other"
-from   = ["access_index[*]_reg"]
+from   = ["access_index[*]_reg", "access_wdata[*]_reg", "access_write_reg"]
 to     = ["scan_out[*]"]
 reason = "the last flop of the hclk scan chain drives its scan output port, which is used in shift mode alone, where both clocks are one"
 
