@@ -98,11 +98,12 @@ from   = ["u_core_reset.synced_n_reg", "u_fabric_reset.synced_n_reg"]
 reason = "each domain's synchronized reset, synchronized again into the other domain"
 
 # The hclk chain is stitched by placement, which decides its last flop (an
-# access index flop in run 27, an access data flop once the banks' scan pins
-# moved in run 63); this entry comes first to take that path.
+# access index flop in run 27, access_wdata[7]_reg once the banks' scan pins
+# moved in run 63); this entry comes first to take that path, and must name
+# the flop that ends the chain.
 [[crossing]]
 scheme = "other"
-from   = ["access_index[*]_reg", "access_wdata[*]_reg", "access_write_reg"]
+from   = ["access_wdata[*]_reg"]
 to     = ["scan_out[*]"]
 reason = "the last flop of the hclk scan chain drives its scan output port, which is used in shift mode alone, where both clocks are one"
 
