@@ -184,6 +184,8 @@ top of a clone of dd6539d on runs 45 and 50, with the WNS and hold of the
 flow's last report and its cells at global route. Run 52 is the router's
 ECO stage on run 50, stopped in its detailed route, and run 53 repeats it
 with the mended port-buffer step, with the stage's own extracted figures.
+Runs 61 to 63 are the first clean full run of every level (release_run),
+run 64 a scratch slew ECO on run 54's routed router.
 Runs 54 to 56 are the release candidate, every level in one clone of
 3e95c96: run 54 is the router's ECO stage by threshold swaps on run 50's
 routed database, with sign-off's WNS and hold; run 55 the bank from an
