@@ -24,7 +24,15 @@ hold buffers. The SM port buffers lie in the band of rows between the router
 and the north edge. M1 and the M8 and M9 power straps are not drawn. The
 routed router alone is in runs/wam_router_routed.png (run 54).
 
-**Status: not signed off.** No release has been made. The release
+**Status: not signed off.** No release has been made. The first clean
+full run (runs 61 to 63, commit 016a215, runs/release_run.rst) rebuilt the
+bank and the router byte-identical to runs 55 and 54 (bank SIGNOFF PASS,
+also under --release), and a new top with each bank's scan pins below the
+bank, which takes the flat bank scan-input misses from 28 to 3 (bank0)
+and the flat hold misses to -1.2 ps at SS and -3.5 ps at FF. Its sign-off
+failed on a crossing entry that placement had outgrown; the entry is
+fixed, and the top's sign-off on it has not been run to the end. The
+figures below are still those of the release candidate. The release
 candidate (runs 54, 55 and 56) was built in one clone of commit 3e95c96
 beside the checkout, every level from one commit, with the router's
 stages up to the detailed route taken from run 50 under the same stamps
