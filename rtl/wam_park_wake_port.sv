@@ -21,30 +21,47 @@ module wam_park_wake_port
   output logic [SM_WARPS-1:0]                pending
 );
 
-  localparam int GROUPS = SM_WARPS / 16;
+  localparam int GROUPS  = SM_WARPS / 16;
+  localparam int SOURCES = GROUPS + 1;
+  localparam int WRAP    = GROUPS;
 
-  logic [SM_WARPS-1:0][REASON_W-1:0]               reason_q;
-  logic [SM_WARPS-1:0]                             arrivals;
-  logic [SM_WARPS-1:0]                             sent;
-  logic [WAKE_LANES-1:0]                           returned_q;
-  logic [3:0]                                      credits_q;
-  logic [2:0]                                      returned;
-  logic [WAKE_LANES:0][3:0]                        credits_next;
+  logic [SM_WARPS-1:0][REASON_W-1:0]                reason_q;
+  logic [SM_WARPS-1:0]                              arrivals;
+  logic [SM_WARPS-1:0]                              sent;
+  logic [WAKE_LANES-1:0]                            returned_q;
+  logic [3:0]                                       credits_q;
+  logic [2:0]                                       returned;
+  logic [WAKE_LANES:0][3:0]                         credits_next;
+
+  // Order of the lanes
+  logic [SM_WARP_W-1:0]                             last_q;
+  logic [SM_WARP_W-1:0]                             last_next;
+  logic [1:0]                                       first_group;
+  logic [15:0]                                      low_mask;
+  logic [SOURCES-1:0][15:0]                         source_pending;
+  logic [SOURCES-1:0][15:0][REASON_W-1:0]           source_reason;
+  logic [GROUPS-1:0][15:0][REASON_W-1:0]            group_reason;
+  logic [15:0]                                      wrap_pending;
+  logic [15:0][REASON_W-1:0]                        wrap_reason;
+  logic [SOURCES-1:0][15:0]                         source_sent;
 
   // Counts up to four are carried as thermometer codes: bit k is set when the
   // count is at least k + 1.
-  logic [WAKE_LANES-1:0]                           limit;
-  logic [WAKE_LANES-1:0]                           total;
-  logic [WAKE_LANES-1:0]                           leaving;
-  logic [GROUPS-1:0][WAKE_LANES-1:0]               group_count;
-  logic [GROUPS-1:0][WAKE_LANES-1:0]               group_prefix;
-  logic [GROUPS-1:0][WAKE_LANES-1:0]               group_take;
-  logic [GROUPS-1:0][WAKE_LANES:0]                 prefix_is;
-  logic [GROUPS-1:0][WAKE_LANES-1:0][3:0]          pick_index;
-  logic [GROUPS-1:0][WAKE_LANES-1:0][REASON_W-1:0] pick_reason;
+  logic [WAKE_LANES-1:0]                            limit;
+  logic [WAKE_LANES-1:0]                            total;
+  logic [WAKE_LANES-1:0]                            leaving;
+  logic [SOURCES-1:0][WAKE_LANES-1:0]               source_count;
+  logic [SOURCES-1:0][WAKE_LANES-1:0]               source_prefix;
+  logic [SOURCES-1:0][WAKE_LANES-1:0]               source_take;
+  logic [SOURCES-1:0][WAKE_LANES:0]                 prefix_is;
+  logic [SOURCES-1:0][WAKE_LANES-1:0][3:0]          pick_index;
+  logic [SOURCES-1:0][WAKE_LANES-1:0][REASON_W-1:0] pick_reason;
+  logic [SOURCES-1:0][1:0]                          source_group;
+  logic [GROUPS-1:0][WAKE_LANES-1:0]                turn_count;
+  logic [GROUPS:0][WAKE_LANES-1:0]                  turn_prefix;
 
-  logic [WAKE_LANES-1:0][SM_WARP_W-1:0]            lane_warp;
-  logic [WAKE_LANES-1:0][REASON_W-1:0]             lane_reason;
+  logic [WAKE_LANES-1:0][SM_WARP_W-1:0]             lane_warp;
+  logic [WAKE_LANES-1:0][REASON_W-1:0]              lane_reason;
 
   function automatic logic [3:0] count_sum(input logic [3:0] a, input logic [3:0] b);
     count_sum[0] = a[0] | b[0];
@@ -67,48 +84,105 @@ module wam_park_wake_port
     count_value = 3'(a[0]) + 3'(a[1]) + 3'(a[2]) + 3'(a[3]);
   endfunction
 
-  // ---------------------------------------------------------------- 16-warp groups
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    wam_park_wake_group u_group (
-      .pending     (pending[16*g +: 16]),
-      .reason      (reason_q[16*g +: 16]),
-      .take        (group_take[g]),
-      .count       (group_count[g]),
-      .pick_index  (pick_index[g]),
-      .pick_reason (pick_reason[g]),
-      .sent        (sent[16*g +: 16])
-    );
+  // ---------------------------------------------------------------- cyclic order
+  // Waiting wakes leave in warp order, starting after the last warp sent, so
+  // no wake waits behind more than 63 others. The group of that warp is split
+  // in two: its warps above the last one go first and the rest go last, after
+  // the other three groups in turn.
+  assign first_group = last_q[SM_WARP_W-1 -: 2];
 
-    assign group_take[g]  = count_left(limit, group_prefix[g]);
-    assign prefix_is[g]   = {group_prefix[g][3], group_prefix[g][2:0] & ~group_prefix[g][3:1], ~group_prefix[g][0]};
+  assign low_mask[0] = 1'b1;
+  for (genvar j = 1; j < 16; j++) begin : g_low
+    assign low_mask[j] = 4'(j) <= last_q[3:0];
   end
 
-  assign group_prefix[0] = 4'b0000;
-  assign group_prefix[1] = group_count[0];
-  assign group_prefix[2] = count_sum(group_count[0], group_count[1]);
-  assign group_prefix[3] = count_sum(count_sum(group_count[0], group_count[1]), group_count[2]);
-  assign total           = count_sum(count_sum(group_count[0], group_count[1]),
-                                     count_sum(group_count[2], group_count[3]));
+  for (genvar g = 0; g < GROUPS; g++) begin : g_split
+    assign source_pending[g] = pending[16*g +: 16] & ~({16{first_group == 2'(g)}} & low_mask);
+    assign group_reason[g]   = reason_q[16*g +: 16];
+    assign source_reason[g]  = group_reason[g];
+  end
+
+  always_comb begin
+    wrap_pending = '0;
+    wrap_reason  = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (first_group == 2'(g)) begin
+        wrap_pending = pending[16*g +: 16] & low_mask;
+        wrap_reason  = group_reason[g];
+      end
+    end
+  end
+
+  assign source_pending[WRAP] = wrap_pending;
+  assign source_reason[WRAP]  = wrap_reason;
+
+  // ---------------------------------------------------------------- 16-warp groups
+  for (genvar v = 0; v < SOURCES; v++) begin : g_group
+    wam_park_wake_group u_group (
+      .pending     (source_pending[v]),
+      .reason      (source_reason[v]),
+      .take        (source_take[v]),
+      .count       (source_count[v]),
+      .pick_index  (pick_index[v]),
+      .pick_reason (pick_reason[v]),
+      .sent        (source_sent[v])
+    );
+
+    assign source_take[v] = count_left(limit, source_prefix[v]);
+    assign prefix_is[v]   = {source_prefix[v][3], source_prefix[v][2:0] & ~source_prefix[v][3:1], ~source_prefix[v][0]};
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_sent
+    assign sent[16*g +: 16] = source_sent[g] | ({16{first_group == 2'(g)}} & source_sent[WRAP]);
+    assign source_group[g]  = 2'(g);
+  end
+
+  assign source_group[WRAP] = first_group;
+
+  // Each group's prefix counts the groups that come before it in turn.
+  for (genvar t = 0; t < GROUPS; t++) begin : g_turn
+    logic [1:0] group;
+
+    assign group         = first_group + 2'(t);
+    assign turn_count[t] = source_count[group];
+  end
+
+  assign turn_prefix[0] = 4'b0000;
+  assign turn_prefix[1] = turn_count[0];
+  assign turn_prefix[2] = count_sum(turn_count[0], turn_count[1]);
+  assign turn_prefix[3] = count_sum(count_sum(turn_count[0], turn_count[1]), turn_count[2]);
+  assign turn_prefix[4] = count_sum(count_sum(turn_count[0], turn_count[1]),
+                                    count_sum(turn_count[2], turn_count[3]));
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_prefix
+    logic [1:0] turn;
+
+    assign turn             = 2'(g) - first_group;
+    assign source_prefix[g] = turn_prefix[turn];
+  end
+
+  assign source_prefix[WRAP] = turn_prefix[GROUPS];
+  assign total               = count_sum(turn_prefix[GROUPS], source_count[WRAP]);
 
   // ---------------------------------------------------------------- lane select
-  // Lanes fill from the lowest group upwards, lowest warp first within a group.
-  assign limit      = {credits_q >= 4'd4, credits_q >= 4'd3, credits_q >= 4'd2, credits_q != 4'd0};
-  assign leaving    = total & limit;
+  // Lanes fill from lane 0 upwards in the cyclic order.
+  assign limit   = {credits_q >= 4'd4, credits_q >= 4'd3, credits_q >= 4'd2, credits_q != 4'd0};
+  assign leaving = total & limit;
 
   for (genvar r = 0; r < WAKE_LANES; r++) begin : g_lane
-    logic [GROUPS-1:0][SM_WARP_W-1:0] warp_term;
-    logic [GROUPS-1:0][REASON_W-1:0]  reason_term;
+    logic [SOURCES-1:0][SM_WARP_W-1:0] warp_term;
+    logic [SOURCES-1:0][REASON_W-1:0]  reason_term;
 
     // Lane r takes pick k of the group whose prefix is r - k.
-    for (genvar g = 0; g < GROUPS; g++) begin : g_source
+    for (genvar v = 0; v < SOURCES; v++) begin : g_source
       logic [r:0]                      hit;
       logic [r:0][SM_WARP_W-1:0]       warp;
       logic [r:0][REASON_W-1:0]        reason;
 
       for (genvar k = 0; k <= r; k++) begin : g_pick
-        assign hit[k]    = prefix_is[g][r-k] & group_count[g][k];
-        assign warp[k]   = {SM_WARP_W{hit[k]}} & {2'(g), pick_index[g][k]};
-        assign reason[k] = {REASON_W{hit[k]}} & pick_reason[g][k];
+        assign hit[k]    = prefix_is[v][r-k] & source_count[v][k];
+        assign warp[k]   = {SM_WARP_W{hit[k]}} & {source_group[v], pick_index[v][k]};
+        assign reason[k] = {REASON_W{hit[k]}} & pick_reason[v][k];
       end
 
       logic [SM_WARP_W-1:0] warp_any;
@@ -123,12 +197,43 @@ module wam_park_wake_port
         end
       end
 
-      assign warp_term[g]   = warp_any;
-      assign reason_term[g] = reason_any;
+      assign warp_term[v]   = warp_any;
+      assign reason_term[v] = reason_any;
     end
 
-    assign lane_warp[r]   = warp_term[0] | warp_term[1] | warp_term[2] | warp_term[3];
-    assign lane_reason[r] = reason_term[0] | reason_term[1] | reason_term[2] | reason_term[3];
+    logic [SM_WARP_W-1:0] warp_all;
+    logic [REASON_W-1:0]  reason_all;
+
+    always_comb begin
+      warp_all   = '0;
+      reason_all = '0;
+      for (int v = 0; v < SOURCES; v++) begin
+        warp_all   = warp_all   | warp_term[v];
+        reason_all = reason_all | reason_term[v];
+      end
+    end
+
+    assign lane_warp[r]   = warp_all;
+    assign lane_reason[r] = reason_all;
+  end
+
+  // ---------------------------------------------------------------- last warp sent
+  always_comb begin
+    last_next = last_q;
+    for (int r = 0; r < WAKE_LANES; r++) begin
+      if (leaving[r]) begin
+        last_next = lane_warp[r];
+      end
+    end
+  end
+
+  // The order starts at warp 0 after a reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_q <= '1;
+    end else begin
+      last_q <= last_next;
+    end
   end
 
   // ---------------------------------------------------------------- pending bits

@@ -45,15 +45,22 @@ module wam_router_arbiter
 );
 
   localparam logic [3:0] STARVE_LIMIT = 4'd15;
-  localparam logic [3:0] KEEP_AT      = STARVE_LIMIT - 4'd3;
+  localparam logic [3:0] KEEP_AT      = 4'd8;
+  localparam logic [2:0] WAIT_LIMIT   = 3'd4;
+  localparam logic [2:0] PHASE_LAST   = 3'd4;
 
   logic [SOURCES-1:0] rotate_q;
   logic [SOURCES-1:0] rotate_next;
   logic [SOURCES-1:0] upper;
   logic [SOURCES-1:0] pick;
   logic [3:0]         starve_q;
+  logic [2:0]         wait_q;
+  logic [2:0]         phase_q;
   logic               prefer_free_q;
   logic [2:0]         kept_q;
+  logic [2:0]         kept_lookup_q;
+  logic               service_due;
+  logic               lookup_due;
   logic               keep_next;
   logic [SETS-1:0]    flush_q;
   logic [SETS-1:0]    flush_mark;
@@ -122,15 +129,27 @@ module wam_router_arbiter
   end
 
   // ---------------------------------------------------------------- slot decision
-  // A slot is kept for the bank four cycles ahead, once 15 cycles without a
-  // flush or empty feed slot could pass before it. The park controller learns of
-  // it three cycles ahead and holds back parks and removals for this bank. When
-  // the slot comes, lookups are held back only if the bank still has timeout or
-  // flush work, so a slot kept for work that has since gone is not left idle.
-  // Bit 0 is the slot decided in this cycle.
-  assign keep_next     = (service_req | flush_pending) & ~(|kept_q) & (starve_q >= KEEP_AT);
+  // A slot is kept for the bank four cycles ahead, for timeout and flush
+  // work once 8 cycles have passed without a flush or empty feed slot, or for
+  // queued events once 4 cycles have passed without a lookup. Service work goes
+  // first when both are due. The park controller learns of it three cycles
+  // ahead and holds back parks and removals for this bank.
+  //
+  // Slots are decided only in the last cycle of a five-cycle phase that every
+  // bank counts alike from reset. At most one park or removal choice is then
+  // put off in any five cycles, which keeps the choice bound and the arming
+  // cycle. The phase wait and the 8 cycles still give a service slot within
+  // 16 cycles of the last one.
+  //
+  // When a service slot comes, lookups are held back only if the bank still
+  // has timeout or flush work, so a slot kept for work that has since gone is
+  // not left idle. Bit 0 is the slot decided three cycles before, and a slot
+  // kept for lookups never holds them back.
+  assign service_due   = (service_req | flush_pending) & (starve_q >= KEEP_AT);
+  assign lookup_due    = (|queue_valid) & (wait_q >= WAIT_LIMIT);
+  assign keep_next     = (phase_q == PHASE_LAST) & (service_due | lookup_due);
   assign kept          = kept_q[2];
-  assign block_lookups = kept_q[0] & (service_req | flush_pending);
+  assign block_lookups = kept_q[0] & ~kept_lookup_q[0] & (service_req | flush_pending);
 
   // While BIST holds parks, flushes go ahead of lookups, so the banks drain in
   // bounded time under any snoop load. Events that meet a full queue meanwhile
@@ -149,10 +168,21 @@ module wam_router_arbiter
     if (!rst_n) begin
       rotate_q      <= '0;
       starve_q      <= '0;
+      wait_q        <= '0;
+      phase_q       <= '0;
       prefer_free_q <= 1'b0;
       kept_q        <= '0;
+      kept_lookup_q <= '0;
     end else begin
-      kept_q <= {keep_next, kept_q[2:1]};
+      kept_q        <= {keep_next, kept_q[2:1]};
+      kept_lookup_q <= {keep_next & ~service_due, kept_lookup_q[2:1]};
+      phase_q       <= (phase_q == PHASE_LAST) ? 3'd0 : phase_q + 3'd1;
+
+      if (take_lookup || !(|queue_valid)) begin
+        wait_q <= '0;
+      end else if (wait_q != WAIT_LIMIT) begin
+        wait_q <= wait_q + 3'd1;
+      end
 
       if (take_lookup) begin
         rotate_q <= rotate_next;
