@@ -32,13 +32,17 @@ SIGNOFF_BLOCKS_wam_top := wam_bank wam_router
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # ---------------------------------------------------------------- own checks
-# The checks that signoff does not make, on the routed databases: scan
-# shift, targets, BIST on the netlists and flat timing. They follow the
-# sign-off of every level, and each runs even where one before it failed,
-# so that a known miss (the router's utilization) hides nothing after it.
+# The checks that signoff does not make: scan shift, targets, BIST on the
+# netlists, flat timing and the top's drop check on the routed databases,
+# and the four-state reset check of the RTL. The drop check reads the top's
+# sign-off reports of the same run. They follow the sign-off of every level,
+# and each runs even where one before it failed, so that a known miss (the
+# router's utilization) hides nothing after it.
 signoff-own: layout $(addprefix views-,$(PARTITIONS))
 	@status=0; \
 	$(MAKE) -k SCAN_STAGE=6_final scan targets scan-selftest || status=1; \
 	$(MAKE) GATE_STAGE=6_final bist-netlist || status=1; \
 	$(MAKE) -j 3 flat-timing || status=1; \
+	$(MAKE) -k IR_BUILD=$(BUILD) ir-top ir-top-cases || status=1; \
+	$(MAKE) xcheck || status=1; \
 	exit $$status

@@ -24,7 +24,13 @@ name = "shift"
 sdc  = ["constraints/wam_top/shift.sdc"]
 
 # ---------------------------------------------------------------- scan ports
-# Scan ports take the SM ports' share of the period.
+# Scan ports take the SM ports' share of the period. Chain 54 shifts on hclk,
+# so its ports take that share of the hclk period.
+[[timing.port]]
+name       = ["scan_in[54]", "scan_out[54]"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func", "bist"]
@@ -96,16 +102,6 @@ reason = "register handshake toggles, each into a two-flop synchronizer in the o
 scheme = "reset"
 from   = ["u_core_reset.synced_n_reg", "u_fabric_reset.synced_n_reg"]
 reason = "each domain's synchronized reset, synchronized again into the other domain"
-
-# The hclk chain is stitched by placement, which decides its last flop (an
-# access index flop in run 27, access_wdata[7]_reg once the banks' scan pins
-# moved in run 63); this entry comes first to take that path, and must name
-# the flop that ends the chain.
-[[crossing]]
-scheme = "other"
-from   = ["access_wdata[*]_reg"]
-to     = ["scan_out[*]"]
-reason = "the last flop of the hclk scan chain drives its scan output port, which is used in shift mode alone, where both clocks are one"
 
 [[crossing]]
 scheme = "qualified"

@@ -42,10 +42,19 @@ set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports l
 set_output_delay {*}$core_outside -min 0 [get_ports l2_out_*]
 
 # ---------------------------------------------------------------- scan ports
-set_input_delay  {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Chain 54 shifts on hclk and the others on clk. Its ports are kept out of the
+# clk set, since an input delay with a reference pin cannot be replaced.
+set core_scan_inputs  [get_ports -filter {name != scan_in[54]} scan_in*]
+set core_scan_outputs [get_ports -filter {name != scan_out[54]} scan_out*]
+set_input_delay  {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+set_input_delay  {*}$fabric_outside -max [expr {0.40 * $fabric_period}] [get_ports {scan_in[54]}]
+set_input_delay  {*}$fabric_outside -min 0 [get_ports {scan_in[54]}]
+set_output_delay {*}$fabric_outside -max [expr {0.40 * $fabric_period}] [get_ports {scan_out[54]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[54]}]
 
 # ---------------------------------------------------------------- AHB-Lite
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
