@@ -16,7 +16,8 @@ S1 to S3, and the Murphi models of the protocol and of the bank pipeline found
 M1 and M2 in the specification. B1 and B2 came from gate-level BIST runs and a
 probe of the top testbench after the RTL was written. P1 is the router's size
 after the first full pass, and C1 the review of its first fix by a reader who
-had the requirements and the changed specification. The table gives each
+had the requirements and the changed specification. L1 and L2 came from top
+level simulation of sustained legal workloads. The table gives each
 finding, its severity, the fix, and the test or run that covers it.
 
 2 Findings
@@ -91,4 +92,11 @@ C1    A bank cycle whose valid wake lanes carry two   serious   None needed: one
                                                                 in an empty feed cycle                          checks (indirectly); a scratch
                                                                                                                 simulation of both decodes side by side
                                                                                                                 (not committed)
+L1    A park in nearly every cycle to one bank takes  serious   A feed cycle is kept for lookups once 4 cycles  top bench +test=park_stream_lookup;
+      every feed cycle, so a write on that bank is              pass without one while an event waits; kept     router bench (lookup gap check);
+      looked up only when the stream stops and its              cycles of all banks fall in one cycle of five,  Murphi pipeline model
+      wake is missed for as long as the stream lasts            so the choice bound and A = P + 6 hold
+L2    Lowest-warp-first wake order: while lower       serious   Waiting wakes leave in cyclic warp order after  top bench +test=wake_order_fairness;
+      warps of one SM keep waking, a waiting high               the last warp sent, so a wake waits behind at   router bench and top model (lane order
+      warp's wake never leaves                                  most 63 others                                  check); Murphi protocol model
 ====  ==============================================  ========  ==============================================  ========================================

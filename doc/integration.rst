@@ -243,7 +243,8 @@ Ports                                              Clock  Input     Output    Sh
 ``smK_park_ready``, ``smK_wake_*`` outputs         clk    ---       400 ps    40%
 ``l2_in_*``                                        clk    500 ps    ---       50%
 ``l2_out_*``                                       clk    ---       450 ps    45%
-``scan_in``, ``scan_out``                          clk    400 ps    400 ps    40%
+``scan_in``, ``scan_out`` except bit 54            clk    400 ps    400 ps    40%
+``scan_in[54]``, ``scan_out[54]``                  hclk   1,000 ps  1,000 ps  40%
 ``ahb_*``                                          hclk   1,000 ps  1,000 ps  40%
 =================================================  =====  ========  ========  =====
 
@@ -322,9 +323,11 @@ The order of the resets follows these rules:
 4. The resets may be released in either order. The core leaves reset two
    ``clk`` edges after ``rst_n`` rises and the partitions two edges later. A
    register access gets ERROR until the core's reset has also crossed into
-   ``hclk``, two ``hclk`` edges more.
-5. The first AHB-Lite transfer must start in the third ``hclk`` cycle after
-   ``hresetn`` rises or later.
+   ``hclk``, two ``hclk`` edges more. Outside ``test_mode``, snoops are seen from
+   the fifth rising edge of ``clk`` after ``rst_n`` rises and requests on
+   ``l2_in`` from the fourth, and ``ready`` first rises at the fifth.
+5. The slave must sample the first AHB-Lite address phase at the third rising
+   edge of ``hclk`` after ``hresetn`` rises, or later.
 
 In ``test_mode`` the reset pins bypass the synchronizers, and the partitions'
 reset still passes one register of the top and one of the partition.

@@ -50,7 +50,11 @@ A core reset (``rst_n`` alone) clears every waiter, pending wake, queued event,
 credit counter, counter and register of the core domain, and the BIST
 controller. Parked warps are discarded without a wake, so the SMs must be reset
 with the monitor. The L2 channel's pass-through registers have no reset and
-forward the channel unchanged through the core reset (section 6).
+forward the channel unchanged through the core reset (section 6). Outside
+``test_mode``, a snoop sampled at the fifth rising edge of ``clk`` after
+``rst_n`` rises or later is seen, a request on ``l2_in`` sampled at the fourth or
+later is seen, and ``ready`` first rises at the fifth. Earlier snoops and
+requests are ignored, and the L2 channel still forwards them.
 
 A fabric reset (``hresetn`` alone) clears the AHB-Lite slave and both ends of
 the register handshake. The register file keeps its contents. A register write
@@ -69,7 +73,8 @@ the partition's own input register.
 
 Each SM K (0 to 3) reports every write to its own shared memory on
 ``smK_snp_*``, in the cycle in which the write is performed. The port has no
-ready and every beat with ``valid`` high is taken.
+ready and every beat with ``valid`` high is taken, except during a core reset
+(section 2).
 
 =====================  ====  =====  ==================================================
 Port                   Dir   Width  Description
@@ -82,7 +87,8 @@ smK_snp_data           in    256    Write data, byte i in bits [8i+7:8i]
 =====================  ====  =====  ==================================================
 
 A word is touched when any of its bytes has its mask bit set. A write is full
-for a word when every byte of the word is masked and ``atomic`` is low.
+for a word when every byte of the word is masked and ``atomic`` is low. A write
+with no mask bit set is an event that touches no word.
 
 4 Park port
 ===========
@@ -149,10 +155,10 @@ at L2 after every request presented on ``l2_in`` before cycle A - 1 (section
 11).
 
 A park or a removal takes one cycle of its bank. The four ports share one
-directory, so the cluster accepts at most one park or removal per cycle, and each
-port takes at most one request in every two cycles. A request is chosen for the
-directory at most four cycles after it is accepted, or five when its bank's feed
-slot is kept free for a timeout or flush.
+directory, which takes at most one park or removal per cycle. Each port takes at
+most one request in every two cycles. A request is chosen for the directory at
+most four cycles after it is accepted, or five when a bank's feed slot is kept
+for its timeouts, flushes or waiting writes (section 5).
 
 4.3 Outcomes
 ------------
@@ -195,15 +201,24 @@ comes from a full set, a queue overflow (flush) or the start of BIST.
 The port holds a credit counter that a core reset sets to 8. Each wake takes one
 credit and each high bit of ``credit`` returns one. The port never sends more
 wakes in a cycle than it has credits, and returned credits beyond 8 are dropped.
-Lanes fill from lane 0 upwards. When more wakes wait than can leave, the
-lowest-numbered warps go first.
+The count after a cycle is the lesser of 8 and the count less the wakes that
+leave plus the credits returned.
+Lanes fill from lane 0 upwards. When more wakes wait than can leave, they leave
+in cyclic warp order, starting with the warp after the last one that left the
+port (warp 0 after a core reset). One cycle's lanes therefore carry increasing
+warp numbers with at most one wrap from 63 to 0. A waiting wake leaves before
+more than 63 wakes of other warps of its SM, and so within 64 cycles in which
+the port holds a credit.
 
 Snoop-to-wake latency is counted from the cycle in which the write is on its
 snoop port to the cycle in which the wake is on the wake port. Without
 contention it is 11 cycles for an SM snoop and 12 cycles from ``l2_in``, and at
 most 13 is allowed. Contention is another operation on the same bank in the
 same cycle, more wakes for one SM than its credits or lanes allow, a flush, or
-BIST.
+BIST. Outside BIST, a write waits at most 85 cycles for its bank however many
+parks, removals and other writes the ports carry, because the router keeps feed
+cycles for waiting writes. Its wakes are then on the wake port within 96 cycles
+of an SM snoop and 97 cycles of ``l2_in``, plus their wait at the wake port.
 
 A timeout of N epochs (1 to 31) counts the epoch ticks from the cycle in which
 its bank writes the park, at most 10 cycles after the park is accepted. The
@@ -259,18 +274,20 @@ ahb_hresp              out   1      Error response
 ahb_hrdata             out   32     Read data
 =====================  ====  =====  ==================================================
 
-Each access crosses into the core domain and back, so the data phase lasts
-between 4 and 8 ``hclk`` cycles with ``hreadyout`` low. The slave answers with
-the two-cycle ERROR response when the size is not 32 bits, when the address is
-not in the map, or when the core is in reset, including the synchronizer delay
-after ``rst_n`` rises. An access in flight when the core enters reset ends with
-ERROR. While ``hresetn`` is low the slave holds ``hreadyout`` high and takes no
-transfer. The slave follows its own two-flop reset synchronizer, so it stops
-within 3 ``hclk`` cycles after ``hresetn`` falls, and its reset ends at the second
-rising edge of ``hclk`` after ``hresetn`` rises. The master must start its first
-transfer after that edge, in the third ``hclk`` cycle or later. A transfer
-started earlier meets a slave still in reset, which takes nothing and answers
-as during reset. An IDLE or BUSY transfer gets a zero-wait OKAY response.
+Each access crosses into the core domain and back, so ``hreadyout`` is low for
+4 to 8 ``hclk`` cycles of the data phase (4 or 5 at the rated clocks). The slave
+answers with the two-cycle ERROR response when the size is not 32 bits, when the
+address is not in the map, or when the core is in reset, including the
+synchronizer delay after ``rst_n`` rises. An access still in its data phase
+2 ``clk`` cycles plus 3 ``hclk`` cycles after ``rst_n`` falls ends with ERROR.
+One that completes earlier may end with OKAY. While ``hresetn`` is low the slave
+holds ``hreadyout`` high and takes no transfer. The slave follows its own
+two-flop reset synchronizer, so it stops within 3 ``hclk`` cycles after
+``hresetn`` falls, and its reset ends at the second rising edge of ``hclk`` after
+``hresetn`` rises. The slave samples the first address phase at the third rising
+edge of ``hclk`` after ``hresetn`` rises, or later. A transfer started earlier
+meets a slave still in reset, which takes nothing and answers as during reset.
+An IDLE or BUSY transfer gets a zero-wait OKAY response.
 
 8 Register map
 ==============
@@ -284,7 +301,7 @@ Offset    Name          Acc   Reset        Fields
 0x000     ID            RO    0x57414D01   Design identifier
 0x004     EPOCH         RW    0x00000400   [15:0] core cycles per epoch tick; 0 stops the ticks
 0x008     STATUS        RW1C  0x00000000   [0] PARK_ERR, [1] OP_ERR
-0x00C     ERR_WARP      RO    0x00000000   [7:0] warp of the last park or op error
+0x00C     ERR_WARP      RO    0x00000000   [7:0] warp of the last park or op error, in the order in which the directory takes requests
 0x010     BIST_CTRL     WO    ---          [0] START
 0x014     BIST_STATUS   RO    0x00000000   [0] BUSY, [1] DONE, [2] PASS, [3] FAIL_SEEN, [4] DRAIN_TIMEOUT, [13:8] FIRST_FAIL
 0x018     BIST_FAIL0    RO    0x00000000   [31:0] fail mask of macros 0 to 31
@@ -299,7 +316,8 @@ A word access needs ``haddr[1:0]`` = 0, and any other address gets ERROR.
 ``BIST_CTRL`` reads 0. A write to ``EPOCH`` restarts the epoch count at once. A
 ``STATUS`` bit that is set by an error in the cycle of a clearing write stays
 set. ``BIST_CYCLES`` shows the running count during a run and saturates at
-65,535.
+65,535. Every event is counted in exactly one of ``LOOKUPS``, ``DROPS`` and
+``OVERFLOWS``. Events dropped while BIST holds the collars count in ``DROPS``.
 
 Writing 1 to ``BIST_CTRL.START`` starts a run unless one is busy. ``DONE`` is set
 when a run ends and cleared when the next starts. ``PASS`` is set with ``DONE``
@@ -389,13 +407,13 @@ fail masks as they stand at the end. Results stay readable until the next
 Software runs BIST through the register slave as follows:
 
 1. Read ``ID``. An OKAY response with 0x57414D01 shows that the core is out of
-   reset, since every access during a core reset gets ERROR (section 7).
+   reset, since an access during a core reset ends with ERROR (section 7).
 2. Write 0x00000001 to ``BIST_CTRL``. The run starts in the core cycle in
    which the write is performed, before its OKAY response, so a read of
    ``BIST_STATUS`` after that response shows ``BUSY`` set and ``DONE`` clear.
 3. Poll ``BIST_STATUS`` until ``DONE`` is set and ``BUSY`` is clear. Each read
-   takes 4 to 8 ``hclk`` cycles. A run ends at most 3,614 core cycles after
-   ``START`` is taken (section 9.4).
+   holds ``hreadyout`` low for 4 to 8 ``hclk`` cycles. A run ends at most 3,614
+   core cycles after ``START`` is taken (section 9.4).
 4. If ``PASS`` is set, all 37 macros passed. Otherwise ``FIRST_FAIL``,
    ``BIST_FAIL0`` and ``BIST_FAIL1`` name the failing macros (section 9.5).
 5. If ``DRAIN_TIMEOUT`` is set, warps may have been left parked (section 9.1).
@@ -523,8 +541,10 @@ Removal and a wake or timeout               Exactly one wake. The operation that
                                             decides the reason; order free between them.
 Two wakes of one warp                       Never. A way freed by one operation is cleared from the way
                                             mask of every later operation in flight on its set.
-Four banks waking warps of one SM           Up to four wakes leave per cycle, lowest warp first. The rest
-                                            wait a cycle each; this is contention.
+Four banks waking warps of one SM           Up to four wakes leave per cycle, in cyclic warp order after the
+                                            last warp sent (section 5). The rest wait; this is contention.
+Parks to a bank in every cycle              The bank's waiting writes still get feed cycles and wait at most
+                                            85 cycles (section 5).
 Park on a full set                          Not placed; spurious wake at once.
 Event on a full queue                       The event's set is marked for flush, and every waiter of that
                                             set is woken spuriously (section 5). While BIST holds the park
@@ -534,7 +554,8 @@ Flush and a park on the same set            A park accepted before the flush rea
 BIST start with live parks                  Every parked warp gets a spurious wake before the collars
                                             switch. Parks wait with ready low.
 Park of a warp still parked or pending      Protocol error: discarded and recorded (section 4.3).
-Register access during core reset           ERROR response.
+Register access during core reset           ERROR response, except one that completes within the time
+                                            that section 7 gives.
 Register access during fabric reset         Not taken; the bus is in reset.
 Register write in flight at either reset    Performed once or not at all, never twice.
 Writes of two sources to one set            Looked up in any order; each is evaluated.

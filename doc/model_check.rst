@@ -38,7 +38,10 @@ and passes the set filter at once. It is queued, dropped by the filter, or
 marks its set for flush when the queue is full. The bank places a park in the
 lowest free way or wakes it as spurious when the set is full, and serves
 writes, removals, flushes and timeouts. A wake clears the parked bit and sets
-the pending bit, and the wake port sends the lowest pending warp of its SM.
+the pending bit. The wake port sends the pending warps of its SM one at a time,
+in cyclic warp order after the last warp it sent. The model forgets that warp
+while the port has no pending wake, so the first wake after an idle port may be
+any pending warp of its SM, which keeps the state count down.
 
 A park arms once it is on the feed. The SM then reads the word again and
 removes the park when the predicate already holds. Any message that arrives in
@@ -101,6 +104,13 @@ of every operation in flight. A timeout operation starts only in a cycle with
 no feed input. The router's feed rule is modelled as a constraint on the
 inputs.
 
+Check ``pipeline_lookup`` adds the cycles that the router keeps for lookups.
+Kept cycles then fall only on every second cycle from reset, and a cycle is
+also kept for a waiting event once a cycle has passed without a lookup, unless
+timeout work is due in it. No park, removal or idle input takes a cycle kept
+for an event. One flag stands for the events of all of the bank's queues, and a
+lookup may empty them.
+
 A reference runs beside the pipeline. Each way carries a generation bit that
 toggles on allocation, and each operation records which ways it saw and their
 generations. At the decision the mask must equal the set of ways that are
@@ -119,7 +129,11 @@ Set, ways           1 set, 2 ways
 Warps               3, each parked at most once
 Word                1 word with values 0 and 1, all parks on it
 Timeout             1 epoch for warp 0, none for the others
-Free cycle          1 in every 3 cycles (16 in the design)
+Free cycle          1 in every 3 cycles, 4 in ``pipeline_lookup`` (16 in
+                    the design)
+Kept cycles         every cycle, every 2nd in ``pipeline_lookup`` (every
+                    5th in the design)
+Lookup kept         after 1 cycle without a lookup (4 in the design)
 Feed inputs         idle, full write, flush, park, removal
 ==================  ===================================================
 
@@ -142,6 +156,8 @@ Data          A full write wakes every way whose predicate it makes true. A
               without value-lost holds its compare value in its lane.
 Occupancy     A placed park shows on ``occupancy`` in F + 3.
 Timeout       A waiting timeout starts within one window of feed cycles.
+Lookup        While an event waits, a lookup is fed at least once in every
+              five cycles (check ``pipeline_lookup`` only).
 ============  =================================================================
 
 4 Results
@@ -150,19 +166,23 @@ Timeout       A waiting timeout starts within one window of feed cycles.
 The table below lists the checks that ``make -C murphi model`` runs and their
 results. The first check of each model keeps the rules of the Penpont-WAM
 partition interfaces as written, and the others add the fixes of section 6.
-The times were taken on a shared 15-core machine on 4 threads and vary with its
-load. The state count of a failing check varies with thread timing.
+``pipeline_lookup`` also keeps cycles for lookups (section 3.1). The times were
+taken on 4 threads pinned to three cores of a shared 15-core machine and vary
+with its load. The state count of a failing check varies with thread timing.
 
 ==================  ===================================  ======  ==========  ======
 Check               Constants changed                    Result  States      Time
 ==================  ===================================  ======  ==========  ======
-protocol            none                                 fail    69,607      1 s
-protocol_hold       HOLD_FILTER                          pass    3,250,418   48 s
-protocol_errors     HOLD_FILTER, WARPS 2, ROGUE_PARKS,   pass    669,962     19 s
+protocol            none                                 fail    136,122     1 s
+protocol_hold       HOLD_FILTER                          pass    6,066,704   106 s
+protocol_errors     HOLD_FILTER, WARPS 2, ROGUE_PARKS,   pass    1,158,683   26 s
                     CHECK_LIVENESS
-pipeline            none                                 fail    344,977     3 s
-pipeline_reserved   RESERVE_FREE_CYCLE, no flushes       pass    4,822,521   122 s
-pipeline_flush      RESERVE_FREE_CYCLE, no timeouts      pass    3,775,365   85 s
+pipeline            none                                 fail    189,917     2 s
+pipeline_reserved   RESERVE_FREE_CYCLE, no flushes       pass    4,822,521   130 s
+pipeline_flush      RESERVE_FREE_CYCLE, no timeouts      pass    3,775,365   108 s
+pipeline_lookup     RESERVE_FREE_CYCLE, no flushes,      pass    5,137,577   109 s
+                    WARPS 2, WINDOW 4, PHASE 2,
+                    KEEP_LOOKUPS
 ==================  ===================================  ======  ==========  ======
 
 Both failures are faults of the specified protocol (section 6). The checks
@@ -305,13 +325,22 @@ million states without finishing within the time limit.
 
 The pipeline model leaves out the tag compare, since every park is on one
 word, the router and the wake port. Flushes and timeouts are checked in
-separate runs to keep each run within the time limit. The router sees
-``service_req`` without the delay of the partition crossing, and a woken warp
-may park again in the next cycle, which covers the real round trip.
+separate runs to keep each run within the time limit. Check ``pipeline_lookup``
+runs with two warps and no flushes, because with three warps it did not finish
+within the time limit. The router sees ``service_req`` without the delay of the
+partition crossing, and a woken warp may park again in the next cycle, which
+covers the real round trip.
 
-Neither model checks fairness. The wake port's lowest-warp-first order can hold
-back a high warp for as long as lower warps of the same SM keep waking faster
-than the SM returns credits. Spurious write wakes are legal and are not
-bounded. Deadlock is checked only by the liveness property of
+The models check fairness only in part. The wake port sends waiting wakes in
+cyclic warp order after the last warp it sent, so a waiting wake leaves before
+more than 63 wakes of other warps of its SM leave. The message model keeps this
+order one wake at a time, but it has no lanes or credits and forgets the last
+warp while the port is idle, so it does not check that bound. Check
+``pipeline_lookup`` checks that a lookup is fed at least once in every five
+cycles while an event waits, the model's form of the 17-cycle bound. The wait of
+one event behind the events of the other sources (at most 85 cycles) is not
+modelled, because the model has one queue. The router testbench checks the wake
+order and both bounds at the router's ports. Spurious write wakes are legal and
+are not bounded. Deadlock is checked only by the liveness property of
 ``protocol_errors``, because a write can always fire in the message model and
 an idle feed in the pipeline model.

@@ -139,8 +139,8 @@ every lane.
 An operation on the feed port in cycle F is captured at the end of F and reads
 or writes the macros in cycle F + 1. Its wakes are on the wake port in cycle
 F + 5. A park's way shows on ``occupancy`` from cycle F + 3 at the latest. A
-freed way may show for longer, since the router may see a set as occupied when
-it is empty but never the reverse.
+way freed by an operation on the feed in cycle F shows on ``occupancy`` until
+cycle F + 5 at the latest.
 
 Every operation takes a way mask from the valid flops in its macro cycle. Each
 free of a way clears that way's bit in every operation in flight on the same
@@ -152,6 +152,7 @@ A way freed by an operation on the feed in cycle F is free to a park on the feed
 from cycle F + 5.
 Feed op codes 5 to 7 do nothing.
 
+A park on the feed in cycle F counts the ticks on ``tick`` from cycle F + 1.
 A timeout operation is started only in a cycle in which ``feed_valid`` is low.
 ``service_req`` is high while an expired way waits for one. It is a register,
 so it rises about two cycles after the tick and may stay high for one cycle after
@@ -229,12 +230,16 @@ the meantime. Parks and removals go ahead of queued events. A wake on a bank's w
 cycle W is on its SM's wake port in cycle W + 3 without contention.
 
 While a bank's ``service_req`` is high, or it has flush work, the router keeps
-at least one cycle in every 16 of that bank's feed for it. No lookup, park or
-removal takes that cycle: a park or removal for the bank is not chosen for the
-directory in the cycle whose feed slot is kept, and waits one cycle more. Without
-that rule a stream of parks and removals to one bank could starve its timeouts
-and flushes. Flush operations and free cycles alternate when a bank has both
-kinds of work.
+at least one cycle in every 16 of that bank's feed for it, and no lookup, park
+or removal takes that cycle. While a queue of the bank holds an event and the
+bank has fed no lookup for 4 cycles, the router keeps a cycle for lookups, which
+no park or removal takes, after the service work when both are due. A park or
+removal for the bank is not chosen for the directory in the cycle whose feed
+slot is kept, and waits one cycle more. Kept slots of every bank come only in
+one fixed cycle of every five, counted from reset, so at most one choice is put
+off in any five cycles and Q stays within P + 5. Without these rules a stream of
+parks and removals to one bank could starve its timeouts, flushes and lookups.
+Flush operations and free cycles alternate when a bank has both kinds of work.
 
 ``bist_drained`` is a register, high only while ``bist_hold`` is high and no
 warp is parked, no flush bit is set, no request is buffered or in flight and no

@@ -48,8 +48,9 @@ The router takes five event sources, the four snoop ports and the tap of the L2
 channel. For each event it forms the bank (sector bits [1:0]), the set (sector
 bits [7:2]) and a 23-bit partial tag. A shared-space tag is exact: the space
 bit, the SM and sector bits [17:8]. A global-space tag folds sector bits [43:8]
-into 22 bits by XOR, so two global words can share a tag and cause a spurious
-wake, never a missed one.
+into 22 bits by XOR (tag bits [21:0] are sector bits [29:8] XOR sector bits
+[43:30], bit 30 onto bit 8), so two global words can share a tag and cause a
+spurious wake, never a missed one.
 
 An event whose set holds no waiter is dropped by the set filter, the OR of the
 banks' registered occupancy outputs and the router's own in-flight park bits.
@@ -63,7 +64,14 @@ lost.
 Each bank takes one operation a cycle. A park or removal goes first, then the
 queued events by round robin over the sources, then a flush or a free cycle for
 the bank's timeouts. While a bank has flush or timeout work, at least one cycle
-in every 16 is kept free of lookups. While BIST holds the park ports, a bank's
+in every 16 is kept for that work, free of parks, removals and lookups. While
+its queues hold an event and it has fed no lookup for 4 cycles, a cycle is kept
+for lookups and free of parks and removals, after the service work when both
+are due. So a bank feeds a lookup at least once in every 17 cycles while events
+wait, and an event waits in its queue at most 85 cycles (five lookups), whatever
+parks and removals the ports carry. Kept cycles of every bank fall in one fixed
+cycle of every five, counted from the core reset, so at most one park or removal
+choice is put off in any five cycles. While BIST holds the park ports, a bank's
 flushes go ahead of its lookups, and an event that finds its queue full marks no
 set, because every set that can hold a waiter is then already marked.
 
@@ -103,7 +111,8 @@ The 64x256 has no write mask, and a read, merge and write would cost a park two
 bank cycles. A park therefore writes the whole value word in its one cycle, with
 its compare value in every lane, and marks every other valid way of the set
 value-lost. A value-lost way is woken by any write that touches its word, as an
-atomic would wake it, which is a legal spurious wake.
+atomic would wake it, which is a legal spurious wake. A park on a full set
+writes no macro and marks no way value-lost.
 
 Timeouts count epoch ticks from the register file. An expired waiter is woken by
 a timeout operation, which the bank starts only in a cycle in which its feed is

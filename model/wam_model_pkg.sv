@@ -317,6 +317,7 @@ package wam_model_pkg;
     // that wake-port stalls widen them one cycle each.
     longint       deadline_key;
     string        deadline_cause;
+    longint       known_due;
     longint       strict_event_cycle;
     longint       first_event_cycle;
     longint       timeout_first;
@@ -352,6 +353,7 @@ package wam_model_pkg;
       lost               = 1'b0;
       deadline_key       = NEVER;
       deadline_cause     = "";
+      known_due          = NEVER;
       strict_event_cycle = -1;
       first_event_cycle  = -1;
       timeout_first      = NEVER;
@@ -482,6 +484,7 @@ package wam_model_pkg;
     int        credits         [SMS];
     int        credit_history  [SMS][4];
     longint    blocked         [SMS];
+    int        last_wake       [SMS];
 
     // ---------------------------------------------------------------- resets and BIST
     bit        grace_parked    [WARPS];
@@ -565,7 +568,8 @@ package wam_model_pkg;
         timeout_sets[b].delete();
       end
       for (int k = 0; k < SMS; k++) begin
-        credits[k] = WAKE_CREDITS;
+        credits[k]   = WAKE_CREDITS;
+        last_wake[k] = 63;
         foreach (credit_history[k][i]) credit_history[k][i] = WAKE_CREDITS;
       end
       l2_waiting         = null;
@@ -654,8 +658,10 @@ package wam_model_pkg;
     endfunction
 
     // ---------------------------------------------------------------- deadlines
+    // A firm deadline does not depend on the model's view of contention, so
+    // from that cycle on the wake is known to wait at the wake port.
     function void add_deadline(wam_waiter waiter, longint deadline, string cause, longint event_cycle,
-                               bit strict);
+                               bit strict, bit firm);
       longint key;
 
       key = deadline - blocked[waiter.sm];
@@ -663,6 +669,7 @@ package wam_model_pkg;
         waiter.deadline_key   = key;
         waiter.deadline_cause = cause;
       end
+      if (firm && deadline < waiter.known_due) waiter.known_due = deadline;
       if (waiter.first_event_cycle < 0 || event_cycle < waiter.first_event_cycle) begin
         waiter.first_event_cycle = event_cycle;
       end
@@ -727,7 +734,7 @@ package wam_model_pkg;
         if (parked[warp] != null && !is_lost(warp)) begin
           if (parked[warp].removal_cycle < 0) begin
             parked[warp].removal_cycle = cycle_number;
-            add_deadline(parked[warp], cycle_number + REQUEST_WAKE_LAST, "removal", cycle_number, 1'b0);
+            add_deadline(parked[warp], cycle_number + REQUEST_WAKE_LAST, "removal", cycle_number, 1'b0, 1'b1);
           end
         end
         return;
@@ -757,7 +764,7 @@ package wam_model_pkg;
       open_request_window(warp, cycle_number, waiter.bank);
       if (held >= ways) begin
         waiter.expect_spurious = 1'b1;
-        add_deadline(waiter, cycle_number + REQUEST_WAKE_LAST, "park on a full set", cycle_number, 1'b0);
+        add_deadline(waiter, cycle_number + REQUEST_WAKE_LAST, "park on a full set", cycle_number, 1'b0, 1'b1);
       end
       set_timeout_window(waiter, cycle_number, 1'b0);
     endfunction
@@ -802,6 +809,18 @@ package wam_model_pkg;
       foreach (batch[i]) apply_event(batch[i]);
     endfunction
 
+    // A feed cycle kept for timeout work may fall anywhere in a run of
+    // lookups while a waiter of the bank may have expired. One kept cycle
+    // delays a lookup by one cycle, which the wake bound allows, so only a
+    // lookup that follows another one is contended.
+    function bit timeout_work(int bank, longint cycle_number);
+      foreach (parked[w]) begin
+        if (parked[w] == null) continue;
+        if (parked[w].bank == bank && parked[w].timeout != 0 && parked[w].expire_first <= cycle_number) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     function void schedule_feed(wam_event e, bit shared_cycle);
       int     b;
       longint f;
@@ -815,6 +834,7 @@ package wam_model_pkg;
       if (f <= disturbed_until[b]) contended = 1'b1;
       if (busy_until[b] >= f) contended = 1'b1;
       if (busy_until[b] == f - 1 && f - busy_run_start[b] >= FREE_PERIOD - 1) contended = 1'b1;
+      if (busy_until[b] == f - 1 && timeout_work(b, f)) contended = 1'b1;
       if (bist_allowed || bist_active) contended = 1'b1;
       start = busy_until[b] >= f ? busy_until[b] + 1 : f;
       if (busy_until[b] < start - 1) busy_run_start[b] = start;
@@ -850,7 +870,7 @@ package wam_model_pkg;
                      $sformatf("%s write in cycle %0d from %s%s", choose(e.atomic, "atomic", "full or partial"),
                                e.cycle, choose(e.source == L2_SOURCE, "l2_in", $sformatf("SM%0d", e.source)),
                                choose(e.contended, " under contention", "")),
-                     e.cycle, !e.contended);
+                     e.cycle, !e.contended, !e.contended);
       end
     endfunction
 
@@ -919,9 +939,14 @@ package wam_model_pkg;
     // ---------------------------------------------------------------- wake port
     function void wake_port_cycle(int sm, logic [3:0] valid, logic [23:0] warps, logic [7:0] reasons,
                                   logic [3:0] returned, longint cycle_number);
-      int count;
-      int returns;
-      bit stalled;
+      int        count;
+      int        returns;
+      bit        stalled;
+      int        warp;
+      int        step;
+      int        last_step;
+      bit        sent [64];
+      wam_waiter waiter;
 
       now     = cycle_number;
       count   = $countones(valid);
@@ -932,12 +957,37 @@ package wam_model_pkg;
       if (count > credits[sm]) begin
         fail($sformatf("SM%0d sent %0d wakes with %0d credits", sm, count, credits[sm]));
       end
-      for (int lane = 1; lane < WAKE_LANES; lane++) begin
-        if (valid[lane] && valid[lane-1] && warps[6*lane +: 6] <= warps[6*(lane-1) +: 6]) begin
-          fail($sformatf("SM%0d wake lanes out of warp order: lane %0d warp %0d after lane %0d warp %0d",
-                         sm, lane, warps[6*lane +: 6], lane - 1, warps[6*(lane-1) +: 6]));
+
+      // cyclic warp order after the last warp sent
+      foreach (sent[w]) sent[w] = 1'b0;
+      last_step = -1;
+      for (int lane = 0; lane < WAKE_LANES; lane++) begin
+        if (!valid[lane]) continue;
+        warp = int'(warps[6*lane +: 6]);
+        step = (warp - last_wake[sm] + 63) % 64;
+        if (step <= last_step) begin
+          fail($sformatf("SM%0d wake lanes out of cyclic warp order after warp %0d: lane %0d warp %0d after lane %0d warp %0d",
+                         sm, last_wake[sm], lane, warp, lane - 1, warps[6*(lane-1) +: 6]));
         end
+        last_step = step;
+        sent[warp] = 1'b1;
       end
+
+      // A wake past its firm deadline waits at the port, so no lane may pass it.
+      if (count > 0) begin
+        for (int w = 0; w < 64; w++) begin
+          waiter = parked[sm * 64 + w];
+          if (waiter == null || sent[w]) continue;
+          if (waiter.lost || waiter.bist_flush || waiter.known_due > cycle_number) continue;
+          if ((w - last_wake[sm] + 63) % 64 < last_step) begin
+            fail($sformatf("SM%0d sends warp %0d after warp %0d, passing %s, which waits from cycle %0d at the latest",
+                           sm, warps[6*(count-1) +: 6], last_wake[sm], waiter.describe(), waiter.known_due));
+            waiter.known_due = NEVER;
+          end
+        end
+        last_wake[sm] = int'(warps[6*(count-1) +: 6]);
+      end
+
       // A returned credit may take a few cycles to reach the port, so a cycle
       // counts as blocked while any of the last four credit counts was used up.
       for (int i = 3; i > 0; i--) credit_history[sm][i] = credit_history[sm][i-1];

@@ -28,6 +28,8 @@ package wam_router_model_pkg;
   localparam int CREDIT_SLOW      = 3;
   localparam int STARVE_LIMIT     = 12;
   localparam int OVERTAKE_LIMIT   = 8;
+  localparam int LOOKUP_GAP       = 17;
+  localparam int QUEUE_WAIT_LAST  = 85;
   localparam int SETTLE           = 100;
   localparam int NEVER            = 32'h3FFF_FFFF;
   localparam int SET_SLOTS        = BANKS * SETS;
@@ -309,6 +311,7 @@ package wam_router_model_pkg;
     int         credit_fast      [SMS];
     int         credit_slow      [SMS];
     int         starved          [SMS];
+    int         last_wake        [SMS];
     int         hold_seen;
 
     // ---------------------------------------------------------------- summary
@@ -329,6 +332,7 @@ package wam_router_model_pkg;
     int overflow_latency;
     int flush_latency;
     int longest_flush;
+    int longest_gap;
 
     function new();
       errors   = 0;
@@ -351,6 +355,7 @@ package wam_router_model_pkg;
       overflow_latency = -1;
       flush_latency    = -1;
       longest_flush    = 0;
+      longest_gap      = 0;
       restart(0);
     endfunction
 
@@ -389,6 +394,7 @@ package wam_router_model_pkg;
         credit_fast[k] = WAKE_CREDITS;
         credit_slow[k] = WAKE_CREDITS;
         starved[k]     = 0;
+        last_wake[k]   = 63;
         for (int w = 0; w < 64; w++) begin
           pending[k][w]          = 1'b0;
           pending_reason[k][w]   = 2'd0;
@@ -573,7 +579,8 @@ package wam_router_model_pkg;
         logic [3:0] valid;
         int         count;
         int         eligible;
-        int         highest;
+        int         order [$];
+        bit         misordered;
         bit         taken [64];
         int         need;
 
@@ -594,13 +601,18 @@ package wam_router_model_pkg;
         for (int w = 0; w < 64; w++) begin
           taken[w] = 1'b0;
         end
-        highest  = -1;
-        eligible = 0;
-        for (int w = 0; w < 64; w++) begin
+
+        // waiting warps in cyclic order after the last warp sent
+        order.delete();
+        for (int step = 1; step <= 64; step++) begin
+          int w;
+          w = (last_wake[k] + step) % 64;
           if (pending[k][w] && pending_eligible[k][w] <= cycle) begin
-            eligible++;
+            order.push_back(w);
           end
         end
+        eligible   = order.size();
+        misordered = 1'b0;
 
         for (int lane = 0; lane < WAKE_LANES; lane++) begin
           if (valid[lane]) begin
@@ -621,16 +633,16 @@ package wam_router_model_pkg;
             if (taken[warp]) begin
               fail($sformatf("cycle %0d: SM%0d warp %0d on two lanes", cycle, k, warp));
             end
+            if (!misordered && lane < order.size() && warp != order[lane]) begin
+              fail($sformatf("cycle %0d: SM%0d lane %0d wakes warp %0d, the next waiting warp after warp %0d is %0d",
+                             cycle, k, lane, warp, (lane == 0) ? last_wake[k] : order[lane-1], order[lane]));
+              misordered = 1'b1;
+            end
             taken[warp] = 1'b1;
-            highest = maximum(highest, warp);
           end
         end
-
-        for (int w = 0; w < highest; w++) begin
-          if (pending[k][w] && pending_eligible[k][w] <= cycle && !taken[w]) begin
-            fail($sformatf("cycle %0d: SM%0d sends warp %0d ahead of waiting warp %0d", cycle, k, highest, w));
-            break;
-          end
+        if (count > 0) begin
+          last_wake[k] = int'(out.wake_warp[k][6*(count-1) +: 6]);
         end
 
         if (count > credit_fast[k]) begin
@@ -1491,14 +1503,16 @@ package wam_router_model_pkg;
     // ---------------------------------------------------------------- use of feed cycles
     // Lookups that wait leave the feed idle only for a bank's service cycle,
     // flush work leaves it idle only for one, and both kinds of demand get a
-    // lookup-free cycle in every 16. Waiting lookups get 14 cycles in 16,
-    // except where flushes go ahead of them in bist_hold.
+    // lookup-free cycle in every 16. Waiting lookups get 14 cycles in 16, and
+    // one in every 17 whatever parks and removals take, except where flushes
+    // go ahead of them in bist_hold.
     function void check_feed_use(int last);
       for (int b = 0; b < BANKS; b++) begin
         int waiting [$];
         bit demand  [$];
         int work    [$];
         bit ahead   [$];
+        int gap;
         for (int c = base; c <= last; c++) begin
           waiting.push_back(0);
           work.push_back(0);
@@ -1519,6 +1533,37 @@ package wam_router_model_pkg;
         end
         add_hold_work(b, last, work);
         check_hold_flushes(b, last, work, ahead);
+
+        // lookup gap and queue wait
+        gap = 0;
+        for (int c = judge_from + 4; c <= last; c++) begin
+          if (waiting[index(c)] > 0 && !ahead[index(c)] && !lookup_at(b, c)) begin
+            gap++;
+          end else begin
+            gap = 0;
+          end
+          longest_gap = maximum(longest_gap, gap);
+          if (gap == LOOKUP_GAP) begin
+            fail($sformatf("cycles %0d-%0d: bank %0d feeds no lookup in %0d cycles while events wait",
+                           c - LOOKUP_GAP + 1, c, b, LOOKUP_GAP));
+          end
+        end
+        foreach (events[e]) begin
+          int queued;
+          bit in_hold;
+          if (events[e].bank != b || events[e].sent < 0) begin
+            continue;
+          end
+          queued  = events[e].sent - events[e].cycle - EVENT_FEED;
+          in_hold = 1'b0;
+          for (int t = events[e].cycle + EVENT_FEED; t < events[e].sent; t++) begin
+            in_hold |= ahead[index(t)];
+          end
+          if (queued > QUEUE_WAIT_LAST && !in_hold) begin
+            fail($sformatf("cycle %0d: bank %0d event of source %0d (cycle %0d) waited %0d cycles in its queue, at most %0d",
+                           events[e].sent, b, events[e].source, events[e].cycle, queued, QUEUE_WAIT_LAST));
+          end
+        end
 
         for (int c = judge_from + 4; c <= last; c++) begin
           feed_t feed;
@@ -1871,7 +1916,8 @@ package wam_router_model_pkg;
       $display("checked %s: %0d events (%0d looked up, %0d dropped, %0d overflowed, %0d dropped in bist_mode, %0d either way), %0d park requests, %0d wakes, longest wait %0d cycles",
                name, total_events, total_sent, total_dropped, total_overflowed, total_bist, total_either,
                total_requests, total_wakes, longest_wait);
-      $display("at most %0d younger lookups went ahead of a waiting event", most_overtaken);
+      $display("at most %0d younger lookups went ahead of a waiting event, longest gap between lookups while events waited %0d cycles",
+               most_overtaken, longest_gap);
       $display("%0d events had to pass on a park in flight while the bank showed the set empty", total_unshown);
       $display("latency: stat_lookups %0d, stat_drops %0d, stat_overflows %0d, first covering flush %0d",
                lookup_latency, drop_latency, overflow_latency, flush_latency);

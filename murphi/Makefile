@@ -14,7 +14,7 @@ LIMIT   := 300
 # ---------------------------------------------------------------- checks
 # Each check is one model with some of its constants changed.
 CHECKS := protocol protocol_hold protocol_errors \
-          pipeline pipeline_reserved pipeline_flush
+          pipeline pipeline_reserved pipeline_flush pipeline_lookup
 
 protocol_model          := wam_protocol
 protocol_edits          :=
@@ -29,6 +29,8 @@ pipeline_reserved_model := wam_bank_pipeline
 pipeline_reserved_edits := RESERVE_FREE_CYCLE=true FLUSHES=false
 pipeline_flush_model    := wam_bank_pipeline
 pipeline_flush_edits    := RESERVE_FREE_CYCLE=true MAX_TIMEOUT=0
+pipeline_lookup_model   := wam_bank_pipeline
+pipeline_lookup_edits   := RESERVE_FREE_CYCLE=true FLUSHES=false WARPS=2 WINDOW=4 PHASE=2 KEEP_LOOKUPS=true
 
 constant = $(word 1,$(subst =, ,$(1)))
 setting  = $(word 2,$(subst =, ,$(1)))

@@ -13,6 +13,14 @@ const
   -- true:  the free cycle is closed to parks and removals as well
   RESERVE_FREE_CYCLE : false;
 
+  -- kept cycles fall on every PHASE-th cycle from reset
+  PHASE : 1;
+
+  -- true: a cycle is also kept for a waiting event once LOOKUP_WAIT cycles
+  -- have passed without a lookup, and parks and removals may not take it
+  KEEP_LOOKUPS : false;
+  LOOKUP_WAIT  : 1;
+
 type
   way_t     : 0..WAYS-1;
   warp_t    : 0..WARPS-1;
@@ -20,6 +28,8 @@ type
   timeout_t : 0..MAX_TIMEOUT;
   stage_t   : 1..4;
   run_t     : 0..WINDOW;
+  phase_t   : 0..PHASE-1;
+  wait_t    : 0..LOOKUP_WAIT+2*PHASE;
   kind_t    : enum { WRITE, PARK, REMOVE, FLUSH, TIMEOUT };
   mask_t    : array [way_t] of boolean;
 
@@ -55,6 +65,9 @@ var
   -- router feed rule
   run          : run_t;
   service_wait : run_t;
+  phase        : phase_t;
+  queued       : boolean;
+  lookup_wait  : wait_t;
 
   -- reference state: what a bank doing one operation at a time would hold
   generation   : mask_t;
@@ -106,13 +119,25 @@ begin
 end;
 
 -- The router's share of the feed: while a timeout waits it leaves one cycle
--- in every WINDOW free of lookups.
+-- in every WINDOW free of lookups. Timeout work goes first when a waiting
+-- event is also due a kept cycle.
+function service_due() : boolean;
+begin
+  return service_request() & run >= WINDOW - PHASE;
+end;
+
+function lookup_kept() : boolean;
+begin
+  return KEEP_LOOKUPS & phase = PHASE - 1 & !service_due()
+       & queued & lookup_wait >= LOOKUP_WAIT;
+end;
+
 function feed_allowed(kind : kind_t) : boolean;
 begin
-  if !service_request() | run < WINDOW - 1 then
-    return true;
+  if phase = PHASE - 1 & service_due() then
+    return !RESERVE_FREE_CYCLE & !lookup(kind);
   end;
-  return !RESERVE_FREE_CYCLE & !lookup(kind);
+  return !lookup_kept() | lookup(kind);
 end;
 
 procedure clear_op(var o : op_t);
@@ -373,6 +398,18 @@ begin
   else
     service_wait := 0;
   end;
+
+  -- wait of a queued event
+  if queued & !(input.valid & lookup(input.kind)) then
+    assert lookup_wait < LOOKUP_WAIT + 2 * PHASE - 1 "event waits past the router's kept lookup cycle";
+    lookup_wait := lookup_wait + 1;
+  else
+    lookup_wait := 0;
+  end;
+  if input.valid & lookup(input.kind) then
+    queued := false;
+  end;
+  phase := (phase + 1) % PHASE;
 end;
 
 -- ============================================================================
@@ -394,15 +431,27 @@ begin
   occupancy := false;
   run := 0;
   service_wait := 0;
+  phase := 0;
+  queued := false;
+  lookup_wait := 0;
 end;
 
 -- ============================================================================
 -- Feed inputs
 -- ============================================================================
 
+-- An event for any set of the bank joins the router's queues. A lookup may
+-- empty the queues, and they may fill again before the next cycle.
+rule "event queued"
+  KEEP_LOOKUPS & !queued
+==>
+begin
+  queued := true;
+end;
+
 ruleset tick : boolean do
   rule "idle feed"
-    tick_allowed(tick)
+    !lookup_kept() & tick_allowed(tick)
   ==>
   var input : op_t;
   begin

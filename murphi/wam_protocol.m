@@ -94,6 +94,9 @@ var
   feed : feed_t;
   way  : array [set_t] of array [way_t] of way_entry_t;
 
+  -- wake ports
+  last_sent : array [sm_t] of warp_t;
+
 -- ============================================================================
 -- Helpers
 -- ============================================================================
@@ -163,6 +166,23 @@ end;
 function waiting(w : warp_t) : boolean;
 begin
   return live(w) & !pending[w].valid;
+end;
+
+-- The next wake of SM k in cyclic warp order after the last warp it sent.
+-- Model warps of one SM are numbered in the order of their warps in the SM.
+function next_wake(k : sm_t; w : warp_t) : boolean;
+var i : warp_t;
+begin
+  if isundefined(last_sent[k]) then
+    return true;
+  end;
+  for step := 1 to WARPS do
+    i := (last_sent[k] + step) % WARPS;
+    if sm_of(i) = k & pending[i].valid then
+      return i = w;
+    end;
+  end;
+  return false;
 end;
 
 function drained() : boolean;
@@ -254,6 +274,7 @@ begin
   for k : sm_t do
     undefine port[k];
     port[k].valid := false;
+    undefine last_sent[k];
   end;
 
   clear_feed();
@@ -476,22 +497,14 @@ ruleset s : set_t do
   end;
 end;
 
--- Lowest warp first, one wake at a time.
-ruleset k : sm_t do
+-- One wake at a time, in cyclic warp order after the last warp sent. The
+-- last warp is forgotten while the port has no pending wake, so the first
+-- wake after an idle port may be any pending warp of its SM.
+ruleset k : sm_t; w : warp_t do
   rule "wake port sends a wake"
-    exists w : warp_t do sm_of(w) = k & pending[w].valid end
+    sm_of(w) = k & pending[w].valid & next_wake(k, w)
   ==>
-  var w : warp_t;
-      found : boolean;
   begin
-    found := false;
-    for i : warp_t do
-      if !found & sm_of(i) = k & pending[i].valid then
-        w := i;
-        found := true;
-      end;
-    end;
-
     assert live(w) "wake for a warp that is not waiting";
     switch pending[w].reason
       case TIMEOUT:
@@ -504,6 +517,11 @@ ruleset k : sm_t do
     clear_warp(w);
     undefine pending[w];
     pending[w].valid := false;
+
+    last_sent[k] := w;
+    if !exists i : warp_t do sm_of(i) = k & pending[i].valid end then
+      undefine last_sent[k];
+    end;
   end;
 end;
 

@@ -2005,7 +2005,8 @@ module wam_top_tb;
   task automatic test_wake_port();
     logic [17:0]     sectors [4];
     int              pending [$];
-    int              lowest;
+    int              next_warp;
+    int              last_sent;
     int              count;
     int              index;
     int              previous [8];
@@ -2018,7 +2019,7 @@ module wam_top_tb;
     model.timeout_slack    = 4;
     for (int i = 0; i < 4; i++) sectors[i] = shared_sector(i, 40 + i, 10'h1C0 + i);
 
-    // ---------------------------------------------------------------- eight credits, then lowest warps first
+    // ---------------------------------------------------------------- eight credits, then cyclic warp order
     park_group(1, 20, 4, sectors[0], 64'h1);
     park_group(1, 24, 4, sectors[1], 64'h1);
     park_group(1, 50, 4, sectors[2], 64'h1);
@@ -2040,7 +2041,8 @@ module wam_top_tb;
     if (wake_log_warp.size() != WAKE_CREDITS) begin
       fail($sformatf("%0d wakes left SM1 with %0d credits", wake_log_warp.size(), WAKE_CREDITS));
     end
-    pending = '{10, 11, 12, 13, 50, 51, 52, 53};
+    last_sent = wake_log_warp[wake_log_warp.size() - 1] - 64;
+    pending   = '{10, 11, 12, 13, 50, 51, 52, 53};
     credit_due[1].delete();
     while (pending.size() > 0) begin
       wake_log_warp.delete();
@@ -2050,10 +2052,13 @@ module wam_top_tb;
         fail($sformatf("one returned credit released %0d wakes", wake_log_warp.size()));
         break;
       end
-      lowest = pending[0];
-      if (wake_log_warp[0] != 64 + lowest) begin
-        fail($sformatf("credit released warp %0d while warp %0d of SM1 waited", wake_log_warp[0], 64 + lowest));
+      next_warp = pending[0];
+      foreach (pending[i]) if ((pending[i] - last_sent + 63) % 64 < (next_warp - last_sent + 63) % 64) next_warp = pending[i];
+      if (wake_log_warp[0] != 64 + next_warp) begin
+        fail($sformatf("credit released warp %0d while warp %0d of SM1 came next after warp %0d", wake_log_warp[0],
+                       64 + next_warp, 64 + last_sent));
       end
+      last_sent = wake_log_warp[0] - 64;
       foreach (pending[i]) if (64 + pending[i] == wake_log_warp[0]) begin
         pending.delete(i);
         break;
@@ -2094,7 +2099,7 @@ module wam_top_tb;
     if (model.parked_count() != 0) fail($sformatf("%0d warps still parked after the credit test",
                                                   model.parked_count()));
 
-    // ---------------------------------------------------------------- every warp of every SM leaves lowest first
+    // ---------------------------------------------------------------- every warp of every SM leaves in cyclic order
     // Word g holds warps g, g + 16, g + 32 and g + 48, and the words are
     // written in reverse order, so arrival order is not warp order.
     for (int sm = 0; sm < SMS; sm++) begin
@@ -2116,8 +2121,9 @@ module wam_top_tb;
       step(30);
       if (wake_log_warp.size() != WAKE_CREDITS) fail($sformatf("%0d wakes left SM%0d with %0d credits",
                                                                wake_log_warp.size(), sm, WAKE_CREDITS));
+      last_sent = wake_log_warp[wake_log_warp.size() - 1] % 64;
       pending.delete();
-      for (int j = 0; j < 64; j++) if (model.is_parked(sm * 64 + j)) pending.push_back(j);
+      for (int j = 1; j <= 64; j++) if (model.is_parked(sm * 64 + (last_sent + j) % 64)) pending.push_back((last_sent + j) % 64);
       while (pending.size() > 0) begin
         wake_log_warp.delete();
         credit_extra[sm] = 4;
@@ -2130,7 +2136,7 @@ module wam_top_tb;
         end
         for (int i = 0; i < count; i++) begin
           if (wake_log_warp[i] != sm * 64 + pending[i]) begin
-            fail($sformatf("SM%0d released warp %0d as wake %0d of a group while warp %0d was the lowest waiting", sm,
+            fail($sformatf("SM%0d released warp %0d as wake %0d of a group while warp %0d came next in cyclic order", sm,
                            wake_log_warp[i] % 64, i, pending[i]));
           end
         end
@@ -2855,6 +2861,247 @@ module wam_top_tb;
   endtask
 
   // ============================================================================
+  // Liveness under sustained traffic
+  // ============================================================================
+
+  localparam int          QUEUE_WAIT_LAST  = 85;
+  localparam int          CREDIT_CYCLES    = 64;
+  localparam int          STREAM_SM        = 3;
+  localparam int          STREAM_WARP      = 26;
+  localparam logic [63:0] STREAM_VALUE     = 64'h5EED_0000_0000_1A26;
+  localparam int          FAIR_SM          = 3;
+  localparam int          FAIR_WARPS       = 32;
+  localparam int          FAIR_LATE        = 63;
+  localparam int          CREDIT_GAP       = 4;
+  localparam logic [63:0] FAIR_VALUE       = 64'h1234;
+
+  // SM3 returns every credit in the next cycle, so its port always holds one: 11 + 85 + 64
+  localparam int          STREAM_WAKE_LAST = SNOOP_WAKE_CYCLES + QUEUE_WAIT_LAST + CREDIT_CYCLES;
+  // SM3 returns one credit in every fourth cycle, so 64 cycles with a credit span 256: 11 + 85 + 4 * 64
+  localparam int          FAIR_WAKE_LAST   = SNOOP_WAKE_CYCLES + QUEUE_WAIT_LAST + CREDIT_GAP * CREDIT_CYCLES;
+
+  bit     refused_stream_on;
+  int     refused_next [SMS];
+  int     refused_parks;
+  bit     fair_stream_on;
+  int     fair_next_park;
+  int     fair_next_write [BANKS];
+  longint fair_written [FAIR_WARPS];
+  longint fair_skip_cycle;
+  int     fair_writes;
+  int     credit_paced_sm;
+
+  // Warps 20 to 29 of every SM park on words of bank 0 set 9, which holds four
+  // waiters, so each park is refused and its warp parks again once woken. A
+  // warp that is parked elsewhere stays out of the stream, because parking it
+  // again would be a protocol error.
+  function automatic void refused_stream_cycle();
+    int warp;
+    int candidate;
+
+    for (int sm = 0; sm < SMS; sm++) begin
+      if (park_queue[sm].size() > 0 || park_current[sm] != null) continue;
+      warp = -1;
+      for (int i = 0; i < 10 && warp < 0; i++) begin
+        candidate = 20 + (refused_next[sm] + i) % 10;
+        if (model.is_parked(sm * 64 + candidate) || model.last_wake_cycle[sm * 64 + candidate] >= cycle) continue;
+        warp = candidate;
+      end
+      if (warp < 0) continue;
+      refused_next[sm] = warp - 20 + 1;
+      void'(park_shared(sm, warp, 1'b0, PRED_EQ, shared_sector(0, 9, 10'h140 + warp), 3'(warp % 8), 64'h0));
+      refused_parks++;
+    end
+  endfunction
+
+  function automatic logic [17:0] fair_sector(int warp);
+    return shared_sector(warp % BANKS, 24 + warp / BANKS, 10'h1F0);
+  endfunction
+
+  // SM3 parks warps 0 to 31 again as soon as they are woken, and in each cycle
+  // writes the word of one armed waiter of bank (cycle mod 4), if it has one. A
+  // bank sees one write in four cycles, so no queue overflows and no set is
+  // flushed.
+  function automatic void fair_stream_cycle();
+    int        bank;
+    int        warp;
+    wam_waiter waiter;
+
+    if (park_queue[FAIR_SM].size() == 0 && park_current[FAIR_SM] == null) begin
+      for (int i = 0; i < FAIR_WARPS; i++) begin
+        warp = (fair_next_park + i) % FAIR_WARPS;
+        if (model.is_parked(FAIR_SM * 64 + warp) || model.last_wake_cycle[FAIR_SM * 64 + warp] >= cycle) continue;
+        void'(park_shared(FAIR_SM, warp, 1'b0, PRED_EQ, fair_sector(warp), 3'(warp % 8), FAIR_VALUE));
+        fair_next_park = warp + 1;
+        break;
+      end
+    end
+
+    if (cycle == fair_skip_cycle) return;
+    bank = int'(cycle % BANKS);
+    for (int i = 0; i < FAIR_WARPS / BANKS; i++) begin
+      warp   = bank + BANKS * ((fair_next_write[bank] + i) % (FAIR_WARPS / BANKS));
+      waiter = model.parked[FAIR_SM * 64 + warp];
+      if (waiter == null) continue;
+      if (waiter.arm_cycle > cycle || waiter.accept_cycle == fair_written[warp]) continue;
+      stage_snoop(FAIR_SM, 1'b0, fair_sector(warp), word_mask(1'b0, 3'(warp % 8)),
+                  sector_with(1'b0, 3'(warp % 8), FAIR_VALUE));
+      fair_written[warp]    = waiter.accept_cycle;
+      fair_next_write[bank] = warp / BANKS + 1;
+      fair_writes++;
+      break;
+    end
+  endfunction
+
+  always @(cycle_start) begin
+    if (refused_stream_on && rst_n === 1'b1) refused_stream_cycle();
+    if (fair_stream_on && rst_n === 1'b1) fair_stream_cycle();
+  end
+
+  // One credit in every CREDIT_GAP cycles, and only for a wake already taken
+  always @(cycle_start) begin
+    if (credit_paced_sm >= 0 && cycle % CREDIT_GAP == 0 && credit_due[credit_paced_sm].size() > 0) begin
+      void'(credit_due[credit_paced_sm].pop_front());
+      credit_extra[credit_paced_sm]++;
+    end
+  end
+
+  task automatic test_park_stream_lookup();
+    wam_park_request holders [$];
+    wam_park_request request;
+    logic [17:0]     sector;
+    logic [31:0]     lookups [2];
+    logic [31:0]     drops [2];
+    logic [31:0]     overflows [2];
+    longint          start;
+    longint          written;
+    longint          stream_end;
+    int              warp;
+    int              previous;
+
+    // The model's deadline for a contended write is the test's own bound.
+    model.contention_slack  = STREAM_WAKE_LAST - WAKE_BOUND;
+    credit_delay[STREAM_SM] = 0;
+    warp  = STREAM_SM * 64 + STREAM_WARP;
+    start = cycle;
+
+    // ---------------------------------------------------------------- set 9 of bank 0 filled
+    for (int k = 0; k < SMS; k++) begin
+      holders.push_back(park_shared(k, 8, 1'b0, 4'd12, shared_sector(0, 9, 10'h0C0 + k), 3'(k), 64'h0));
+    end
+
+    // ---------------------------------------------------------------- SM3 warp 26 on set 21
+    wait_until(start + 8);
+    sector  = shared_sector(0, 21, 10'h1A2);
+    request = park_shared(STREAM_SM, STREAM_WARP, 1'b1, PRED_EQ, sector, 3'd6, STREAM_VALUE);
+    foreach (holders[i]) wait_accepted(holders[i]);
+    wait_accepted(request);
+    previous = model.wakes[warp];
+
+    // ---------------------------------------------------------------- refused parks
+    wait_until(start + 20);
+    refused_parks     = 0;
+    refused_next      = '{0, 0, 0, 0};
+    refused_stream_on = 1'b1;
+    wait_until(start + 120);
+    read_counters(lookups[0], drops[0], overflows[0]);
+
+    // ---------------------------------------------------------------- full write of the compare value
+    wait_until(start + 220);
+    stage_snoop(STREAM_SM, 1'b0, sector, word_mask(1'b1, 3'd6), sector_with(1'b1, 3'd6, STREAM_VALUE));
+    written = cycle;
+    while (model.wakes[warp] == previous && cycle <= written + STREAM_WAKE_LAST) step(1);
+    if (model.wakes[warp] == previous) begin
+      fail($sformatf("SM%0d warp %0d not woken within %0d cycles of its write under the park stream", STREAM_SM,
+                     STREAM_WARP, STREAM_WAKE_LAST));
+    end else begin
+      expect_reason(warp, REASON_WRITE, "write under the park stream");
+    end
+    read_counters(lookups[1], drops[1], overflows[1]);
+    if (lookups[1] - lookups[0] != 1 || drops[1] != drops[0] || overflows[1] != overflows[0]) begin
+      fail($sformatf("LOOKUPS, DROPS and OVERFLOWS rose by %0d, %0d and %0d under the park stream, expected 1, 0, 0",
+                     lookups[1] - lookups[0], drops[1] - drops[0], overflows[1] - overflows[0]));
+    end
+
+    // ---------------------------------------------------------------- stream stopped
+    refused_stream_on = 1'b0;
+    stream_end = cycle;
+    wait_queues_empty();
+    wait_woken(warp, previous, 200);
+    $display("NOTE park stream lookup: %0d refused parks, write in cycle %0d, stream stopped in cycle %0d, %s",
+             refused_parks, written, stream_end, model.wakes[warp] == previous ? "warp not woken" :
+             $sformatf("warp woken in cycle %0d, %0d cycles after the write", model.last_wake_cycle[warp],
+                       model.last_wake_cycle[warp] - written));
+    credit_delay[STREAM_SM] = 3;
+  endtask
+
+  task automatic test_wake_order_fairness();
+    wam_park_request request;
+    longint          start;
+    longint          written;
+    longint          woken;
+    longint          measured;
+    int              warp;
+    int              previous;
+    int              others [2];
+
+    // The model's deadline for a contended write is the test's own bound.
+    model.contention_slack = FAIR_WAKE_LAST - WAKE_BOUND;
+    warp  = FAIR_SM * 64 + FAIR_LATE;
+    start = cycle;
+
+    // ---------------------------------------------------------------- paced credits and streaming warps
+    credit_hold[FAIR_SM] = 1'b1;
+    credit_paced_sm      = FAIR_SM;
+    fair_next_park       = 0;
+    fair_next_write      = '{0, 0, 0, 0};
+    fair_written         = '{default: -1};
+    fair_skip_cycle      = -1;
+    fair_writes          = 0;
+    fair_stream_on       = 1'b1;
+
+    // ---------------------------------------------------------------- warp 63 parks
+    wait_until(start + 300);
+    previous = model.wakes[warp];
+    request  = park_shared(FAIR_SM, FAIR_LATE, 1'b0, PRED_EQ, fair_sector(FAIR_LATE), 3'(FAIR_LATE % 8), FAIR_VALUE);
+    wait_accepted(request);
+
+    // ---------------------------------------------------------------- its word written
+    // The write takes the stream's turn of its own bank.
+    written = request.accept_cycle + 12;
+    while (written % BANKS != FAIR_LATE % BANKS) written++;
+    fair_skip_cycle = written;
+    wait_until(written);
+    stage_snoop(FAIR_SM, 1'b0, fair_sector(FAIR_LATE), word_mask(1'b0, 3'(FAIR_LATE % 8)),
+                sector_with(1'b0, 3'(FAIR_LATE % 8), FAIR_VALUE));
+    others[0] = 0;
+    for (int j = 0; j < FAIR_WARPS; j++) others[0] += model.wakes[FAIR_SM * 64 + j];
+    while (model.wakes[warp] == previous && cycle <= written + FAIR_WAKE_LAST) step(1);
+    measured  = cycle;
+    others[1] = 0;
+    for (int j = 0; j < FAIR_WARPS; j++) others[1] += model.wakes[FAIR_SM * 64 + j];
+    if (model.wakes[warp] == previous) begin
+      fail($sformatf("SM%0d warp %0d not woken within %0d cycles of its write, while %0d wakes of warps 0 to %0d left",
+                     FAIR_SM, FAIR_LATE, FAIR_WAKE_LAST, others[1] - others[0], FAIR_WARPS - 1));
+    end else begin
+      expect_reason(warp, REASON_WRITE, "write behind a stream of wakes");
+    end
+
+    // ---------------------------------------------------------------- stream stopped, credits back
+    fair_stream_on       = 1'b0;
+    credit_paced_sm      = -1;
+    credit_hold[FAIR_SM] = 1'b0;
+    wait_queues_empty();
+    wait_woken(warp, previous, 200);
+    woken = model.wakes[warp] == previous ? -1 : model.last_wake_cycle[warp];
+    $display("NOTE wake order fairness: %0d writes, write of warp %0d in cycle %0d, %0d wakes of warps 0 to %0d %s, %s",
+             fair_writes, FAIR_LATE, written, others[1] - others[0], FAIR_WARPS - 1,
+             $sformatf("in the next %0d cycles", measured - written),
+             woken < 0 ? "warp not woken" : $sformatf("warp woken in cycle %0d, %0d cycles after the write", woken,
+                                                      woken - written));
+  endtask
+
+  // ============================================================================
   // Random
   // ============================================================================
 
@@ -3308,7 +3555,9 @@ module wam_top_tb;
   // Run
   // ============================================================================
 
-  int planted;
+  int    planted;
+  string test_list [$];
+  int    name_start;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -3337,6 +3586,9 @@ module wam_top_tb;
     events_sent    = 0;
     wake_log_on    = 1'b0;
     stage_l2       = 1'b0;
+    refused_stream_on = 1'b0;
+    fair_stream_on    = 1'b0;
+    credit_paced_sm   = -1;
     for (int k = 0; k < SMS; k++) begin
       stage_snp[k]        = 1'b0;
       park_current[k]     = null;
@@ -3371,22 +3623,35 @@ module wam_top_tb;
     scan_in = '0;
 
     start_bench();
-    $display("TEST %s seed %0d ways %0d", test_name, seed, ways);
-    case (test_name)
-      "workload":      test_workload();
-      "latency":       test_latency();
-      "bist":          test_bist();
-      "bist_fault":    test_bist_fault();
-      "reset_traffic": test_reset_traffic();
-      "reset_sweep":   test_reset_sweep();
-      "races":         test_races();
-      "registers":     test_registers();
-      "wake_port":     test_wake_port();
-      "random":        test_random();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
-    step(20);
-    if (test_name != "bist_fault") drain(2000);
+
+    // A run may name several tests, separated by commas, which keeps the
+    // bench within twelve runs.
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name.getc(i) != ",") continue;
+      test_list.push_back(test_name.substr(name_start, i - 1));
+      name_start = i + 1;
+    end
+    foreach (test_list[t]) begin
+      $display("TEST %s seed %0d ways %0d", test_list[t], seed, ways);
+      case (test_list[t])
+        "workload":            test_workload();
+        "latency":             test_latency();
+        "bist":                test_bist();
+        "bist_fault":          test_bist_fault();
+        "reset_traffic":       test_reset_traffic();
+        "reset_sweep":         test_reset_sweep();
+        "races":               test_races();
+        "registers":           test_registers();
+        "wake_port":           test_wake_port();
+        "random":              test_random();
+        "park_stream_lookup":  test_park_stream_lookup();
+        "wake_order_fairness": test_wake_order_fairness();
+        default:               fail($sformatf("unknown test %s", test_list[t]));
+      endcase
+      step(20);
+      if (test_list[t] != "bist_fault") drain(2000);
+    end
 
     // Other runs may carry a fault on a macro bit that no function reads, and
     // end with a BIST run that must find it.
