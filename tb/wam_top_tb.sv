@@ -2149,6 +2149,83 @@ module wam_top_tb;
       step(10);
     end
 
+    // ---------------------------------------------------------------- wakes on both sides of the last warp sent
+    // Seven warps of group 3 and then warp 30 use up the credits, so the rest
+    // of group 1 waits split around the last warp sent. Warp 31 must leave
+    // first and warps 16 to 29 follow from the wrapped part of the group, two
+    // or more of them in the first cycle.
+    for (int sm = 0; sm < SMS; sm++) begin
+      park_group(sm, 48, 4, shared_sector(0, 44, 10'h1A0), 64'h3C);
+      park_group(sm, 52, 3, shared_sector(1, 44, 10'h1A0), 64'h3C);
+      park_group(sm, 30, 1, shared_sector(2, 44, 10'h1A0), 64'h3C);
+      wait_queues_empty();
+      step(20);
+      credit_hold[sm] = 1'b1;
+      credit_due[sm].delete();
+      wake_log_warp.delete();
+      wake_log_on = 1'b1;
+      store_group(sm, shared_sector(0, 44, 10'h1A0), 64'h3C);
+      store_group(sm, shared_sector(1, 44, 10'h1A0), 64'h3C);
+      step(20);
+      store_group(sm, shared_sector(2, 44, 10'h1A0), 64'h3C);
+      step(20);
+      if (wake_log_warp.size() != WAKE_CREDITS) begin
+        fail($sformatf("%0d wakes left SM%0d with %0d credits", wake_log_warp.size(), sm, WAKE_CREDITS));
+      end else if (wake_log_warp[WAKE_CREDITS - 1] != sm * 64 + 30) begin
+        fail($sformatf("SM%0d sent warp %0d last instead of warp 30", sm, wake_log_warp[WAKE_CREDITS - 1] % 64));
+      end
+
+      park_group(sm, 16, 4, shared_sector(0, 45, 10'h1A0), 64'h3D);
+      park_group(sm, 20, 4, shared_sector(1, 45, 10'h1A0), 64'h3D);
+      park_group(sm, 24, 4, shared_sector(2, 45, 10'h1A0), 64'h3D);
+      park_group(sm, 28, 2, shared_sector(3, 45, 10'h1A0), 64'h3D);
+      park_group(sm, 31, 1, shared_sector(3, 45, 10'h1A0), 64'h3D);
+      wait_queues_empty();
+      step(20);
+      wake_log_warp.delete();
+      for (int q = 0; q < 4; q++) store_group(sm, shared_sector(q, 45, 10'h1A0), 64'h3D);
+      step(30);
+      if (wake_log_warp.size() != 0) fail($sformatf("%0d wakes left SM%0d with no credits", wake_log_warp.size(), sm));
+      credit_due[sm].delete();
+
+      // Cyclic order after warp 30
+      pending = '{31};
+      for (int w = 16; w < 30; w++) pending.push_back(w);
+      while (pending.size() > 0) begin
+        wake_log_warp.delete();
+        credit_extra[sm] = 4;
+        step(8);
+        count = pending.size() < 4 ? pending.size() : 4;
+        if (wake_log_warp.size() != count) begin
+          fail($sformatf("four returned credits released %0d wakes of SM%0d with %0d waiting from warp %0d",
+                         wake_log_warp.size(), sm, pending.size(), pending[0]));
+          break;
+        end
+        for (int i = 0; i < count; i++) begin
+          if (wake_log_warp[i] != sm * 64 + pending[i]) begin
+            fail($sformatf("SM%0d released warp %0d as wake %0d of a group while warp %0d came next in cyclic order", sm,
+                           wake_log_warp[i] % 64, i, pending[i]));
+          end
+        end
+        for (int i = 0; i < count; i++) void'(pending.pop_front());
+      end
+
+      // Lost and repeated wakes
+      wake_log_warp.delete();
+      credit_extra[sm] = 4;
+      step(8);
+      if (wake_log_warp.size() != 0) fail($sformatf("SM%0d sent %0d wakes after group 1 had left", sm,
+                                                    wake_log_warp.size()));
+      for (int w = 16; w < 32; w++) begin
+        if (model.is_parked(sm * 64 + w)) fail($sformatf("wake of SM%0d warp %0d never left the port", sm, w));
+      end
+      wake_log_on     = 1'b0;
+      credit_hold[sm] = 1'b0;
+      credit_due[sm].delete();
+      credit_extra[sm] = WAKE_CREDITS;
+      step(10);
+    end
+
     // ---------------------------------------------------------------- every way of every set
     // Timeout 0 must never fire over more than 32 ticks, a write must wake the
     // way, and a timeout of 3 must fire in its window. The timeouts expire
