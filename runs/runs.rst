@@ -78,6 +78,8 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 58    wam_bank      routed           +0.003      0.000      25,993      53.4%   port_skew
 59    wam_router    global route     -0.227      -11.169    71,152      57.1%   port_skew
 60    wam_top       ECO route        +0.072      0.000      14,346      8.7%    port_skew
+65    wam_bank      routed           +0.003      0.000      25,993      53.4%   wake_fairness
+66    wam_router    global route     -0.275      -58.235    79,713      61.7%   wake_fairness
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -140,6 +142,8 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 58    +0.002         0                    0            PASS: 28 checks, lock compared (the same databases as run 55)
 59    +0.010         141 (10 rounds)      ---          --- (rebuilt clock tree; detailed route stopped in its fourth round)
 60    +0.019         0                    0            FAIL on sdc (scan-input budget under the specification's bound); ir (tool's model) and levels open; 26 passed; flat timing met
+65    +0.002         0                    0            PASS: 28 checks, lock compared (empty folder; views with the shift and BIST arcs)
+66    +0.003         239 (10 rounds)      67,506       --- (new feed arbiter and wake order; detailed route stopped after its third round)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -195,6 +199,10 @@ Runs 57 and 59 give their figures at the end of global routing, run 58
 is the bank of run 55 built again with sign-off's figures, and run 60 is
 a trial of the top on runs 54 and 55, with the WNS and hold of the flow's
 last report and its cells at global route.
+Runs 65 and 66 were built from an empty folder with the files of ae87426:
+run 65 gives sign-off's figures, its cells at the end of global routing
+and its placed utilization, as run 55 does, and run 66 its figures at the
+end of global routing.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

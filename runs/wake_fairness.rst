@@ -1,0 +1,123 @@
+.. ============================================================================
+.. wake_fairness.rst: the router with kept lookup cycles and cyclic wakes
+.. ============================================================================
+
+========================================================================
+Runs 65 and 66: the bank's test-arc views and the router with fair wakes
+========================================================================
+
+1 What was run
+==============
+
+The router's RTL changed at commit ab9fc21. The feed arbiter keeps a bank's
+feed cycle for lookups once four cycles have passed without one while an
+event waits, and each SM's wake port sends waiting wakes in cyclic warp
+order after the last warp sent (design review, findings L1 and L2). The
+partition views are now written with scan_en and bist_mode free, so they
+carry the shift and BIST arcs (commit ae87426). Both levels were built from
+an empty build folder with the files of ae87426:
+
+- run 65: the bank to GDS, its views and its sign-off;
+- run 66: the router from synthesis, stopped in its detailed route.
+
+The top was not built, because it needs the router's views.
+
+2 Run 65: the bank
+==================
+
+The bank's flow files did not change, and its databases give the same
+sign-off figures as runs 55 and 61. Only its views are new.
+
+.. code-block:: text
+
+   SIGNOFF PASS wam_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   synth_cells=23275 power_mw=43.266 setup_slack_ns=0.003031 hold_slack_ns=0.001628
+
+3 Run 66: the router
+====================
+
+3.1 Size
+--------
+
+The new RTL synthesizes to 58,090 cells of 8,454 um2, against 52,745 cells
+of 7,864 um2 for the RTL of 28a2353 (a scratch synthesis of that commit's
+files). A scratch synthesis of the wake logic alone, mapped to the same library, puts most of the growth in the
+wake ports: wam_park_wake grows from 16,574 to 20,598 cells, and each SM's
+wam_park_wake_port from 2,733 to 3,796. The fifth group instance, which
+ranks the warps of the split group at or below the last warp sent, and the
+rotation of the group prefixes account for it.
+
+The outline is the largest that the die-area goal allows, so the growth
+goes straight into utilization.
+
+.. code-block:: text
+
+   3_place.log   worst slack max -72.8    utilization 53.7% (target 52%): 67502 cells of 9821.2 um2
+   4_cts.log     worst slack max -112.2   worst slack min 8.8   utilization 58.5%
+   5_1_grt.log   worst slack max -274.7   tns max -58234.8   worst slack min 3.3
+                 utilization 61.7% (target 52%): 79713 cells of 11282.7 um2, core 18642.7 um2
+                 M2  72.55%  overflow 101
+                 M4  73.04%  overflow 136
+                 Total 65.89%  overflow 239
+                 [INFO RSZ-0038] Inserted 4036 buffers in 2688 nets.
+                 [INFO RSZ-0094] Found 1461 endpoints with setup violations.
+
+The table below compares run 66 at the end of global routing with run 48,
+the placement of record (routed in run 50 and repaired in run 54).
+
+==============================  ============  ============
+Figure at the end of GRT        Run 48        Run 66
+==============================  ============  ============
+Setup                           -26.9 ps      -274.7 ps
+TNS                             -0.07 ns      -58.23 ns
+Utilization                     55.7%         61.7%
+Cells                           69,271        79,713
+Global route overflow           151           239
+==============================  ============  ============
+
+3.2 Diagnosis
+-------------
+
+The congestion pictures (wam_router_grt_run66_*.png) show the horizontal
+layers over 100% in 798 gcells, worst 125.9%, mostly in the columns under
+the SM pins along the north edge, where the wake ports sit. The worst
+paths at the end of global routing carry long wires of 110 to 257 ps.
+
+A timing report of the global-route database with placement parasitics
+(scratch script, not committed) gives -137.0 ps on 393 endpoints. The
+misses spread over the park controller's directory registers and access
+gate (worst -137.0 ps), the crossbar feeds of banks 2 and 3 (-116.2 ps),
+the set filter's drop and overflow registers (-88.0 ps) and the wake
+ports' pending bits (155 endpoints, -51.8 ps). Two causes stand out:
+
+- The access gate's clock pin is at 199.5 ps, at a leaf of the main tree,
+  while the registers that drive its enable sit behind the park ports'
+  gates at 366.2 ps. That skew costs 167 ps on the worst path, as in the
+  earlier runs of the tree.
+- The new wake order puts about 970 ps of logic between last_q and the
+  pending bits. The path runs from last_q through the split of the first
+  group, the group counts, the rotated prefixes and the lane takes.
+
+3.3 Decision
+------------
+
+The detailed route started from this database with 111,538 violations
+after its first round and 67,406 after the second. After the third round
+it still had 67,506, 1 h 30 min into the stage on twelve threads, so it
+was stopped. A detailed route needs no overflow and timing nearly met at
+global routing, and this database has neither. The run left no routed
+router, no router views and so no top.
+
+The router needs fewer cells or shorter paths before it can be routed
+again. The open choices are a cheaper form of the cyclic wake order, a
+shorter path from last_q to the pending bits, and the clock tree's skew
+between the access gate and the registers behind the park ports' gates.
+None of them was tried.
+
+4 Not run
+=========
+
+The router's sign-off, its views and the top's build and sign-off were not
+run on this RTL, and neither were the own checks on routed databases (scan
+shift, targets, BIST on the netlists, flat timing and the top's drop
+check). The figures of runs 54 to 56 belong to the previous router RTL.

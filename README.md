@@ -24,28 +24,30 @@ hold buffers. The SM port buffers lie in the band of rows between the router
 and the north edge. M1 and the M8 and M9 power straps are not drawn. The
 routed router alone is in runs/wam_router_routed.png (run 54).
 
-**Status: not signed off.** No release has been made. The first clean
-full run (runs 61 to 63, commit 016a215, runs/release_run.rst) rebuilt the
-bank and the router byte-identical to runs 55 and 54 (bank SIGNOFF PASS,
-also under --release), and a new top with each bank's scan pins below the
-bank, which takes the flat bank scan-input misses from 28 to 3 (bank0)
-and the flat hold misses to -1.2 ps at SS and -3.5 ps at FF. Its sign-off
-failed on a crossing entry that placement had outgrown; the entry is
-fixed, and the top's sign-off on it has not been run to the end. The
-figures below are still those of the release candidate. The release
-candidate (runs 54, 55 and 56) was built in one clone of commit 3e95c96
-beside the checkout, every level from one commit, with the router's
-stages up to the detailed route taken from run 50 under the same stamps
-(runs/release_candidate.rst). Later commits change only records,
-documents, signoff/pending and the own drop check's failing case, and
-remove a clock-tree script that no level used, with the lines that read
-it.
+**Status: not signed off.** No release has been made. The router's RTL
+changed at commit ab9fc21: each bank's feed keeps cycles for waiting
+lookups, and each SM's wake port sends waiting wakes in cyclic warp order
+(design review, findings L1 and L2). The partition views now carry the
+shift and BIST arcs (commit ae87426). No layout of the router or the top
+reflects these changes yet. The new router (run 66,
+runs/wake_fairness.rst) grew from 52,745 to 58,090 cells at synthesis,
+mostly in the wake ports, and ended global routing at -274.7 ps of setup,
+61.7% utilization and 239 overflows, so its detailed route was stopped
+and the top was not built. The bank, rebuilt from an empty folder with
+the new views, is SIGNOFF PASS (run 65). The figures below for the router
+and the top are those of the release candidate on the previous router RTL
+(runs 54, 55 and 56, built in one clone of commit 3e95c96, with the
+router's stages up to the detailed route taken from run 50 under the same
+stamps, runs/release_candidate.rst). The first clean full run (runs 61
+to 63, commit 016a215, runs/release_run.rst) rebuilt the bank and that
+router byte-identical to runs 55 and 54, and a top with each bank's scan
+pins below the bank, which takes the flat bank scan-input misses from 28
+to 3 (bank0) and the flat hold misses to -1.2 ps at SS and -3.5 ps at FF.
 
-- The bank is SIGNOFF PASS, 28 checks with the lock compared (run 55,
-  built from an empty folder, the same figures as runs 43 and 45; built
-  again from its clock tree in run 58, with identical databases and the
-  same verdict).
-- The router is SIGNOFF OPEN for the first time (run 54): 26 checks
+- The bank is SIGNOFF PASS, 28 checks with the lock compared (run 65,
+  built from an empty folder with the files of ae87426, the same figures
+  as runs 43, 45, 55 and 61).
+- On the previous RTL the router was SIGNOFF OPEN (run 54): 26 checks
   pass, among them setup (+7.2 ps) and hold (+2.0 ps) in every mode and
   corner, routing, drc and lvs. Its ECO stage repairs the routed
   database by threshold swaps alone, with every wire kept (311 cells to
@@ -64,7 +66,10 @@ it.
   the deck ran). Its levels check cannot pass on the router, and
   sign-off's static drop reads 6.28% at u_bank1, where the tool puts each
   partition's whole power into one row of its straps; the own check
-  `make ir-top` stands in for it (0.99% on VDD and 0.87% on VSS).
+  `make ir-top` stands in for it (0.99% on VDD and 0.87% on VSS). Run 56
+  read functional-mode partition models in its bist and shift modes and
+  timed scan chain 54 against clk. Both are mended in the files (commit
+  ae87426), and no top has been signed off since.
 - Scan shift passes at every level (58 chains at the top), and the targets
   pass for the bank and the top. BIST on the routed netlists of all three
   levels passes in 2,680 cycles and names the failing macro in both fault
@@ -90,10 +95,11 @@ the tool shaped the stage: a master swap with the global router's
 incremental state open removes the wires of the swapped cells' nets, so
 the swaps are found in one session and applied to the routed database in
 another, which checks every wire (runs/router_congestion.rst section 20).
-The RTL was frozen at commit 3533503; the router's wake decode changed
+The RTL was frozen at commit 3533503. The router's wake decode changed
 after it at commit ec10de0, for the reason recorded in the design review,
-and its queue gates' enables at commit 2f1a161, with no change at the
-ports.
+its queue gates' enables at commit 2f1a161, with no change at the ports,
+and its feed arbiter and wake order at commit ab9fc21 (design review, L1
+and L2), which change the order of lookups and wakes at the ports.
 
 ## Targets and results
 
