@@ -43,9 +43,11 @@ The new RTL synthesizes to 58,090 cells of 8,454 um2, against 52,745 cells
 of 7,864 um2 for the RTL of 28a2353 (a scratch synthesis of that commit's
 files). A scratch synthesis of the wake logic alone, mapped to the same library, puts most of the growth in the
 wake ports: wam_park_wake grows from 16,574 to 20,598 cells, and each SM's
-wam_park_wake_port from 2,733 to 3,796. The fifth group instance, which
-ranks the warps of the split group at or below the last warp sent, and the
-rotation of the group prefixes account for it.
+wam_park_wake_port from 2,733 to 3,796. One wam_park_wake_group maps to
+399 cells, so the fifth group instance, which ranks the warps of the split
+group at or below the last warp sent, accounts for about 400 of the 1,063
+cells that each port gained. The split masks, the rotated group prefixes
+and the fifth source in every lane's select account for the rest.
 
 The outline is the largest that the die-area goal allows, so the growth
 goes straight into utilization.
