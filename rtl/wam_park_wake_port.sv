@@ -34,10 +34,13 @@ module wam_park_wake_port
   logic [WAKE_LANES:0][3:0]                         credits_next;
 
   // Order of the lanes
-  logic [SM_WARP_W-1:0]                             last_q;
-  logic [SM_WARP_W-1:0]                             last_next;
-  logic [1:0]                                       first_group;
+  logic [SM_WARP_W-1:0]                             last_sent;
+  logic [GROUPS-1:0]                                first_q;
+  logic [GROUPS-1:0]                                first_next;
+  logic [15:1]                                      low_q;
+  logic [15:1]                                      low_next;
   logic [15:0]                                      low_mask;
+  logic [1:0]                                       first_group;
   logic [SOURCES-1:0][15:0]                         source_pending;
   logic [SOURCES-1:0][15:0][REASON_W-1:0]           source_reason;
   logic [GROUPS-1:0][15:0][REASON_W-1:0]            group_reason;
@@ -57,8 +60,8 @@ module wam_park_wake_port
   logic [SOURCES-1:0][WAKE_LANES-1:0][3:0]          pick_index;
   logic [SOURCES-1:0][WAKE_LANES-1:0][REASON_W-1:0] pick_reason;
   logic [SOURCES-1:0][1:0]                          source_group;
-  logic [GROUPS-1:0][WAKE_LANES-1:0]                turn_count;
-  logic [GROUPS:0][WAKE_LANES-1:0]                  turn_prefix;
+  logic [WAKE_LANES-1:0]                            masked_total;
+  logic [WAKE_LANES-1:0]                            last_lane;
 
   logic [WAKE_LANES-1:0][SM_WARP_W-1:0]             lane_warp;
   logic [WAKE_LANES-1:0][REASON_W-1:0]              lane_reason;
@@ -88,16 +91,20 @@ module wam_park_wake_port
   // Waiting wakes leave in warp order, starting after the last warp sent, so
   // no wake waits behind more than 63 others. The group of that warp is split
   // in two: its warps above the last one go first and the rest go last, after
-  // the other three groups in turn.
-  assign first_group = last_q[SM_WARP_W-1 -: 2];
+  // the other three groups in turn. The group and the split are held decoded
+  // (first_q one-hot, low_q set up to the last warp), since they start the
+  // longest path of the cycle.
+  assign low_mask = {low_q, 1'b1};
 
-  assign low_mask[0] = 1'b1;
-  for (genvar j = 1; j < 16; j++) begin : g_low
-    assign low_mask[j] = 4'(j) <= last_q[3:0];
+  always_comb begin
+    first_group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      first_group = first_group | ({2{first_q[g]}} & 2'(g));
+    end
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_split
-    assign source_pending[g] = pending[16*g +: 16] & ~({16{first_group == 2'(g)}} & low_mask);
+    assign source_pending[g] = pending[16*g +: 16] & ~({16{first_q[g]}} & low_mask);
     assign group_reason[g]   = reason_q[16*g +: 16];
     assign source_reason[g]  = group_reason[g];
   end
@@ -106,10 +113,8 @@ module wam_park_wake_port
     wrap_pending = '0;
     wrap_reason  = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (first_group == 2'(g)) begin
-        wrap_pending = pending[16*g +: 16] & low_mask;
-        wrap_reason  = group_reason[g];
-      end
+      wrap_pending = wrap_pending | ({16{first_q[g]}} & pending[16*g +: 16] & low_mask);
+      wrap_reason  = wrap_reason  | ({16*REASON_W{first_q[g]}} & group_reason[g]);
     end
   end
 
@@ -133,36 +138,35 @@ module wam_park_wake_port
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_sent
-    assign sent[16*g +: 16] = source_sent[g] | ({16{first_group == 2'(g)}} & source_sent[WRAP]);
+    assign sent[16*g +: 16] = source_sent[g] | ({16{first_q[g]}} & source_sent[WRAP]);
     assign source_group[g]  = 2'(g);
   end
 
   assign source_group[WRAP] = first_group;
 
-  // Each group's prefix counts the groups that come before it in turn.
-  for (genvar t = 0; t < GROUPS; t++) begin : g_turn
-    logic [1:0] group;
-
-    assign group         = first_group + 2'(t);
-    assign turn_count[t] = source_count[group];
-  end
-
-  assign turn_prefix[0] = 4'b0000;
-  assign turn_prefix[1] = turn_count[0];
-  assign turn_prefix[2] = count_sum(turn_count[0], turn_count[1]);
-  assign turn_prefix[3] = count_sum(count_sum(turn_count[0], turn_count[1]), turn_count[2]);
-  assign turn_prefix[4] = count_sum(count_sum(turn_count[0], turn_count[1]),
-                                    count_sum(turn_count[2], turn_count[3]));
-
+  // Each group's prefix counts the groups that come before it in turn: one,
+  // two or three of the groups just below it, cyclically.
   for (genvar g = 0; g < GROUPS; g++) begin : g_prefix
-    logic [1:0] turn;
+    localparam int BEFORE_1 = (g + 3) % GROUPS;
+    localparam int BEFORE_2 = (g + 2) % GROUPS;
+    localparam int BEFORE_3 = (g + 1) % GROUPS;
 
-    assign turn             = 2'(g) - first_group;
-    assign source_prefix[g] = turn_prefix[turn];
+    logic [WAKE_LANES-1:0] sum_1;
+    logic [WAKE_LANES-1:0] sum_2;
+    logic [WAKE_LANES-1:0] sum_3;
+
+    assign sum_1            = source_count[BEFORE_1];
+    assign sum_2            = count_sum(source_count[BEFORE_2], sum_1);
+    assign sum_3            = count_sum(source_count[BEFORE_3], sum_2);
+    assign source_prefix[g] = ({WAKE_LANES{first_q[BEFORE_1]}} & sum_1)
+                            | ({WAKE_LANES{first_q[BEFORE_2]}} & sum_2)
+                            | ({WAKE_LANES{first_q[BEFORE_3]}} & sum_3);
   end
 
-  assign source_prefix[WRAP] = turn_prefix[GROUPS];
-  assign total               = count_sum(turn_prefix[GROUPS], source_count[WRAP]);
+  assign masked_total        = count_sum(count_sum(source_count[0], source_count[1]),
+                                         count_sum(source_count[2], source_count[3]));
+  assign source_prefix[WRAP] = masked_total;
+  assign total               = count_sum(masked_total, source_count[WRAP]);
 
   // ---------------------------------------------------------------- lane select
   // Lanes fill from lane 0 upwards in the cyclic order.
@@ -218,21 +222,42 @@ module wam_park_wake_port
   end
 
   // ---------------------------------------------------------------- last warp sent
+  // The pick that lands on the last leaving lane is selected straight from
+  // the groups, not from the lane words.
+  assign last_lane = leaving & ~{1'b0, leaving[WAKE_LANES-1:1]};
+
   always_comb begin
-    last_next = last_q;
-    for (int r = 0; r < WAKE_LANES; r++) begin
-      if (leaving[r]) begin
-        last_next = lane_warp[r];
+    last_sent = '0;
+    for (int v = 0; v < SOURCES; v++) begin
+      for (int k = 0; k < WAKE_LANES; k++) begin
+        logic lands;
+
+        lands = 1'b0;
+        for (int r = k; r < WAKE_LANES; r++) begin
+          lands = lands | (last_lane[r] & prefix_is[v][r-k]);
+        end
+        lands     = lands & source_count[v][k];
+        last_sent = last_sent | ({SM_WARP_W{lands}} & {source_group[v], pick_index[v][k]});
       end
     end
   end
 
-  // The order starts at warp 0 after a reset.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_first
+    assign first_next[g] = last_sent[SM_WARP_W-1 -: 2] == 2'(g);
+  end
+
+  for (genvar j = 1; j < 16; j++) begin : g_low
+    assign low_next[j] = 4'(j) <= last_sent[3:0];
+  end
+
+  // The order starts at warp 0 after a reset, as if warp 63 was sent last.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_q <= '1;
-    end else begin
-      last_q <= last_next;
+      first_q <= {1'b1, {(GROUPS-1){1'b0}}};
+      low_q   <= '1;
+    end else if (|leaving) begin
+      first_q <= first_next;
+      low_q   <= low_next;
     end
   end
 
