@@ -230,7 +230,13 @@ stop_on {^\[(WARNING|ERROR) STA} {read_sdc $::env(SDC_FILE)}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+if {[info exists setup_vt_cells]} {
+  unset_dont_use [get_lib_cells $setup_vt_cells]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+if {[info exists setup_vt_cells]} {
+  set_dont_use [get_lib_cells $setup_vt_cells]
+}
 unset_case_analysis [get_ports $mode_ports]
 if {[info exists hold_kept_nets]} {
   set_dont_touch [get_nets $hold_kept_nets]

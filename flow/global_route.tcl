@@ -71,7 +71,13 @@ global_route -end_incremental {*}$incremental_route_options \
   -congestion_report_file $out_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
+if {[info exists setup_vt_cells]} {
+  unset_dont_use [get_lib_cells $setup_vt_cells]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+if {[info exists setup_vt_cells]} {
+  set_dont_use [get_lib_cells $setup_vt_cells]
+}
 unset_case_analysis [get_ports $mode_ports]
 if {[info exists hold_kept_nets]} {
   set_dont_touch [get_nets $hold_kept_nets]

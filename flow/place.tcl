@@ -57,7 +57,13 @@ detailed_placement
 
 # ---------------------------------------------------------------- timing repair
 estimate_parasitics -placement
+if {[info exists setup_vt_cells]} {
+  unset_dont_use [get_lib_cells $setup_vt_cells]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+if {[info exists setup_vt_cells]} {
+  set_dont_use [get_lib_cells $setup_vt_cells]
+}
 global_connect
 
 # ---------------------------------------------------------------- detailed placement

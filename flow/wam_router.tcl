@@ -83,6 +83,14 @@ set slew_margin        20
 set cap_margin         20
 set setup_margin       0
 set repair_tns_percent 100
+# Setup repair may also take SLVT twins, which cost no area. With the
+# cyclic wake order the wake ports' one-cycle loop from the last warp sent
+# to the pending bits is about 800 ps of logic before any wire, and the
+# buffers and upsized cells that an LVT-only repair adds to it and to the
+# crossbar paths crowded the columns under the SM pins (run 66: 4,036
+# buffers at global route, 239 overflows). Electrical and hold repair stay
+# LVT, and the share is held to the specification's 25% at the ECO stage.
+set setup_vt_cells     {*_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------- clock tree
 # No clock net takes a double-width rule: global routing dropped the rule
