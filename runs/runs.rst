@@ -80,6 +80,7 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 60    wam_top       ECO route        +0.072      0.000      14,346      8.7%    port_skew
 65    wam_bank      routed           +0.003      0.000      25,993      53.4%   wake_fairness
 66    wam_router    global route     -0.275      -58.235    79,713      61.7%   wake_fairness
+67    wam_router    global route     -0.075      -3.555     77,012      60.1%   wake_fairness
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -144,6 +145,7 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 60    +0.019         0                    0            FAIL on sdc (scan-input budget under the specification's bound); ir (tool's model) and levels open; 26 passed; flat timing met
 65    +0.002         0                    0            PASS: 28 checks, lock compared (empty folder; views with the shift and BIST arcs)
 66    +0.003         239 (10 rounds)      67,506       --- (new feed arbiter and wake order; detailed route stopped after its third round)
+67    -0.003         327 (first route)    ---          --- (shorter wake loop, SLVT in setup repair; detailed route unfinished when work stopped)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -203,6 +205,8 @@ Runs 65 and 66 were built from an empty folder with the files of ae87426:
 run 65 gives sign-off's figures, its cells at the end of global routing
 and its placed utilization, as run 55 does, and run 66 its figures at the
 end of global routing.
+Run 67 (the files of c06848d, from synthesis) gives its figures at the end
+of global routing.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

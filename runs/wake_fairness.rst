@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ========================================================================
-Runs 65 and 66: the bank's test-arc views and the router with fair wakes
+Runs 65 to 67: the bank's test-arc views and the router with fair wakes
 ========================================================================
 
 1 What was run
@@ -116,7 +116,73 @@ shorter path from last_q to the pending bits, and the clock tree's skew
 between the access gate and the registers behind the park ports' gates.
 None of them was tried.
 
-4 Not run
+4 Run 67: a shorter wake loop and SLVT in setup repair
+=====================================================
+
+Two changes follow the diagnosis of run 66.
+
+- The wake port holds the first group one-hot and the split as a mask of
+  the warps up to the last one sent, so no decode starts the cycle. Each
+  group's prefix is formed from sums of the groups just below it and then
+  selected by the first group, and the last warp sent is selected straight
+  from the group picks (commit b845c0d). The order is unchanged: the router
+  bench (14 items, mutants included) and the top bench (16 items) pass on
+  it. A bounded equivalence check of the new port against the old one
+  (yosys sat over 24 and then 10 cycles from reset) timed out both times,
+  so it gives no result.
+- Setup repair at placement, after the clock tree and at global routing may
+  take a cell's SLVT twin, which costs no area (commit c06848d). Electrical
+  and hold repair stay LVT.
+
+A standalone synthesis of one wake port, with the level's mapping script,
+gives the worst path at SS with no wires:
+
+=============================  ============  ============  ============
+Figure                         28a2353       ab9fc21       b845c0d
+=============================  ============  ============  ============
+Wake order                     lowest first  cyclic        cyclic
+Cells                          3,709         5,026         4,657
+Worst path                     577 ps        845 ps        807 ps
+=============================  ============  ============  ============
+
+Run 67 built the router from synthesis with the files of c06848d on twelve
+threads. Synthesis gives 57,127 cells (run 66: 58,090).
+
+.. code-block:: text
+
+   3_place.log   worst slack max 1.3    utilization 52.8%   flavour SL 75 cells 0.1%
+   4_cts.log     worst slack max -2.7   worst slack min 8.6   utilization 57.1%
+   5_1_grt.log   Total 2248121 1465902 65.21%  5 / 1 / 327   (first global route)
+                 [INFO RSZ-0038] Inserted 4210 buffers in 2714 nets.
+                 worst slack max -74.7   tns max -3555.0   worst slack min -2.5
+                 flavour SL 1958 cells 2.6%
+                 utilization 60.1% (target 52%): 77012 cells of 10998.1 um2
+
+==============================  ============  ============
+Figure                          Run 66        Run 67
+==============================  ============  ============
+Setup at placement              -72.8 ps      +1.3 ps
+Setup after the clock tree      -112.2 ps     -2.7 ps
+Setup at the end of GRT         -274.7 ps     -74.7 ps
+TNS at the end of GRT           -58.23 ns     -3.56 ns
+Hold at the end of GRT (FF)     +3.3 ps       -2.5 ps
+Utilization at the end of GRT   61.7%         60.1%
+SLVT cells                      0             1,958 (2.6%)
+==============================  ============  ============
+
+The worst paths at the end of global routing are no longer in the wake
+ports. They run from the bank 3 queues into the bank 3 feed registers and
+from event_set into the set filter's overflow registers, with wire buffers
+of 200 to 216 ps each. The horizontal layers stay crowded under the SM pins
+(wam_router_grt_run67_*.png: 350 of 59,020 gcells over 100%, worst
+112.0%), against 104 gcells in run 50, which routed clean.
+
+The detailed route started from this database. Its first round stood at
+43,494 violations at 60% (run 66: 111,538 after the round). It had not
+finished when the work stopped, so run 67 has no routed database, no
+sign-off and no views.
+
+5 Not run
 =========
 
 The router's sign-off, its views and the top's build and sign-off were not
