@@ -177,10 +177,17 @@ of 200 to 216 ps each. The horizontal layers stay crowded under the SM pins
 (wam_router_grt_run67_*.png: 350 of 59,020 gcells over 100%, worst
 112.0%), against 104 gcells in run 50, which routed clean.
 
-The detailed route started from this database. Its first round stood at
-43,494 violations at 60% (run 66: 111,538 after the round). It had not
-finished when the work stopped, so run 67 has no routed database, no
-sign-off and no views.
+The detailed route started from this database. Its first round ended at
+51,910 violations, against 111,538 in run 66 and 69,873 in run 50, which
+reached none after 17 rounds:
+
+.. code-block:: text
+
+   5_2_route.log   [INFO DRT-0199]   Number of violations = 51910.
+                   [INFO DRT-0195] Start 2nd optimization iteration.
+
+The route was still in its second round when the work stopped, so run 67
+has no routed database, no sign-off and no views.
 
 5 Not run
 =========

@@ -35,9 +35,10 @@ mostly in the wake ports, and ended global routing at -274.7 ps of setup,
 61.7% utilization and 239 overflows, so its detailed route was stopped
 and the top was not built. With a shorter wake loop (commit b845c0d) and
 SLVT twins allowed in setup repair (commit c06848d), run 67 ends global
-routing at -74.7 ps, 60.1% utilization and 350 gcells over capacity. Its
-detailed route had not finished when work stopped, so there are still no
-router views and no top on the current RTL. The bank, rebuilt from an empty folder with
+routing at -74.7 ps, 60.1% utilization and 350 gcells over capacity. The
+first round of its detailed route left 51,910 violations (run 50, which
+routed clean: 69,873), and the route was stopped in its second round, so
+there are still no router views and no top on the current RTL. The bank, rebuilt from an empty folder with
 the new views, is SIGNOFF PASS (run 65). The figures below for the router
 and the top are those of the release candidate on the previous router RTL
 (runs 54, 55 and 56, built in one clone of commit 3e95c96, with the
