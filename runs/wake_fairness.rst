@@ -117,7 +117,7 @@ between the access gate and the registers behind the park ports' gates.
 None of them was tried.
 
 4 Run 67: a shorter wake loop and SLVT in setup repair
-=====================================================
+======================================================
 
 Two changes follow the diagnosis of run 66.
 
