@@ -145,7 +145,7 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 60    +0.019         0                    0            FAIL on sdc (scan-input budget under the specification's bound); ir (tool's model) and levels open; 26 passed; flat timing met
 65    +0.002         0                    0            PASS: 28 checks, lock compared (empty folder; views with the shift and BIST arcs)
 66    +0.003         239 (10 rounds)      67,506       --- (new feed arbiter and wake order; detailed route stopped after its third round)
-67    -0.003         327 (first route)    51,910       --- (shorter wake loop, SLVT in setup repair; detailed route stopped in its second round)
+67    -0.003         327 (first route)    2,961        --- (shorter wake loop, SLVT in setup repair; detailed route stopped in round 13, too slow to end)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the

@@ -177,22 +177,111 @@ of 200 to 216 ps each. The horizontal layers stay crowded under the SM pins
 (wam_router_grt_run67_*.png: 350 of 59,020 gcells over 100%, worst
 112.0%), against 104 gcells in run 50, which routed clean.
 
-The detailed route started from this database. Its first round ended at
-51,910 violations, against 111,538 in run 66 and 69,873 in run 50, which
-reached none after 17 rounds:
+The detailed route started from this database on twelve threads. The
+initial route left 96,845 violations, and the next twelve rounds took them
+to 2,961, while the rounds grew longer again from the eighth on:
 
 .. code-block:: text
 
-   5_2_route.log   [INFO DRT-0199]   Number of violations = 51910.
-                   [INFO DRT-0195] Start 2nd optimization iteration.
+   5_2_route.log   [INFO DRT-0199]   Number of violations = 96845.
+                   [INFO DRT-0195] Start 1st optimization iteration.
+                   [INFO DRT-0199]   Number of violations = 51910.
+                   ...
+                   [INFO DRT-0195] Start 12th optimization iteration.
+                   [INFO DRT-0199]   Number of violations = 2961.
+                   [INFO DRT-0267] cpu time = 01:13:04, elapsed time = 00:19:37
 
-The route was still in its second round when the work stopped, so run 67
-has no routed database, no sign-off and no views.
+The rounds give these counts and times:
+
+=====  ==========  ============  =====  ==========  ============
+Round  Violations  Round time    Round  Violations  Round time
+=====  ==========  ============  =====  ==========  ============
+0      96,845      21 min 30 s   7      7,993       8 min 4 s
+1      51,910      20 min 2 s    8      6,971       11 min 21 s
+2      50,515      20 min 10 s   9      6,091       14 min 13 s
+3      19,896      19 min 17 s   10     4,516       13 min 47 s
+4      13,998      12 min 30 s   11     3,648       18 min 42 s
+5      10,602      9 min 19 s    12     2,961       19 min 37 s
+6      8,945       8 min 54 s    13     (stopped)   ---
+=====  ==========  ============  =====  ==========  ============
+
+Run 50, on the previous RTL, reached no violation after 17 rounds in 51
+minutes. Run 67 took 3 hours 19 minutes for rounds 0 to 12. The count fell
+by about a fifth a round, and the late rounds used under four of the twelve
+threads, so at that rate the route would not end within its 32 rounds in
+less than another five hours, which is more than a session leaves after
+the stages before it. It was stopped in round 13.
+
+The cause is the cell area. At the end of global routing the router holds
+10,998.1 um2 of cells (60.1%), against 10,257.9 um2 (56.1%) in run 50. The
+RTL change adds 589 um2 at placement (9,649.1 um2 against about 9,060), and
+the buffers that the flow then adds are about as many as in run 50, whose
+clock tree inserted 3,949 hold buffers (runs/port_skew.rst):
+
+.. code-block:: text
+
+   4_cts.log     [INFO RSZ-0046] Found 3336 endpoints with hold violations.
+                 [INFO RSZ-0032] Inserted 4108 hold buffers.
+                 utilization 57.1% (target 52%): 72029 cells of 10449.9 um2
+   5_1_grt.log   [INFO RSZ-0037] Found 2710 long wires.
+                 [INFO RSZ-0038] Inserted 4210 buffers in 2714 nets.
+
+A count of the clock-tree stage's hold buffers in its database, by the
+driver at the head of each buffer chain, gives 2,442 of the 4,108 (249.2 of
+419.3 um2) behind input ports: 1,657 on the SM ports, 334 on the tap, 429
+on the bank ports and 22 on the BIST and scan inputs. The rest (1,666) delay paths between
+the router's own registers, 504 of them into scan inputs. A hold report at
+FF on the clock-tree database shows why a port needs the delay. The input
+delay is 0 at the register that sign-off picks at the mean arrival, and
+that register's clock is taken early (5% less), while the capturing
+register's clock is taken late (5% more) and passes one more gate:
+
+.. code-block:: text
+
+   192.20 ^ u_park.g_port[2].u_port.held_addr[0]_reg/CLK   (reference)
+   193.65 v sm0_snp_data[5] (in)
+   231.14 v hold16548/A ... input821/A  (HB4xp67, 37.3 ps)
+   244.00 v event_data[5]_reg/D                               data arrival
+   203.26 ^ event_data[5]_reg/CLK                             late clock
+     8.00   clock uncertainty    0.00 clock reconvergence pessimism
+   216.00   data required time   28.00 slack (MET)
+
+Without the hold buffer the data would arrive at about 206.5 ps, 9.5 ps
+early. The two clock paths share the tree down to clkbuf_1_0__f_clk, where they
+already differ by 10.9 ps, and no reconvergence credit is given, because
+the reference is an input delay, not a launching register. A tap register
+behind its own data gate is 28.1 ps later than the reference. The
+integration notes set the minimum input delay to 0 on every port, so every
+port register at or after the mean needs about one hold buffer.
+
+The next router run must start its detailed route with far less
+congestion. The 2,442 hold buffers at the ports take 1.3 points of
+utilization, about 40% of what the RTL change added. Removing them needs a
+minimum input delay above 0 that the interface datasheet states and
+derives from the launching registers, with flat timing to check it across
+the levels. That was not done here.
+
+Standalone syntheses with the level's mapping script place the rest of
+the gap in the wake ports. Between commit 3e95c96 (run 50's RTL) and
+c06848d only the wake port and the feed arbiter changed:
+
+======================  ============  ============  ===============
+Module (area, no wire)  3e95c96       c06848d       Router (copies)
+======================  ============  ============  ===============
+wam_park_wake_port      409.4 um2     519.9 um2     +441.8 um2 (4)
+wam_router_arbiter      349.2 um2     356.1 um2     +27.7 um2 (4)
+======================  ============  ============  ===============
+
+The cyclic wake order thus costs about three quarters of the 589 um2 that
+the router gained at placement, against the lowest-first order that it
+replaced. A cheaper order that still bounds every wait is the other lever
+for the next run.
 
 5 Not run
 =========
 
-The router's sign-off, its views and the top's build and sign-off were not
-run on this RTL, and neither were the own checks on routed databases (scan
-shift, targets, BIST on the netlists, flat timing and the top's drop
-check). The figures of runs 54 to 56 belong to the previous router RTL.
+The router's detailed route did not end. Its sign-off, its views and the
+top's build and sign-off were not run on this RTL, and neither were the own
+checks on routed databases (scan shift, targets, BIST on the netlists, flat
+timing and the top's drop check). The figures of runs 54 to 56 belong to
+the previous router RTL.

@@ -35,10 +35,14 @@ mostly in the wake ports, and ended global routing at -274.7 ps of setup,
 61.7% utilization and 239 overflows, so its detailed route was stopped
 and the top was not built. With a shorter wake loop (commit b845c0d) and
 SLVT twins allowed in setup repair (commit c06848d), run 67 ends global
-routing at -74.7 ps, 60.1% utilization and 350 gcells over capacity. The
-first round of its detailed route left 51,910 violations (run 50, which
-routed clean: 69,873), and the route was stopped in its second round, so
-there are still no router views and no top on the current RTL. The bank, rebuilt from an empty folder with
+routing at -74.7 ps, 60.1% utilization and 350 gcells over capacity. Its
+detailed route fell to 2,961 violations in 13 rounds and 3 hours 19
+minutes and was stopped as too slow to end (run 50, which routed clean:
+17 rounds in 51 minutes), so there are still no router views and no top
+on the current RTL. The area gained over run 50 comes mostly from the
+cyclic wake order, and the hold buffers at the router's input ports take
+another 1.3 points of utilization (runs/wake_fairness.rst, section 4). The
+bank, rebuilt from an empty folder with
 the new views, is SIGNOFF PASS (run 65). The figures below for the router
 and the top are those of the release candidate on the previous router RTL
 (runs 54, 55 and 56, built in one clone of commit 3e95c96, with the
