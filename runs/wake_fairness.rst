@@ -261,6 +261,27 @@ minimum input delay above 0 that the interface datasheet states and
 derives from the launching registers, with flat timing to check it across
 the levels. That was not done here.
 
+Every one of the 4,108 hold buffers is the kit's largest, HB4xp67 (0.378
+um wide), where the port above needed 9.5 ps and the buffer gave 37.3 ps.
+Three scratch trials on run 67's databases (six threads, not committed)
+tried smaller buffers:
+
+=======================================  ============  ===========  ===========
+Hold cells at the clock tree             Hold buffers  Area added   Utilization
+=======================================  ============  ===========  ===========
+Run 67 (HB1xp67 to HB4xp67)              4,108         +4.0%        57.1%
+HB1xp67 only                             9,290         +5.2%        57.8%
+HB1xp67 and HB2xp67                      6,107         +4.3%        57.3%
+=======================================  ============  ===========  ===========
+
+The hold repair then builds chains, so a smaller buffer list costs area. A
+pass over run 67's clock-tree database that put each HB4xp67 back to the
+smallest hold buffer keeping 10 ps of hold and 40 ps of setup slack at its
+output changed 2,363 of them (HB1xp67 1,157, HB2xp67 730, HB3xp67 476),
+which is about 79 um2 or 0.4 points. It left a hold miss of -24.3 ps at SS
+(event_data[512]_reg into a queue entry register) that its per-pin test
+did not see, so it is not usable as it stands.
+
 Standalone syntheses with the level's mapping script place the rest of
 the gap in the wake ports. Between commit 3e95c96 (run 50's RTL) and
 c06848d only the wake port and the feed arbiter changed:
