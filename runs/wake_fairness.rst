@@ -295,8 +295,12 @@ wam_router_arbiter      349.2 um2     356.1 um2     +27.7 um2 (4)
 
 The cyclic wake order thus costs about three quarters of the 589 um2 that
 the router gained at placement, against the lowest-first order that it
-replaced. A cheaper order that still bounds every wait is the other lever
-for the next run.
+replaced. One 16-warp group picker (wam_park_wake_group) synthesizes to
+54.4 um2 alone. The cyclic port has five of them, since the first group is
+split in two, against four before, so the fifth picker is about half of
+each port's growth, and the split masks, prefix sums and five-way lane
+selects are the rest. A cheaper order that still bounds every wait is the
+other lever for the next run.
 
 5 Not run
 =========
