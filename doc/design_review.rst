@@ -16,7 +16,7 @@ S1 to S3, and the Murphi models of the protocol and of the bank pipeline found
 M1 and M2 in the specification. B1 and B2 came from gate-level BIST runs and a
 probe of the top testbench after the RTL was written. P1 is the router's size
 after the first full pass, and C1 the review of its first fix by a reader who
-had the requirements and the changed specification. L1 and L2 came from top
+had the requirements and the changed specification. L1 to L4 came from top
 level simulation of sustained legal workloads. The table gives each
 finding, its severity, the fix, and the test or run that covers it.
 
@@ -25,9 +25,9 @@ finding, its severity, the fix, and the test or run that covers it.
 
 The table below lists the findings.
 
-====  ==============================================  ========  ==============================================  ========================================
+====  ==============================================  ========  ==============================================  ==========================================
 No.   Failing case                                    Severity  Fix                                             Covered by
-====  ==============================================  ========  ==============================================  ========================================
+====  ==============================================  ========  ==============================================  ==========================================
 R1    A park held back behind lookups on its set is   serious   Every operation keeps feed order with a way     Murphi pipeline model; bank bench
       overtaken, and a flush reading a stale record             mask from its macro cycle, cleared by every     +test=hazards; top bench +test=races
       frees the park that took the way                          free on the set
@@ -99,4 +99,17 @@ L1    A park in nearly every cycle to one bank takes  serious   A feed cycle is 
 L2    Lowest-warp-first wake order: while lower       serious   Waiting wakes leave in cyclic warp order after  top bench +test=wake_order_fairness;
       warps of one SM keep waking, a waiting high               the last warp sent, so a wake waits behind at   router bench and top model (lane order
       warp's wake never leaves                                  most 63 others                                  check); Murphi protocol model
-====  ==============================================  ========  ==============================================  ========================================
+L3    Lowest-set-first flush order: eight low sets    serious   A flush pointer steps one set with every flush  top bench +test=flush_order_fairness
+      of a bank, each with four never-true waiters              and its set goes first when marked, so a
+      that park again when woken, are written by                marked set is flushed within 64 flushes
+      every SM and L2 in every cycle and keep being
+      marked, so a warp on marked set 63 is woken
+      only when the load stops, 5,700 cycles after
+      its write
+L4    Lowest-set-first timeout order: under the L3    serious   Sets with an expired waiter are served in       top bench +test=timeout_order_fairness
+      load with EPOCH 16 and 1-epoch waiters in odd             cyclic set order after the set served last, so
+      sets 1 to 19 that park again, a warp on set 63            one waits behind at most 63 other timeout
+      with a 1-epoch timeout has no wake 3,000                  operations
+      cycles after its park while about 200 lower
+      timeouts are served
+====  ==============================================  ========  ==============================================  ==========================================

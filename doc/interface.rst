@@ -26,9 +26,9 @@ sampled on the rising edge of its clock, and a cycle below means one period of
 
 The table below lists the clock, reset and test pins.
 
-============  ====  =====  =========================================================
+============  ====  =====  ===========================================================
 Port          Dir   Width  Description
-============  ====  =====  =========================================================
+============  ====  =====  ===========================================================
 clk           in    1      Core clock, 1.000 ns
 rst_n         in    1      Core reset, active low, asynchronous input
 hclk          in    1      Fabric clock, 2.500 ns, asynchronous to ``clk``
@@ -37,7 +37,7 @@ test_mode     in    1      Test mode: reset synchronizers bypassed by the reset 
 scan_en       in    1      Scan shift enable; also the test enable of every clock gate
 scan_in       in    58     Scan chain inputs
 scan_out      out   58     Scan chain outputs
-============  ====  =====  =========================================================
+============  ====  =====  ===========================================================
 
 Each reset pin passes a two-flop synchronizer in its own domain and a second
 two-flop synchronizer into the other domain. Both resets must be held low for at
@@ -230,6 +230,21 @@ cycles that its feed leaves free. While either has work the router leaves at
 least one cycle in every 16 free, so an idle bank serves a set each cycle and a
 fully loaded one a set every 16 cycles.
 
+Each bank has a flush pointer, which steps to the next set, from 63 back to 0,
+with every flush operation. A flush takes the set at the pointer when that set
+is marked, or else the lowest marked set. Timeout operations are served in
+cyclic set order. One takes the lowest set with an expired waiter above the set
+served last by a timeout operation, or the lowest such set when none is above
+it. The pointer and the timeout order start at set 0 after a core reset. While a
+bank has both kinds of work, flushes and timeout operations take the free cycles
+in turn, so each kind is served at least once in every 32 cycles. Under any load
+a marked set is therefore flushed by one of the next 64 flush operations of its
+bank, and so within 2,048 cycles of being marked. In the same way the timeout
+operation of an expired waiter is one of the next 64 timeout operations of its
+bank, and starts within 2,048 cycles of the expiry. The wakes then follow with
+the pipeline latency of the bank and the router, plus their wait at the wake
+port.
+
 6 L2 request channel
 ====================
 
@@ -295,9 +310,9 @@ An IDLE or BUSY transfer gets a zero-wait OKAY response.
 The table below lists the registers. Reserved bits read 0 and ignore writes.
 Writes to read-only registers are ignored.
 
-========  ============  ====  ===========  ===============================================
+========  ============  ====  ===========  ===========================================================================================
 Offset    Name          Acc   Reset        Fields
-========  ============  ====  ===========  ===============================================
+========  ============  ====  ===========  ===========================================================================================
 0x000     ID            RO    0x57414D01   Design identifier
 0x004     EPOCH         RW    0x00000400   [15:0] core cycles per epoch tick; 0 stops the ticks
 0x008     STATUS        RW1C  0x00000000   [0] PARK_ERR, [1] OP_ERR
@@ -310,7 +325,7 @@ Offset    Name          Acc   Reset        Fields
 0x030     LOOKUPS       RO    0x00000000   Bank lookups, all banks, wrapping count
 0x034     DROPS         RO    0x00000000   Events dropped by the set filter, wrapping
 0x038     OVERFLOWS     RO    0x00000000   Events that found their queue full, wrapping
-========  ============  ====  ===========  ===============================================
+========  ============  ====  ===========  ===========================================================================================
 
 A word access needs ``haddr[1:0]`` = 0, and any other address gets ERROR.
 ``BIST_CTRL`` reads 0. A write to ``EPOCH`` restarts the epoch count at once. A
@@ -430,9 +445,9 @@ The table below gives the phases of a run as the controller counts them from
 the cycle in which ``START`` is taken. The drain phase lasts D cycles, from 8
 to 1,024, and ``BIST_CYCLES`` reads D + 2,590 at the end of the run.
 
-=======  ==========  ============================================================
+=======  ==========  ==============================================================
 Phase    Cycles      Work
-=======  ==========  ============================================================
+=======  ==========  ==============================================================
 Drain    8 to 1,024  ``ready`` held low and every set flushed (steps 1 to 3), until
                      the router reports the banks drained or the limit is reached
 Settle   8           Wait before the collars switch
@@ -444,7 +459,7 @@ Exit     1           Collars switch back, and the valid, value-lost, in-flight
                      and flush bits are cleared
 Release  4           ``BUSY``, ``DONE`` and ``PASS`` written, then ``ready``
                      returns
-=======  ==========  ============================================================
+=======  ==========  ==============================================================
 
 The table below gives the run lengths measured by the top testbench. Its clean
 run starts with 48 parked warps and live snoops, and its second run with every
@@ -530,9 +545,9 @@ the flops of one clock domain in one partition instance or the top.
 The table below gives the outcome wherever two requests can meet on one address
 or resource.
 
-==========================================  ===========================================================
+==========================================  ================================================================
 Case                                        Outcome
-==========================================  ===========================================================
+==========================================  ================================================================
 Park and a write to its word                A write in cycle A or later (section 4.2) is evaluated against
                                             the park. An earlier write may or may not be; order free.
 Park and removal of the same warp           The removal always follows the park. It wakes the warp with
@@ -559,7 +574,7 @@ Register access during core reset           ERROR response, except one that comp
 Register access during fabric reset         Not taken; the bus is in reset.
 Register write in flight at either reset    Performed once or not at all, never twice.
 Writes of two sources to one set            Looked up in any order; each is evaluated.
-==========================================  ===========================================================
+==========================================  ================================================================
 
 12 Integration rules
 ====================

@@ -52,9 +52,9 @@ a state that does not expect it stops the check.
 
 The table below lists the sizes of the message model.
 
-==================  ===================================================
+==================  =======================================================
 Item                Size
-==================  ===================================================
+==================  =======================================================
 Banks, sets, ways   1 bank, 1 set, 2 ways
 Warps               3 (warps 0 and 1 of SM0, warp 0 of SM1)
 Word                1 global word with values 0 and 1
@@ -62,16 +62,16 @@ Predicates          EQ, warps 0 and 2 of the model wait for 1, warp 1 for 0
 Timeout             1 epoch for model warp 0, none for the others
 Source queue        1 entry
 Feed                1 operation between the router and the bank
-==================  ===================================================
+==================  =======================================================
 
 2.3 Properties
 --------------
 
 The table below lists what the message model checks.
 
-============  =================================================================
+============  ==================================================================
 Kind          Property
-============  =================================================================
+============  ==================================================================
 Ownership     A warp is held by at most one way. A held way belongs to a parked
               warp with no pending wake. A parked bit belongs to a waiting warp.
               No park reaches the bank for a warp that is already held.
@@ -86,7 +86,7 @@ Order         A park is on the feed before it arms. A removal is taken only
               reaches the set that holds the warp.
 Liveness      From every state a state with every warp idle can be reached
               (check ``protocol_errors`` only).
-============  =================================================================
+============  ==================================================================
 
 3 Pipeline model
 ================
@@ -122,9 +122,9 @@ taking one operation at a time would do.
 
 The table below lists the sizes of the pipeline model.
 
-==================  ===================================================
+==================  ====================================================
 Item                Size
-==================  ===================================================
+==================  ====================================================
 Set, ways           1 set, 2 ways
 Warps               3, each parked at most once
 Word                1 word with values 0 and 1, all parks on it
@@ -135,7 +135,7 @@ Kept cycles         every cycle, every 2nd in ``pipeline_lookup`` (every
                     5th in the design)
 Lookup kept         after 1 cycle without a lookup (4 in the design)
 Feed inputs         idle, full write, flush, park, removal
-==================  ===================================================
+==================  ====================================================
 
 3.3 Properties
 --------------
@@ -340,7 +340,10 @@ warp while the port is idle, so it does not check that bound. Check
 cycles while an event waits, the model's form of the 17-cycle bound. The wait of
 one event behind the events of the other sources (at most 85 cycles) is not
 modelled, because the model has one queue. The router testbench checks the wake
-order and both bounds at the router's ports. Spurious write wakes are legal and
+order and both bounds at the router's ports. Both models have one set, so the
+order in which a bank's flushes and timeout operations take their sets is not in
+them. The top testbench checks that order in +test=flush_order_fairness
+and +test=timeout_order_fairness. Spurious write wakes are legal and
 are not bounded. Deadlock is checked only by the liveness property of
 ``protocol_errors``, because a write can always fire in the message model and
 an idle feed in the pipeline model.

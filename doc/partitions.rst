@@ -115,9 +115,9 @@ operation raises them all. The router decodes one reason for each bank.
 
 A park or removal carries its fields in ``feed_data``:
 
-=============  ==========  ===================================================
+=============  ==========  ======================================================
 Field          Bits        Description
-=============  ==========  ===================================================
+=============  ==========  ======================================================
 value          [63:0]      Compare value (park)
 warp           [71:64]     Warp number in the cluster, {SM, warp} (park, removal)
 pred           [75:72]     Predicate code (park)
@@ -125,7 +125,7 @@ space          [76]        0 global, 1 shared (park)
 width          [77]        0 for 32 bits, 1 for 64 bits (park)
 offset         [80:78]     32-bit word of the sector (park)
 timeout        [85:81]     Timeout in epochs (park)
-=============  ==========  ===================================================
+=============  ==========  ======================================================
 
 The tag word of way w is {valid, tag[22:0], offset[2:0], width}, with valid in
 bit 27. The valid bit and the record's zero bits are written from tie cells, the
@@ -158,9 +158,17 @@ A timeout operation is started only in a cycle in which ``feed_valid`` is low.
 so it rises about two cycles after the tick and may stay high for one cycle after
 the last expired way is taken.
 
+A timeout operation wakes the expired ways of one set on ``wake_*`` with reason
+timeout. Its set is the lowest set with an expired way above the set of the
+previous timeout operation, even when that operation started in the cycle
+before, or the lowest such set when none is above it. After reset the order
+starts at set 0.
+
 BIST bus inputs are registered at the bank's edge, and that register drives each
 macro through its collar mux in the next cycle. A read's data is compared in the
-cycle after the macro cycle.
+cycle after the macro cycle. ``bist_mode`` may rise only while no way of the bank
+is valid, as after the flushes that start a BIST run, because a timeout
+operation in flight would read its records through the collars.
 
 4 wam_router
 ============
@@ -240,6 +248,10 @@ one fixed cycle of every five, counted from reset, so at most one choice is put
 off in any five cycles and Q stays within P + 5. Without these rules a stream of
 parks and removals to one bank could starve its timeouts, flushes and lookups.
 Flush operations and free cycles alternate when a bank has both kinds of work.
+A flush operation on ``bankB_feed_*`` carries the set at bank B's flush
+pointer when that set is marked, or else the lowest marked set of bank B. The
+pointer is 0 after reset and steps to the next set, from 63 back to 0, with
+every flush operation of the bank.
 
 ``bist_drained`` is a register, high only while ``bist_hold`` is high and no
 warp is parked, no flush bit is set, no request is buffered or in flight and no

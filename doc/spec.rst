@@ -59,7 +59,9 @@ other event waits in a one-entry queue of its source and bank, so that no bank
 waits behind another bank's event. There are 20 such queues. When an event finds
 its queue full, its bank and set are marked in a 256-bit flush vector, and the
 bank later wakes every waiter of that set with reason spurious. No event is
-lost.
+lost. Each bank's flush pointer steps one set with every flush, and a flush
+takes the set at the pointer when it is marked, else the lowest marked set, so
+that lower sets marked again and again cannot hold a higher one back.
 
 Each bank takes one operation a cycle. A park or removal goes first, then the
 queued events by round robin over the sources, then a flush or a free cycle for
@@ -116,7 +118,9 @@ writes no macro and marks no way value-lost.
 
 Timeouts count epoch ticks from the register file. An expired waiter is woken by
 a timeout operation, which the bank starts only in a cycle in which its feed is
-empty.
+empty. Each timeout operation serves the expired waiters of one set. The sets
+that hold an expired waiter are served in cyclic set order, starting from the
+set above the one served last (set 0 after a core reset).
 
 2.4 Top logic
 -------------
@@ -161,16 +165,16 @@ bound and the two-cycle channel, so neither can absorb more pipeline stages.
 
 The table below gives the path of a park accepted in cycle P.
 
-=============  ================================================================
+=============  =====================================================================
 Cycle          Work
-=============  ================================================================
+=============  =====================================================================
 P              valid and ready high; the request enters the port buffer
 Q (P+1..P+5)   chosen by round robin; in-flight bit set; directory inputs registered
 Q + 1          directory written (park) or read (removal)
 Q + 2          feed register
 Q + 3          on the bank's feed; bank input register
 Q + 4          macro write (park) or read (removal)
-=============  ================================================================
+=============  =====================================================================
 
 A snoop on its port in cycle S passes the filter in cycle S + 1 and reaches the
 feed in cycle S + 3 at the earliest. It is evaluated against the park when it
@@ -313,14 +317,14 @@ Each chain stays within one partition instance or the top and holds at most 600
 flops, a margin of 100 under the rule of 700. The table below gives the chain
 counts, which the RTL fixes in its scan ports.
 
-==============  ======  ==============================================
+==============  ======  =====================================================
 Level           Chains  Contents
-==============  ======  ==============================================
+==============  ======  =====================================================
 wam_bank        8       bank flops, clk
 wam_router      22      router flops, clk
 wam_top own     3       L2 channel (704 flops) and top logic, clk
 wam_top own     1       AHB-Lite slave and fabric side of the handshake, hclk
-==============  ======  ==============================================
+==============  ======  =====================================================
 
 The top's ``scan_in`` and ``scan_out`` carry all 58 chains: bank b takes bits
 [8b+7:8b], the router bits [53:32] and the top bits [57:54]. The counts were set
@@ -342,9 +346,9 @@ north edge, since sign-off asks for a buffer at every port.
 
 The table below gives the sizes and how each was derived.
 
-==============  ====================  ===============================================
+==============  ====================  ================================================
 Region          Size                  Derivation
-==============  ====================  ===============================================
+==============  ====================  ================================================
 wam_bank        67.176 x 129.60 um    3,310 um2 of placed cells at 54% need 6,130 um2;
                                       with 2,154 um2 of macros the core is 8,284 um2,
                                       and its height is the bank row of the die
@@ -358,7 +362,7 @@ die             466.56 x 155.52 um    height: 1.08 um margin, 17.28 um strip, 2.
                                       height
 channels        11.27 um              the width left by four banks and the router
                                       after 2.16 um margins, shared by four channels
-==============  ====================  ===============================================
+==============  ====================  ================================================
 
 The bank's macros form one column on its west edge, away from the router, with
 the 64x256 at the bottom and each way's tag and record macros above it. Their

@@ -31,11 +31,16 @@ module wam_bank_timeout
   logic [SETS-1:0][WAYS-1:0]                expired;
   logic [SETS-1:0][WAYS-1:0]                waiting;
   logic [SETS-1:0]                          set_waiting;
+  logic [SETS-1:0]                          waiting_above;
+  logic [SETS-1:0]                          offered;
   logic [SETS-1:0]                          waiting_at_or_below;
   logic [SETS-1:0]                          pending_select;
   logic                                     idle_q;
   logic [SETS-1:0]                          taken_select;
+  logic [SET_W-1:0]                         taken_set;
   logic [WAYS-1:0]                          taken_ways;
+  logic [SET_W-1:0]                         served_q;
+  logic [SET_W-1:0]                         served;
 
   // ---------------------------------------------------------------- tick input register
   always_ff @(posedge clk) begin
@@ -85,9 +90,21 @@ module wam_bank_timeout
     assign set_waiting[s] = |waiting[s];
   end
 
-  // ---------------------------------------------------------------- lowest waiting set
-  // Binary find-first tree: each node keeps the lower child when it has a
-  // waiting set, so the depth grows with the log of the set count.
+  // ---------------------------------------------------------------- next waiting set
+  // Waiting sets are served in cyclic order: the lowest one above the set
+  // served last, else the lowest one. A set with an expired waiter therefore
+  // waits for at most 63 other timeout operations, however often lower sets
+  // expire again. The set taken in this cycle already counts as served last.
+  assign served = (idle_q && (|taken_select)) ? taken_set : served_q;
+
+  for (genvar s = 0; s < SETS; s++) begin : g_above
+    assign waiting_above[s] = set_waiting[s] & (SET_W'(s) > served);
+  end
+
+  assign offered = (|waiting_above) ? waiting_above : set_waiting;
+
+  // Binary find-first tree: each node keeps the lower child when it has an
+  // offered set, so the depth grows with the log of the set count.
   for (genvar level = 0; level <= SET_W; level++) begin : g_level
     localparam int NODES = SETS >> level;
 
@@ -96,7 +113,7 @@ module wam_bank_timeout
     logic [NODES-1:0][WAYS-1:0]  ways;
 
     if (level == 0) begin : g_leaf
-      assign any   = set_waiting;
+      assign any   = offered;
       assign index = '0;
       assign ways  = waiting;
     end else begin : g_node
@@ -120,13 +137,13 @@ module wam_bank_timeout
   // A prefix OR beside the tree gives the one-hot set select without
   // decoding the tree's index, which would lengthen the scheduling loop.
   always_comb begin
-    waiting_at_or_below = set_waiting;
+    waiting_at_or_below = offered;
     for (int level = 0; level < SET_W; level++) begin
       waiting_at_or_below = waiting_at_or_below | (waiting_at_or_below << (1 << level));
     end
   end
 
-  assign pending_select = set_waiting & ~(waiting_at_or_below << 1);
+  assign pending_select = offered & ~(waiting_at_or_below << 1);
 
   // The offered set is taken if the feed was idle in its cycle. The idle
   // bit has a register of its own, so the feed pin drives one flop and not
@@ -141,7 +158,17 @@ module wam_bank_timeout
 
   always_ff @(posedge clk) begin
     taken_select <= pending_select;
+    taken_set    <= pending_set;
     taken_ways   <= pending_ways;
+  end
+
+  // After a reset the order starts at set 0, as if set 63 was served last.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      served_q <= SET_W'(SETS - 1);
+    end else begin
+      served_q <= served;
+    end
   end
 
   // ---------------------------------------------------------------- service request

@@ -65,6 +65,7 @@ module wam_router_arbiter
   logic [SETS-1:0]    flush_q;
   logic [SETS-1:0]    flush_mark;
   logic [SETS-1:0]    flush_taken;
+  logic [SET_W-1:0]   flush_pointer_q;
   logic [7:0]         group_any;
   logic [7:0][2:0]    group_lowest;
   logic [2:0]         lowest_group;
@@ -100,7 +101,10 @@ module wam_router_arbiter
     end
   endfunction
 
-  // ---------------------------------------------------------------- lowest flush set
+  // ---------------------------------------------------------------- next flush set
+  // The pointer steps one set with every flush and its set goes first when
+  // marked, else the lowest marked set. A marked set is therefore flushed
+  // within 64 flushes however often lower sets are marked again.
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       group_any[g]    = |flush_q[8*g +: 8];
@@ -109,7 +113,7 @@ module wam_router_arbiter
   end
 
   assign lowest_group  = lowest_index(group_any);
-  assign flush_set     = {lowest_group, group_lowest[lowest_group]};
+  assign flush_set     = flush_q[flush_pointer_q] ? flush_pointer_q : {lowest_group, group_lowest[lowest_group]};
   assign flush_pending = |flush_q;
 
   // ---------------------------------------------------------------- round robin over sources
@@ -224,6 +228,14 @@ module wam_router_arbiter
       flush_q <= '1;
     end else begin
       flush_q <= (flush_q & ~flush_taken) | flush_mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pointer_q <= '0;
+    end else if (take_flush) begin
+      flush_pointer_q <= flush_pointer_q + 1'b1;
     end
   end
 

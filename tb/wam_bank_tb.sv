@@ -1657,6 +1657,10 @@ module wam_bank_tb;
   // Resets with wakes in every pipeline stage, an expired waiter waiting for a
   // free cycle and every fail flag set.
   task automatic loaded_reset(int cycles);
+    // BIST mode may only rise with no waiter left, as after BIST entry's
+    // flushes, or a timeout operation could read the macros through the
+    // collars.
+    flush_sets(0, SETS);
     enter_bist();
     bist_write(0, 1'b0);
     bist_read(0, 1'b1, 1'b1);
