@@ -69,7 +69,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,park_stream_lookup,wake_order_fairness",
+      "+test=latency,park_stream_lookup,wake_order_fairness,flush_order_fairness,timeout_order_fairness",
       "+test=bist",
       "+test=bist_fault +fault_macro=22",
       "+test=bist_fault +fault_macro=36 +fault_bit=5 +fault_value=0",

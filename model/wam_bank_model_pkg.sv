@@ -148,6 +148,7 @@ package wam_bank_model_pkg;
     way_t   entry [SETS][MAX_WAYS];
     longint ticks [$];
     bit     set_waiting [SETS];
+    bit     served_last [SETS];
     longint worst_service;
 
     function new(int bank_ways);
@@ -159,12 +160,17 @@ package wam_bank_model_pkg;
           entry[s][w].occupancy_hold = LONG_AGO;
           entry[s][w].service_hold = LONG_AGO;
         end
+        served_last[s] = 1'b0;
       end
       clear(LONG_AGO);
     endfunction
 
     // ---------------------------------------------------------------- reset and BIST exit
+    // A reset restarts the timeout order as if set 63 was served last, and
+    // bist_exit keeps it. The model is not told which of the two it sees, so
+    // both remain possible.
     function void clear(longint hold_until);
+      served_last[SETS - 1] = 1'b1;
       for (int s = 0; s < SETS; s++) begin
         set_waiting[s] = 1'b0;
         for (int w = 0; w < MAX_WAYS; w++) begin
@@ -347,6 +353,7 @@ package wam_bank_model_pkg;
       string text;
       int    s;
       int    found;
+      bit    served;
 
       text = "";
       s = -1;
@@ -372,7 +379,9 @@ package wam_bank_model_pkg;
         end
       end
 
-      if (s >= 0 && text == "") begin
+      served = s >= 0 && text == "";
+      if (served) begin
+        text = {text, check_order(slot, s)};
         for (int w = 0; w < ways; w++) begin
           if (entry[s][w].valid && entry[s][w].expiry_certain <= slot && !seen.valid[w]) begin
             text = {text, $sformatf(" set %0d way %0d warp %0d expired but not woken;", s, w, entry[s][w].warp)};
@@ -393,6 +402,18 @@ package wam_bank_model_pkg;
         end
       end
 
+      // last served set
+      if (served) begin
+        foreach (served_last[t]) served_last[t] = 1'b0;
+        served_last[s] = 1'b1;
+      end else if (text != "") begin
+        foreach (served_last[t]) served_last[t] = 1'b1;
+      end else begin
+        for (int t = 0; t < SETS; t++) begin
+          served_last[t] |= may_wait(t, slot);
+        end
+      end
+
       if (counted) begin
         for (int t = 0; t < SETS; t++) begin
           for (int w = 0; w < ways; w++) begin
@@ -408,6 +429,62 @@ package wam_bank_model_pkg;
         end
       end
       return text;
+    endfunction
+
+    // ---------------------------------------------------------------- cyclic timeout order
+    // A set certainly waits once a waiter's expiry is certain. A set may wait,
+    // and may then be served without a visible wake, from the slot in which a
+    // waiter may have expired until its free has landed.
+    function bit must_wait(int s, longint slot);
+      for (int w = 0; w < ways; w++) begin
+        if (entry[s][w].valid && entry[s][w].expiry_certain <= slot) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function bit may_wait(int s, longint slot);
+      for (int w = 0; w < ways; w++) begin
+        if ((entry[s][w].valid || entry[s][w].freed + FREE_TO_PARK >= slot) &&
+            entry[s][w].expiry_possible <= slot) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // The bank serves the lowest waiting set above the set it served last,
+    // else the lowest waiting set. Set s is in order if, after one of the sets
+    // that may have been served last, no set up to s certainly waits.
+    function string check_order(longint slot, int s);
+      int passed;
+      int after;
+
+      passed = -1;
+      after = -1;
+      for (int p = 0; p < SETS; p++) begin
+        if (!served_last[p]) begin
+          continue;
+        end
+        after = p;
+        passed = -1;
+        for (int step = 1; step < SETS && passed < 0; step++) begin
+          if ((p + step) % SETS == s) begin
+            break;
+          end
+          if (must_wait((p + step) % SETS, slot)) begin
+            passed = (p + step) % SETS;
+          end
+        end
+        if (passed < 0) begin
+          return "";
+        end
+      end
+      if (after < 0) begin
+        return "";
+      end
+      return $sformatf(" set %0d served after set %0d, passing waiting set %0d;", s, after, passed);
     endfunction
 
     // An idle bank serves one set in every free slot, so an expired waiter is

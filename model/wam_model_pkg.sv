@@ -18,6 +18,7 @@ package wam_model_pkg;
   localparam int PARK_BANK_FIRST     = 5;
   localparam int PARK_BANK_LAST      = 10;
   localparam int FREE_PERIOD         = 16;
+  localparam int SCHEDULE_LAST       = 2048;
   localparam int EARLY_WRITE_CYCLES  = 32;
   localparam int RESET_GRACE_CYCLES  = 6;
   localparam int HISTORY_CYCLES      = 4096;
@@ -322,6 +323,7 @@ package wam_model_pkg;
     longint       first_event_cycle;
     longint       timeout_first;
     longint       timeout_key;
+    longint       schedule_key;
     longint       expire_first;
     longint       expire_last;
     int           rival_sets;
@@ -358,6 +360,7 @@ package wam_model_pkg;
       first_event_cycle  = -1;
       timeout_first      = NEVER;
       timeout_key        = NEVER;
+      schedule_key       = NEVER;
       expire_first       = NEVER;
       expire_last        = NEVER;
       rival_sets         = 0;
@@ -684,7 +687,8 @@ package wam_model_pkg;
 
       if (waiter.timeout == 0) return;
       if (epoch == 0) begin
-        waiter.timeout_key = NEVER;
+        waiter.timeout_key  = NEVER;
+        waiter.schedule_key = NEVER;
         return;
       end
       span = longint'(waiter.timeout) * longint'(epoch);
@@ -702,6 +706,11 @@ package wam_model_pkg;
       // and again, when the deadline is reached, for every rival set.
       last = waiter.expire_last + 8 + 16 + longint'(timeout_slack);
       waiter.timeout_key = last - blocked[waiter.sm];
+
+      // Whatever the rival sets, the timeout operation starts within
+      // SCHEDULE_LAST cycles of the expiry, and its wake then needs at most
+      // the snoop-to-wake bound.
+      waiter.schedule_key = waiter.expire_last + SCHEDULE_LAST + WAKE_BOUND - blocked[waiter.sm];
     endfunction
 
     function bit surely_held(wam_waiter other, longint park_cycle);
@@ -1119,8 +1128,16 @@ package wam_model_pkg;
           if (due < cycle_number) begin
             fail($sformatf("no timeout wake of %s by cycle %0d (epoch %0d, %0d rival sets)", waiter.describe(), due,
                            epoch, waiter.rival_sets));
-            waiter.timeout_key = NEVER;
+            waiter.timeout_key  = NEVER;
+            waiter.schedule_key = NEVER;
           end
+        end
+        if (waiter.schedule_key + blocked[waiter.sm] < cycle_number) begin
+          fail($sformatf("no timeout wake of %s by cycle %0d, %0d cycles after its latest expiry (epoch %0d)",
+                         waiter.describe(), waiter.schedule_key + blocked[waiter.sm], SCHEDULE_LAST + WAKE_BOUND,
+                         epoch));
+          waiter.timeout_key  = NEVER;
+          waiter.schedule_key = NEVER;
         end
       end
     endfunction
@@ -1230,6 +1247,7 @@ package wam_model_pkg;
       waiter.bist_flush   = 1'b0;
       waiter.deadline_key = NEVER;
       waiter.timeout_key  = NEVER;
+      waiter.schedule_key = NEVER;
     endfunction
 
   endclass

@@ -729,6 +729,7 @@ package wam_router_model_pkg;
       check_overtaking();
       account_unsent(last, settle);
       check_flushes(last, settle);
+      check_flush_order(last);
       check_counts(last);
       check_feed_use(last);
       check_drained(last);
@@ -1350,6 +1351,94 @@ package wam_router_model_pkg;
             messages.push_back($sformatf("cycle %0d: bank %0d set %0d overflowed, no flush of the set followed",
                                          marks[s][m], s / SETS, s % SETS));
           end
+        end
+      end
+    endfunction
+
+    // ---------------------------------------------------------------- flush order
+    // Each bank's flush pointer starts at set 0 after a reset and steps one
+    // set with every flush. A flush takes the set at the pointer when it is
+    // marked, else the lowest marked set. A flush is judged only against sets
+    // surely marked when it was chosen: an overflow from FLUSH_LAST cycles on,
+    // and a bist_hold or a park in it from the cycles that collect_holds
+    // gives, each until the set's next flush. The cover latency is not
+    // needed, so the check stands even where check_flushes has failed. Marks
+    // end at a hold, because bist_exit clears the flush vector, and so do hold
+    // marks two cycles before the hold falls.
+    function void check_flush_order(int last);
+      logic [SETS-1:0] marked [BANKS][$];
+      for (int b = 0; b < BANKS; b++) begin
+        marked[b].delete();
+        for (int c = base; c <= last; c++) begin
+          marked[b].push_back('0);
+        end
+      end
+
+      for (int place = 0; place < SET_SLOTS; place++) begin
+        int bank;
+        int set;
+        bank = place / SETS;
+        set  = place % SETS;
+        foreach (marks[place][m]) begin
+          int stop;
+          stop = minimum(next_flush(place, marks[place][m] + FLUSH_FIRST), last + 1);
+          foreach (holds[h]) begin
+            if (holds[h].last + 4 >= marks[place][m] && holds[h].first < stop) begin
+              stop = maximum(holds[h].first, marks[place][m]);
+            end
+          end
+          for (int t = marks[place][m] + FLUSH_LAST; t < stop; t++) begin
+            marked[bank][index(t)][set] = 1'b1;
+          end
+        end
+        foreach (holds[h]) begin
+          int stop;
+          stop = minimum(next_flush(place, holds[h].first + HOLD_FLUSH), minimum(holds[h].last - 1, last + 1));
+          for (int t = holds[h].first + HOLD_FLUSH; t < stop; t++) begin
+            marked[bank][index(t)][set] = 1'b1;
+          end
+        end
+        foreach (remarks[place][r]) begin
+          int stop;
+          if (!remark_sure[place][r]) begin
+            continue;
+          end
+          stop = minimum(next_flush(place, remarks[place][r] + 1), last + 1);
+          foreach (holds[h]) begin
+            if (holds[h].first < remarks[place][r] && holds[h].last + 3 >= remarks[place][r]) begin
+              stop = minimum(stop, holds[h].last - 1);
+            end
+          end
+          for (int t = remarks[place][r] + 1; t < stop; t++) begin
+            marked[bank][index(t)][set] = 1'b1;
+          end
+        end
+      end
+
+      for (int b = 0; b < BANKS; b++) begin
+        int pointer;
+        pointer = 0;
+        for (int c = judge_from; c <= last; c++) begin
+          feed_t feed;
+          int    chosen;
+          feed = feed_at(b, c);
+          if (!feed.valid || feed.op != FEED_FLUSH) begin
+            continue;
+          end
+          chosen = int'(feed.set);
+          if (chosen != pointer && marked[b][index(c)][pointer]) begin
+            fail($sformatf("cycle %0d: bank %0d flushes set %0d while set %0d at its flush pointer is marked",
+                           c, b, chosen, pointer));
+          end else if (chosen != pointer) begin
+            for (int lower = 0; lower < chosen; lower++) begin
+              if (marked[b][index(c)][lower]) begin
+                fail($sformatf("cycle %0d: bank %0d flushes set %0d with its flush pointer at set %0d, passing marked set %0d",
+                               c, b, chosen, pointer, lower));
+                break;
+              end
+            end
+          end
+          pointer = (pointer + 1) % SETS;
         end
       end
     endfunction

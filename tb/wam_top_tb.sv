@@ -3179,6 +3179,275 @@ module wam_top_tb;
   endtask
 
   // ============================================================================
+  // Cyclic flush and timeout order
+  // ============================================================================
+
+  localparam int          ORDER_BANK         = 1;
+  localparam int          ORDER_SETS         = 8;
+  localparam int          TIMED_WARPS        = 20;
+  localparam int          LATE_SET           = 63;
+  localparam int          LATE_WARP          = 50;
+  localparam logic [63:0] LATE_VALUE         = 64'h0000_0000_5E70_0032;
+  localparam logic [31:0] LOAD_MASK          = 32'hFFFF_FF00;
+  localparam int          ORDER_EPOCH        = 16;
+  localparam int          FLUSH_LOAD_AFTER   = 2200;
+  localparam int          TIMEOUT_LOAD_AFTER = 2600;
+  localparam int          ORDER_ATTEMPTS     = 8;
+
+  // A marked set is flushed, and an expired waiter's timeout operation
+  // starts, within 2,048 cycles. The 13-cycle snoop-to-wake bound covers the
+  // rest, since it holds the way from a snoop to the feed and from the feed
+  // to the wake port: 2,048 + 13.
+  localparam int          ORDER_WAKE_LAST    = SCHEDULE_LAST + WAKE_BOUND;
+
+  bit     order_load_on;
+  bit     order_stream_on;
+  int     order_sets      [$];
+  int     stream_warp     [$];
+  int     stream_set      [$];
+  int     stream_timeout  [$];
+  int     order_next      [SMS];
+  int     order_held_sm;
+  int     order_skip_sm;
+  longint order_skip_cycle;
+  int     order_reparks;
+
+  function automatic logic [17:0] order_sector(int set);
+    return shared_sector(ORDER_BANK, set, 10'h2C0 + set);
+  endfunction
+
+  function automatic void order_clear();
+    order_sets.delete();
+    stream_warp.delete();
+    stream_set.delete();
+    stream_timeout.delete();
+    order_next       = '{0, 0, 0, 0};
+    order_held_sm    = -1;
+    order_skip_sm    = -1;
+    order_skip_cycle = -1;
+    order_reparks    = 0;
+  endfunction
+
+  // Waiters of the load watch word 0 of their sector and never see it true.
+  function automatic void order_park(int sm, int warp, int set, int timeout);
+    stream_warp.push_back(sm * 64 + warp);
+    stream_set.push_back(set);
+    stream_timeout.push_back(timeout);
+    void'(park_shared(sm, warp, 1'b0, 4'd12, order_sector(set), 3'd0, 64'h0, timeout));
+  endfunction
+
+  // Every warp of the stream parks again once its wake has left and its
+  // port has no other request waiting.
+  function automatic void order_stream_cycle();
+    int index;
+    int warp;
+
+    for (int sm = 0; sm < SMS; sm++) begin
+      if (sm == order_held_sm || park_queue[sm].size() > 0 || park_current[sm] != null) continue;
+      for (int i = 0; i < stream_warp.size(); i++) begin
+        index = (order_next[sm] + i) % stream_warp.size();
+        warp  = stream_warp[index];
+        if (warp / 64 != sm || model.is_parked(warp) || model.last_wake_cycle[warp] >= cycle) continue;
+        void'(park_shared(sm, warp % 64, 1'b0, 4'd12, order_sector(stream_set[index]), 3'd0, 64'h0,
+                          stream_timeout[index]));
+        order_next[sm] = index + 1;
+        order_reparks++;
+        break;
+      end
+    end
+  endfunction
+
+  // Each SM writes bytes 8 to 31 of its waiters' sector in one loaded set,
+  // and l2_in stores the same bytes of a global sector in another. Bank 1
+  // gets five events a cycle and takes one, so its queues stay full and the
+  // events that find them full keep marking the loaded sets.
+  function automatic void order_load_cycle();
+    int set;
+
+    for (int sm = 0; sm < SMS; sm++) begin
+      if (sm == order_skip_sm && cycle == order_skip_cycle) continue;
+      set = order_sets[(cycle + sm) % order_sets.size()];
+      stage_snoop(sm, 1'b0, order_sector(set), LOAD_MASK, rng.wide());
+    end
+    set = order_sets[(cycle + SMS) % order_sets.size()];
+    stage_l2_write(L2_OP_STORE, global_sector(ORDER_BANK, set, 32'h00C0_0000 + set), LOAD_MASK, rng.wide());
+  endfunction
+
+  always @(cycle_start) begin
+    if (order_stream_on && rst_n === 1'b1) order_stream_cycle();
+    if (order_load_on && rst_n === 1'b1) order_load_cycle();
+  end
+
+  // Eight sets of bank 1 below set 63 are kept marked for flush. Under
+  // lowest-first order set 63 would not be flushed while the load lasts.
+  task automatic test_flush_order_fairness();
+    wam_park_request request;
+    logic [31:0]     lookups [2];
+    logic [31:0]     drops [2];
+    logic [31:0]     overflows [2];
+    longint          start;
+    longint          written;
+    longint          load_end;
+    longint          woken;
+    longint          park_at;
+    int              slack;
+    int              previous;
+    int              attempts;
+
+    // The model's deadline for the overflowed write is the test's own bound.
+    slack = model.contention_slack;
+    model.contention_slack = ORDER_WAKE_LAST - WAKE_BOUND;
+    start = cycle;
+    order_clear();
+    for (int g = 0; g < ORDER_SETS; g++) order_sets.push_back(4 * g);
+
+    // ---------------------------------------------------------------- four waiters in each loaded set
+    for (int i = 0; i < SMS * ORDER_SETS; i++) begin
+      wait_until(start + 40 + 2 * i);
+      order_park(i % SMS, i / SMS, order_sets[i / SMS], 0);
+    end
+    order_stream_on = 1'b1;
+
+    // ---------------------------------------------------------------- load
+    wait_until(start + 104);
+    order_load_on = 1'b1;
+    read_counters(lookups[0], drops[0], overflows[0]);
+
+    // ---------------------------------------------------------------- SM0 warp 50 on set 63 and its write
+    // SM0's re-parks wait, so that the park is taken in its own cycle, and
+    // the word is written 11 cycles after it. The bench cannot see whether
+    // SM0's queue of bank 1 is full, so a write that is looked up instead,
+    // and wakes the warp with reason write, is followed by another park and
+    // write at a later phase of the queue.
+    park_at  = start + 404;
+    attempts = 0;
+    do begin
+      wait_until(park_at - 8);
+      order_held_sm = 0;
+      wait_until(park_at);
+      previous = model.wakes[LATE_WARP];
+      request  = park_shared(0, LATE_WARP, 1'b0, PRED_EQ, order_sector(LATE_SET), 3'd0, LATE_VALUE);
+      wait_accepted(request);
+      order_held_sm = -1;
+      if (request.accept_cycle != park_at) begin
+        fail($sformatf("park of SM0 warp %0d accepted in cycle %0d, presented in %0d", LATE_WARP,
+                       request.accept_cycle, park_at));
+      end
+      order_skip_sm    = 0;
+      order_skip_cycle = request.accept_cycle + 11;
+      wait_until(order_skip_cycle);
+      stage_snoop(0, 1'b0, order_sector(LATE_SET), word_mask(1'b0, 3'd0), sector_with(1'b0, 3'd0, LATE_VALUE));
+      written = cycle;
+      attempts++;
+      while (model.wakes[LATE_WARP] == previous && cycle <= written + ORDER_WAKE_LAST) step(1);
+      park_at = cycle + 8;
+    end while (model.wakes[LATE_WARP] != previous && model.last_wake_reason[LATE_WARP] == REASON_WRITE &&
+               attempts < ORDER_ATTEMPTS);
+    load_end = written + FLUSH_LOAD_AFTER;
+    wait_until(load_end);
+    woken = model.wakes[LATE_WARP] == previous ? -1 : model.last_wake_cycle[LATE_WARP];
+    read_counters(lookups[1], drops[1], overflows[1]);
+
+    // ---------------------------------------------------------------- load stopped
+    order_load_on   = 1'b0;
+    order_stream_on = 1'b0;
+    wait_queues_empty();
+    wait_woken(LATE_WARP, previous, 300);
+    if (woken < 0 || woken > written + ORDER_WAKE_LAST) begin
+      fail($sformatf("SM0 warp %0d not woken within %0d cycles of its write into a full queue of bank %0d",
+                     LATE_WARP, ORDER_WAKE_LAST, ORDER_BANK));
+    end else if (model.last_wake_reason[LATE_WARP] == REASON_WRITE) begin
+      fail($sformatf("all %0d writes of SM0 warp %0d's word were looked up, so none met a full queue", attempts,
+                     LATE_WARP));
+    end else begin
+      expect_reason(LATE_WARP, REASON_SPURIOUS, "flush of set 63 under the load");
+    end
+    if (overflows[1] == overflows[0]) fail("OVERFLOWS did not rise under the load");
+    $display("NOTE flush order fairness: %0d overflows and %0d re-parks in %0d cycles of load, write %0d of %0d in cycle %0d, %s",
+             overflows[1] - overflows[0], order_reparks, load_end - start - 104, attempts, ORDER_ATTEMPTS, written,
+             woken >= 0 ? $sformatf("warp woken in cycle %0d, %0d cycles after the write", woken, woken - written) :
+             model.wakes[LATE_WARP] == previous ? "warp not woken" :
+             $sformatf("warp not woken while the load lasted, woken %0d cycles after it stopped",
+                       model.last_wake_cycle[LATE_WARP] - load_end));
+    model.contention_slack = slack;
+  endtask
+
+  // Odd sets 1 to 19 of bank 1 expire again and again while the even sets
+  // below them are loaded. Under lowest-first order set 63 would wait for
+  // them for as long as they keep expiring.
+  task automatic test_timeout_order_fairness();
+    wam_park_request request;
+    longint          start;
+    longint          parked;
+    longint          load_end;
+    longint          woken;
+    int              warp;
+    int              previous;
+    int              timeouts;
+
+    start = cycle;
+    warp  = 3 * 64 + LATE_WARP;
+    reg_write(REG_EPOCH, 32'(ORDER_EPOCH));
+    order_clear();
+    for (int g = 0; g < ORDER_SETS; g++) order_sets.push_back(2 * g);
+
+    // ---------------------------------------------------------------- load on the even sets
+    for (int i = 0; i < SMS * ORDER_SETS; i++) begin
+      wait_until(start + 58 + 2 * i);
+      order_park(i % SMS, i / SMS, order_sets[i / SMS], 0);
+    end
+    order_stream_on = 1'b1;
+    wait_until(start + 122);
+    order_load_on = 1'b1;
+
+    // ---------------------------------------------------------------- two timed waiters in each odd set
+    for (int i = 0; i < TIMED_WARPS; i++) begin
+      wait_until(start + 122 + 2 * i);
+      order_park(i % SMS, 8 + i / SMS, 1 + 2 * (i / 2), 1);
+    end
+
+    // ---------------------------------------------------------------- SM3 warp 50 on set 63
+    wait_until(start + 556);
+    order_held_sm = 3;
+    wait_until(start + 562);
+    previous = model.wakes[warp];
+    timeouts = model.reason_count[REASON_TIMEOUT];
+    request  = park_shared(3, LATE_WARP, 1'b0, 4'd12, order_sector(LATE_SET), 3'd0, 64'h0, 1);
+    wait_accepted(request);
+    order_held_sm = -1;
+    if (request.accept_cycle != start + 562) begin
+      fail($sformatf("park of SM3 warp %0d accepted in cycle %0d, presented in %0d", LATE_WARP, request.accept_cycle,
+                     start + 562));
+    end
+    parked   = request.accept_cycle;
+    load_end = parked + TIMEOUT_LOAD_AFTER;
+    wait_until(load_end);
+    woken    = model.wakes[warp] == previous ? -1 : model.last_wake_cycle[warp];
+    timeouts = model.reason_count[REASON_TIMEOUT] - timeouts - (woken < 0 ? 0 : 1);
+
+    // ---------------------------------------------------------------- load stopped
+    order_load_on   = 1'b0;
+    order_stream_on = 1'b0;
+    wait_queues_empty();
+    wait_woken(warp, previous, 300);
+    // The wake is due by N + 1 epochs after the park, plus the scheduling bound.
+    if (woken < 0 || woken > parked + (1 + 1) * ORDER_EPOCH + ORDER_WAKE_LAST) begin
+      fail($sformatf("SM3 warp %0d not woken within %0d cycles of its park with timeout 1 (epoch %0d)", LATE_WARP,
+                     (1 + 1) * ORDER_EPOCH + ORDER_WAKE_LAST, ORDER_EPOCH));
+    end else begin
+      expect_reason(warp, REASON_TIMEOUT, "timeout in set 63 under the load");
+    end
+    $display("NOTE timeout order fairness: park in cycle %0d, %0d other timeouts and %0d re-parks while the load lasted, %s",
+             parked, timeouts, order_reparks,
+             woken >= 0 ? $sformatf("warp woken in cycle %0d, %0d cycles after the park", woken, woken - parked) :
+             model.wakes[warp] == previous ? "warp not woken" :
+             $sformatf("warp not woken while the load lasted, woken %0d cycles after it stopped",
+                       model.last_wake_cycle[warp] - load_end));
+    reg_write(REG_EPOCH, EPOCH_RESET);
+    step(2);
+  endtask
+
+  // ============================================================================
   // Random
   // ============================================================================
 
@@ -3666,6 +3935,9 @@ module wam_top_tb;
     refused_stream_on = 1'b0;
     fair_stream_on    = 1'b0;
     credit_paced_sm   = -1;
+    order_load_on     = 1'b0;
+    order_stream_on   = 1'b0;
+    order_clear();
     for (int k = 0; k < SMS; k++) begin
       stage_snp[k]        = 1'b0;
       park_current[k]     = null;
@@ -3712,19 +3984,21 @@ module wam_top_tb;
     foreach (test_list[t]) begin
       $display("TEST %s seed %0d ways %0d", test_list[t], seed, ways);
       case (test_list[t])
-        "workload":            test_workload();
-        "latency":             test_latency();
-        "bist":                test_bist();
-        "bist_fault":          test_bist_fault();
-        "reset_traffic":       test_reset_traffic();
-        "reset_sweep":         test_reset_sweep();
-        "races":               test_races();
-        "registers":           test_registers();
-        "wake_port":           test_wake_port();
-        "random":              test_random();
-        "park_stream_lookup":  test_park_stream_lookup();
-        "wake_order_fairness": test_wake_order_fairness();
-        default:               fail($sformatf("unknown test %s", test_list[t]));
+        "workload":               test_workload();
+        "latency":                test_latency();
+        "bist":                   test_bist();
+        "bist_fault":             test_bist_fault();
+        "reset_traffic":          test_reset_traffic();
+        "reset_sweep":            test_reset_sweep();
+        "races":                  test_races();
+        "registers":              test_registers();
+        "wake_port":              test_wake_port();
+        "random":                 test_random();
+        "park_stream_lookup":     test_park_stream_lookup();
+        "wake_order_fairness":    test_wake_order_fairness();
+        "flush_order_fairness":   test_flush_order_fairness();
+        "timeout_order_fairness": test_timeout_order_fairness();
+        default:                  fail($sformatf("unknown test %s", test_list[t]));
       endcase
       step(20);
       if (test_list[t] != "bist_fault") drain(2000);
