@@ -107,11 +107,26 @@ set congestion_iterations 100
 set route_options         {}
 set incremental_route_options {-congestion_iterations 10 -allow_congestion}
 set route_iterations      20
+# Repair at global route keeps 30% of slew in hand, against 20% at placement.
+# A 40-load select net estimated at 264 ps there (limit 320 ps) came out at
+# 320.6 ps at FF on extracted parasitics (run 70). The second -slew_margin
+# on repair_design's line overrides the first.
+set route_repair_options  {-slew_margin 30}
 
 # ---------------------------------------------------------------- eco
-# The stage routes every signal wire again (40 minutes on the bank, see the
-# run record of the ECO trials). It is passed over until a run needs it.
-set eco_pass                1
+# The routed database is repaired by threshold swaps alone, which keep every
+# wire, as in the router. With the cyclic timeout order the path from the
+# timeout scheduler's idle flop to the feed input register misses setup by
+# 22.2 ps on extracted parasitics (run 69), after -4.1 ps at global route.
+# The full repair below routes every signal wire again (40 minutes on the
+# bank, see the run record of the ECO trials), so it is left unused.
+set eco_pass                0
+set eco_swap_only           1
+set eco_swap_hold_corner    FF
+set eco_swap_setup_floor    40
+set eco_swap_rounds         10
+# SLVT at most 25% of the cells (specification, targets).
+set slvt_limit_percent      25
 # Repair on the routed database runs on extracted parasitics, and only the
 # nets that it touches fall back to estimates, so it keeps 10 ps each way.
 # Clock slew is limited to 60 ps at TT, and clock drivers are sized for
@@ -134,7 +149,10 @@ set eco_keep_wires          0
 set eco_route_iterations    20
 
 # ---------------------------------------------------------------- fill
-# The clock gates are RVT, so their rows need RVT fillers beside the LVT ones.
+# The clock gates and the cells swapped for hold are RVT, and the cells
+# swapped for setup and slew SLVT, so their rows need fillers of both beside
+# the LVT ones.
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                 DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

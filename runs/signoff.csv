@@ -2,19 +2,19 @@ name,figure,value
 wam_bank,bench_bist_fail_latency,3
 wam_bank,bench_cycles,3722
 wam_bank,bench_timeout_burst_cycles,22
-wam_bank,bench_timeout_service_slots,101
-wam_bank,cell_area_um2,3451.65
+wam_bank,bench_timeout_service_slots,81
+wam_bank,cell_area_um2,3575.28
 wam_bank,core_area_um2,8285.64
 wam_bank,die_area_um2,8706.01
 wam_bank,excepted_endpoints,0
 wam_bank,exceptions,2
-wam_bank,hold_slack_ns,0.001628
+wam_bank,hold_slack_ns,0.007593
 wam_bank,period_ns,1
-wam_bank,power_mw,43.2656
-wam_bank,setup_slack_ns,0.003031
-wam_bank,synth_cells,23275
-wam_bank,timed_endpoints,25291
-wam_bank,wire_length_um,159045
+wam_bank,power_mw,43.367
+wam_bank,setup_slack_ns,0.009957
+wam_bank,synth_cells,24169
+wam_bank,timed_endpoints,25363
+wam_bank,wire_length_um,168296
 wam_router,bench_cycles,2584
 wam_router,bench_lookups_per_100_cycles,400
 wam_router,cell_area_um2,10195.8
