@@ -81,6 +81,10 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 65    wam_bank      routed           +0.003      0.000      25,993      53.4%   wake_fairness
 66    wam_router    global route     -0.275      -58.235    79,713      61.7%   wake_fairness
 67    wam_router    global route     -0.075      -3.555     77,012      60.1%   wake_fairness
+69    wam_bank      final report     -0.022      ---        ---         ---     bounded_order
+70    wam_bank      routed           +0.011      0.000      27,342      55.2%   bounded_order
+71    wam_router    global route     -0.153      -6.207     77,578      60.4%   bounded_order
+72    wam_bank      routed           +0.010      0.000      27,350      55.2%   bounded_order
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -146,6 +150,10 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 65    +0.002         0                    0            PASS: 28 checks, lock compared (empty folder; views with the shift and BIST arcs)
 66    +0.003         239 (10 rounds)      67,506       --- (new feed arbiter and wake order; detailed route stopped after its third round)
 67    -0.003         327 (first route)    2,961        --- (shorter wake loop, SLVT in setup repair; detailed route stopped in round 13, too slow to end)
+69    ---            ---                  ---          --- (cyclic timeout order; setup -22.2 ps in the final report with the ECO stage passed over)
+70    +0.008         0                    0            FAIL on electrical (one pin at 320.6 ps against 320 ps at FF); 27 passed
+71    +0.004         342 (first route)    ---          --- (flush pointers; detailed route not started at -153.1 ps and 334 gcells over 100%)
+72    +0.008         0                    0            PASS: 28 checks, lock compared (30% slew margin at global route); own utilization target missed (58.9%)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -207,6 +215,11 @@ and its placed utilization, as run 55 does, and run 66 its figures at the
 end of global routing.
 Run 67 (the files of c06848d, from synthesis) gives its figures at the end
 of global routing.
+Run 69 (the files of 519f66b) gives the setup of its final report; its
+build folder did not survive a change of machine. Runs 70 and 72 give
+sign-off's WNS, TNS and hold, their cells at the end of global routing and
+their placed utilization, and run 71 its figures at the end of global
+routing.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

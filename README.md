@@ -9,7 +9,9 @@ partial write touches the word, the timeout expires or the SM removes it. The
 design has two levels: four watch-bank partitions (wam_bank, nine SRAM macros
 each), one router and park-controller partition (wam_router, with its 256x32 warp
 directory) and the top (wam_top), which holds the L2 channel registers, the
-AHB-Lite register slave and the memory BIST controller.
+AHB-Lite register slave and the memory BIST controller. The layout of the
+current RTL is not finished: only the bank is laid out and signed off on
+it (see the status below).
 
 ![wam_top after detailed routing](runs/wam_top_routed.png)
 
@@ -24,79 +26,76 @@ hold buffers. The SM port buffers lie in the band of rows between the router
 and the north edge. M1 and the M8 and M9 power straps are not drawn. The
 routed router alone is in runs/wam_router_routed.png (run 54).
 
-**Status: not signed off.** No release has been made. The router's RTL
-changed at commit ab9fc21: each bank's feed keeps cycles for waiting
-lookups, and each SM's wake port sends waiting wakes in cyclic warp order
-(design review, findings L1 and L2). The partition views now carry the
-shift and BIST arcs (commit ae87426). No layout of the router or the top
-reflects these changes yet. The new router (run 66,
-runs/wake_fairness.rst) grew from 52,745 to 58,090 cells at synthesis,
-mostly in the wake ports, and ended global routing at -274.7 ps of setup,
-61.7% utilization and 239 overflows, so its detailed route was stopped
-and the top was not built. With a shorter wake loop (commit b845c0d) and
-SLVT twins allowed in setup repair (commit c06848d), run 67 ends global
-routing at -74.7 ps, 60.1% utilization and 350 gcells over capacity. Its
-detailed route fell to 2,961 violations in 13 rounds and 3 hours 19
-minutes and was stopped as too slow to end (run 50, which routed clean:
-17 rounds in 51 minutes), so there are still no router views and no top
-on the current RTL. The area gained over run 50 comes mostly from the
-cyclic wake order, and the hold buffers at the router's input ports take
-another 1.3 points of utilization (runs/wake_fairness.rst, section 4). The
-bank, rebuilt from an empty folder with
-the new views, is SIGNOFF PASS (run 65). The figures below for the router
-and the top are those of the release candidate on the previous router RTL
-(runs 54, 55 and 56, built in one clone of commit 3e95c96, with the
-router's stages up to the detailed route taken from run 50 under the same
-stamps, runs/release_candidate.rst). The first clean full run (runs 61
-to 63, commit 016a215, runs/release_run.rst) rebuilt the bank and that
-router byte-identical to runs 55 and 54, and a top with each bank's scan
-pins below the bank, which takes the flat bank scan-input misses from 28
-to 3 (bank0) and the flat hold misses to -1.2 ps at SS and -3.5 ps at FF.
+**Status: not signed off, and the layout of the current RTL is not
+finished.** No release has been made. Only the bank has been laid out and
+signed off on its current files. The router and the top have no layout
+that holds the current RTL and constraints, so the faults that the files
+mend after their last finished layouts stay open in those layouts. The
+mends are these (design review, findings L1 to L4, and the integration
+notes):
 
-- The bank is SIGNOFF PASS, 28 checks with the lock compared (run 65,
-  built from an empty folder with the files of ae87426, the same figures
-  as runs 43, 45, 55 and 61).
-- On the previous RTL the router was SIGNOFF OPEN (run 54): 26 checks
+| Item | Mend | Commit | Level |
+|---|---|---|---|
+| 1 | The feed arbiter keeps a bank's feed cycles for waiting lookups | ab9fc21 | router |
+| 2 | Each SM's wake port sends waiting wakes in cyclic warp order | ab9fc21, b845c0d | router |
+| 3 | A flush pointer per bank bounds the wait of a marked set | 519f66b | router |
+| 4 | Timeout operations follow cyclic set order | 519f66b | bank |
+| 5 | The partitions' timing models carry the shift and BIST arcs | ae87426 | bank, router views; top sign-off |
+| 6 | make signoff runs the top's drop check, its failing case and the four-state check | ae87426 | top |
+| 7 | scan_in[54] and scan_out[54] are timed against hclk | ae87426 | top |
+
+The last finished layout of each level is listed below, with the items
+that it lacks.
+
+| Level | Last finished layout | Commit | Lacks |
+|---|---|---|---|
+| wam_bank | run 72, SIGNOFF PASS | 8db7073 | none |
+| wam_router | run 54, SIGNOFF OPEN | 3e95c96 | 1, 2, 3 and 5 |
+| wam_top | run 56, SIGNOFF OPEN, on runs 54 and 55 | 3e95c96 | 5, 6 and 7, and through its partitions 1 to 4 |
+
+Run 71 laid the router out again on the current RTL (runs/bounded_order.rst,
+section 4). It ended global routing at -153.1 ps of setup, 342 overflows
+and 60.4% utilization, against the specification's 52%, so its detailed
+route was not started. Run 67, on the RTL before item 3, reached 2,961
+violations after 13 detailed-route rounds and 3 hours 19 minutes and was
+stopped (runs/wake_fairness.rst). The area gained over run 50, which routed
+clean, comes mostly from the cyclic wake ports, and the hold buffers at the
+router's input ports take another 1.3 points. The worst paths of run 71
+run through those hold buffers, legalized away from their registers. With
+no router views, the top was not built.
+
+- The bank is SIGNOFF PASS, 28 checks with the lock compared (run 72,
+  from global routing on, with run 70's placement from an empty folder).
+  Its ECO stage gives 125 cells their SLVT twin on the routed database,
+  and setup is +10.0 ps and hold +7.6 ps. Its scan shift passes, and its
+  own target check misses utilization (58.9% against the window's top of
+  57%), which the cyclic timeout order raised (signoff/pending).
+- On the RTL of 3e95c96 the router was SIGNOFF OPEN (run 54): 26 checks
   pass, among them setup (+7.2 ps) and hold (+2.0 ps) in every mode and
-  corner, routing, drc and lvs. Its ECO stage repairs the routed
-  database by threshold swaps alone, with every wire kept (311 cells to
-  SLVT, 200 to RVT). What stays open is slew on 41 pins of long crossbar
-  nets (worst 613.0 ps against 320 ps), port skew (73.0 ps against 50 ps
-  at SS) and one clock pin at 98.3 ps against 60 ps. Its utilization
-  after global routing is 56.1%, over the own window of 44% to 55%. A
-  clock tree rebuilt for port skew met the window at the clock-tree stage
-  (-19.6 to +15.0 ps against the mean of all registers at SS), but it
-  doubled the hold endpoints at global routing and left setup at
-  -226.5 ps there (runs 57 and 59, runs/port_skew.rst), so the flow keeps
-  run 54's tree.
-- The top (run 56, rebuilt from synthesis on runs 54 and 55) is SIGNOFF
-  OPEN: 27 checks pass, among them setup (+72.5 ps), hold (+8.9 ps),
-  clocks, electrical, routing, lvs and drc (in the 151 of 752 windows that
-  the deck ran). Its levels check cannot pass on the router, and
-  sign-off's static drop reads 6.28% at u_bank1, where the tool puts each
-  partition's whole power into one row of its straps; the own check
-  `make ir-top` stands in for it (0.99% on VDD and 0.87% on VSS). Run 56
-  read functional-mode partition models in its bist and shift modes and
-  timed scan chain 54 against clk. Both are mended in the files (commit
-  ae87426), and no top has been signed off since.
-- Scan shift passes at every level (58 chains at the top), and the targets
-  pass for the bank and the top. BIST on the routed netlists of all three
-  levels passes in 2,680 cycles and names the failing macro in both fault
-  cases.
-- Flat timing meets setup in every mode, the router's included. It
-  misses hold from the top's L2 inputs into its tap registers (-7.6 ps at
-  FF), from one SM input into the router (-2.4 ps at SS), and 28 bank scan
-  input budgets at SS (signoff/pending). A trial top with 20 ps of hold
-  margin and 250 ps for the scan inputs met every budget and hold in
-  func and shift (run 60), but the specification bounds the scan inputs'
-  budget at 40% of the period or more, so that top was not kept.
+  corner, routing, drc and lvs. What stays open is slew on 41 pins of long
+  crossbar nets (worst 613.0 ps against 320 ps), port skew (73.0 ps
+  against 50 ps at SS) and one clock pin at 98.3 ps against 60 ps. Its
+  utilization after global routing is 56.1%, over the own window of 44% to
+  55%.
+- The top of run 56 is SIGNOFF OPEN: 27 checks pass, among them setup
+  (+72.5 ps), hold (+8.9 ps), clocks, electrical, routing, lvs and drc (in
+  the 151 of 752 windows that the deck ran). Its levels check cannot pass
+  on the router, and sign-off's static drop reads 6.28% at u_bank1, where
+  the tool puts each partition's whole power into one row of its straps;
+  the own check `make ir-top` stands in for it (0.99% on VDD and 0.87% on
+  VSS, run 56).
+- On runs 54 to 56, scan shift passes at every level (58 chains at the
+  top), BIST on the routed netlists of all three levels passes in 2,680
+  cycles and names the failing macro in both fault cases, and flat timing
+  meets setup in every mode but misses hold by up to 7.6 ps and 28 bank
+  scan-input budgets (signoff/pending). A trial top with a 250 ps
+  scan-input budget met them all (run 60), but the specification bounds
+  that budget at 40% of the period or more, so it was not kept.
 - `make handoff` collected every view of runs 54 to 56 in the clone's
-  build folder (GDS, netlist, SPEF and the three mode SDCs of every level,
-  its scan chain order, and each partition's abstract and timing models
-  at SS, TT and FF). The top's placement and sign-off read the abstracts
-  and models, and flat timing and BIST read the netlists and SPEF.
+  build folder. No hand-off has been collected on the current files.
 
-The router's setup closed at its routed database. Threshold twins in the
+The router's setup closed at its routed database in run 54, and the bank's
+in run 72, by the same ECO stage. Threshold twins in the
 kit have the same outline, pins and obstructions, so the ECO stage gives
 cells on failing paths their SLVT twin for setup and slew, and cells on
 short paths their RVT twin for hold, and no wire changes. Two faults of
@@ -107,8 +106,10 @@ another, which checks every wire (runs/router_congestion.rst section 20).
 The RTL was frozen at commit 3533503. The router's wake decode changed
 after it at commit ec10de0, for the reason recorded in the design review,
 its queue gates' enables at commit 2f1a161, with no change at the ports,
-and its feed arbiter and wake order at commit ab9fc21 (design review, L1
-and L2), which change the order of lookups and wakes at the ports.
+its feed arbiter and wake order at commit ab9fc21 (design review, L1
+and L2), which change the order of lookups and wakes at the ports, and
+the router's flush order and the bank's timeout order at commit 519f66b
+(L3 and L4).
 
 ## Targets and results
 
@@ -119,33 +120,35 @@ b73e546, 2f1a161 and 4ab70f1, and run 40 from 1bd26c4; run 42 came from a
 scratch clone with the settings that 2341594 committed, runs 43 and 44
 from a clean clone of 2341594, runs 45 to 47 from a clone of a1e1a09
 that kept their stages, run 50 from the files of 29c03c5, run 51 from
-dd6539d on runs 45 and 50, and runs 54 to 56 from one clone of 3e95c96). Runs are
+dd6539d on runs 45 and 50, runs 54 to 56 from one clone of 3e95c96, run
+71 from 519f66b, and run 72 from 8db7073 on run 70's placement of the same
+files). Runs are
 listed in [runs/runs.rst](runs/runs.rst). Timing figures rest on the SRAMs'
 typical-only Liberty views and are estimates.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +3.0 ps, hold +1.6 ps, the same in runs 43, 45 and 55 | runs 19, 43, 45 and 55 | met |
-| Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup +7.2 ps and hold +2.0 ps in every mode and corner, after the ECO stage's threshold swaps; run 50 had -61.1 ps at SS and -3.6 ps at FF | run 54 | met |
-| Routed setup and hold, top (sign-off, SS and FF) | >= 0 | setup +72.5 ps and hold +8.9 ps, met at every mode and corner (through run 54's and run 55's views) | run 56 | met |
-| Testbenches | every run passes | bank 12 of 12, router 11 of 11, top 12 of 12 | `make ci` | met |
+| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +10.0 ps, hold +7.6 ps, after the ECO stage's threshold swaps (125 cells to SLVT) | run 72 | met |
+| Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup +7.2 ps and hold +2.0 ps in every mode and corner, after the ECO stage's threshold swaps; run 50 had -61.1 ps at SS and -3.6 ps at FF; on the current RTL run 71 ended global routing at -153.1 ps and was not routed | runs 54 and 71 | met on the RTL of 3e95c96; open on the current RTL |
+| Routed setup and hold, top (sign-off, SS and FF) | >= 0 | setup +72.5 ps and hold +8.9 ps, met at every mode and corner (through run 54's and run 55's views) | run 56 | met on the RTL of 3e95c96; not built on the current RTL |
+| Testbenches | every run passes | bank 15 of 15, router 14 of 14, top 16 of 16 | `make ci` | met |
 | Mutants | 26 of 30 and 14 of 20 | bank 30/30 and 20/20, router 29/30 and 20/20, top 28/30 and 20/20 | `make ci` | met |
 | Coverage | 90% lines and branches | 100% at every level (top with three written exclusions) | `make ci` | met |
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
 | BIST cycles | < 10,000 | 2,680 from the START write to the status read that shows DONE, in RTL and on the routed netlists of all levels; the BIST_CYCLES register reads 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist`, runs 54, 55 and 56 | met |
-| Utilization, banks | 54% | 53.4% placed | run 19 | met |
-| Utilization, router | 52% | 48.6% placed, 56.1% after global routing, where the long-net split and the repairs add about 4,000 buffers (window 44% to 55%), at the largest outline that the die-area goal allows; run 31 had 54.4% | `make SCAN_STAGE=6_final targets`, run 54 | open: signoff/pending |
+| Utilization, banks | 54% | 55.2% placed, 58.9% routed (own window 46% to 57%) | `make SCAN_STAGE=6_final targets`, run 72 | open: signoff/pending |
+| Utilization, router | 52% | 48.6% placed, 56.1% after global routing, where the long-net split and the repairs add about 4,000 buffers (window 44% to 55%), at the largest outline that the die-area goal allows (run 54, RTL of 3e95c96); on the current RTL 53.2% placed and 60.4% after global routing (run 71) | `make SCAN_STAGE=6_final targets`, run 54; run 71's flow report | open: signoff/pending |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
 | Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make SCAN_STAGE=6_final targets`, run 56 | met |
-| Scan chains | <= 700 flops, 600 planned | bank 487, router 564, top 564 (58 chains, 29,147 flops with the partitions') | `make SCAN_STAGE=6_final scan-order targets`, runs 54, 55 and 56 | met |
-| Scan shift | every chain shifts | bank, router and top pass on the routed databases (bank 8 chains and 519 shift cycles, router 22 chains, top 58 chains, 596 shift cycles) | `make SCAN_STAGE=6_final scan`, runs 54, 55 and 56 | met |
-| SLVT share | <= 25% of cells | bank 0%, router 0.5% (311 of 67,493 cells, from the ECO stage's threshold swaps), top 0% | `make SCAN_STAGE=6_final targets`, runs 54, 55 and 56 | met |
-| Macro paths | +60 ps setup slack | bank +152.4 ps, router +184.7 ps (extracted parasitics at SS, propagated clocks) | `make SCAN_STAGE=6_final targets`, runs 54 and 55 | met |
-| Cells, all levels | about 123,000 | 140,259 at synthesis with WAYS = 4 (run 1); the router now synthesizes to 52,737 | runs 1 and 31 | open: see runs/first_synthesis.rst |
-| Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV), router 0.33% (sign-off); top 0.99% on VDD and 0.87% on VSS with each partition's current spread along its straps, 1.90% and 1.68% with the partitions' own (`make ir-top`); sign-off's model reads 6.28% and 6.41% at u_bank1 (a 'tool:' row) | runs 54, 55 and 56 | met by the own check; sign-off open |
-| DRC, LVS | no marker | bank, router and top: sign-off's routing and lvs pass; drc passes on the bank and the router, and on the top in the 151 of its 752 windows that the deck ran | runs 54, 55 and 56 | met |
-| Clock slew at registers, TT | <= 60 ps | bank 30.5 ps (sign-off, every clock pin); router 98.3 ps on 1 of 12,389 pins; top within 60 ps on every pin (sign-off; 41.2 ps worst in the flow) | runs 54, 55 and 56 | bank and top met; router open: signoff/pending |
+| Scan chains | <= 700 flops, 600 planned | bank 488 (run 72), router 564, top 564 (58 chains, 29,147 flops with the partitions', runs 54 to 56) | `make SCAN_STAGE=6_final scan-order targets` | met |
+| Scan shift | every chain shifts | bank, router and top pass on the routed databases (bank 8 chains and 520 shift cycles in run 72, router 22 chains and top 58 chains with 596 shift cycles in runs 54 and 56) | `make SCAN_STAGE=6_final scan`, runs 54, 56 and 72 | met |
+| SLVT share | <= 25% of cells | bank 0.5% (125 of 26,074 cells), router 0.5% (311 of 67,493 cells), both from the ECO stage's threshold swaps, top 0% | `make SCAN_STAGE=6_final targets`, runs 54, 56 and 72 | met |
+| Macro paths | +60 ps setup slack | bank +174.4 ps, router +184.7 ps (extracted parasitics at SS, propagated clocks) | `make SCAN_STAGE=6_final targets`, runs 54 and 72 | met |
+| Cells, all levels | about 123,000 | 140,259 at synthesis with WAYS = 4 (run 1); the router now synthesizes to 57,855 cells and the bank to 24,178 | runs 1, 71 and 72 | open: see runs/first_synthesis.rst |
+| Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV, run 72), router 0.33% (sign-off); top 0.99% on VDD and 0.87% on VSS with each partition's current spread along its straps, 1.90% and 1.68% with the partitions' own (`make ir-top`); sign-off's model reads 6.28% and 6.41% at u_bank1 (a 'tool:' row) | runs 54, 56 and 72 | met by the own check; sign-off open |
+| DRC, LVS | no marker | bank, router and top: sign-off's routing and lvs pass; drc passes on the bank and the router, and on the top in the 151 of its 752 windows that the deck ran | runs 54, 56 and 72 | met |
+| Clock slew at registers, TT | <= 60 ps | bank within 60 ps on every pin (sign-off, run 72); router 98.3 ps on 1 of 12,389 pins; top within 60 ps on every pin (sign-off; 41.2 ps worst in the flow) | runs 54, 55 and 56 | bank and top met; router open: signoff/pending |
 | Flat timing across both levels | budgets met | every mode at SS and FF with extracted parasitics: setup met in every mode (+10.2 ps at SS); every router port within its budget; 28 bank scan inputs miss at SS and 7 at FF (worst u_bank3 scan_in[1] at 597.6 ps of 500); hold -7.6 ps at FF (-4.7 ps at SS in shift) from the top's L2 inputs into its tap registers and -2.4 ps at SS from sm3_snp_data[105] into the router; a trial top with 20 ps of hold margin and a 250 ps scan-input budget met all of them in func and shift (run 60), but that budget breaks the specification | `make flat-timing`, runs 54 to 56 and 60 | open: signoff/pending |
 
 The mutants that survive change nothing at the ports. In the router, the
