@@ -53,11 +53,13 @@ hold. Its sign-off failed on one pin:
 The pin is one load of a 40-load select net (net2010, driven by the
 placement buffer place2011, BUFx6f). The ECO stage had already given that
 buffer its SLVT twin for slew, and a larger buffer or a split net needs a
-new route. At the end of global routing the same net read 264.2 ps at SS
-with 24.4 fF of wire, under the 320 ps limit less the 20% margin that
-repair_design kept there, so it was never buffered. Repair at global route
-now keeps 30% in hand. It found 9 nets over that limit in run 72 (3 at
-20%) and inserted 14 buffers in 8 of them.
+new route. A scratch session that routed run 70's global-route database
+again read 264.2 ps at SS on that pin, with 24.4 fF of wire. That is over
+the 256 ps that a 20% margin leaves, but the stage's slew repair runs
+before its setup and hold repair and its last incremental route, and it
+found only 3 nets over its limit. Repair at global route now keeps 30% in
+hand. It found 9 nets over that limit in run 72 and inserted 14 buffers in
+8 of them.
 
 3 Bank: result
 ==============
@@ -90,11 +92,12 @@ SLVT cells                      0             120           125
 Sign-off                        PASS          FAIL (slew)   PASS
 ==============================  ============  ============  ============
 
-The own target check now fails on the bank's utilization. The bank of run 61
-(the databases of run 55) passed it, and the cells of the cyclic timeout
-order take the routed bank to 58.9%, over the window's top of 57%. The outline is fixed by the die-area goal, so
-the miss stands in signoff/pending. Flat timing and BIST on the routed
-netlists need a top and were not run.
+The own target check now fails on the bank's utilization. The bank of run
+61 (the databases of run 55) passed it, and the cells of the cyclic
+timeout order take the routed bank to 58.9%, over the window's top of 57%.
+The outline is fixed by the die-area goal, so the miss stands in
+signoff/pending. Flat timing and BIST on the routed netlists need a top
+and were not run.
 
 4 Router: run 71 to global routing
 ==================================
