@@ -85,6 +85,11 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 70    wam_bank      routed           +0.011      0.000      27,342      55.2%   bounded_order
 71    wam_router    global route     -0.153      -6.207     77,578      60.4%   bounded_order
 72    wam_bank      routed           +0.010      0.000      27,350      55.2%   bounded_order
+73    wam_bank      routed           +0.010      0.000      27,350      55.2%   setup_after_hold
+74    wam_router    clock tree       -0.004      ---        72,691      57.4%   setup_after_hold
+75    wam_router    placement        +0.001      0.000      65,722      53.0%   setup_after_hold
+76    wam_router    global route     -0.025      -0.047     77,411      60.3%   setup_after_hold
+77    wam_router    global route     -0.279      -26.325    77,608      60.4%   setup_after_hold
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -154,6 +159,11 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 70    +0.008         0                    0            FAIL on electrical (one pin at 320.6 ps against 320 ps at FF); 27 passed
 71    +0.004         342 (first route)    ---          --- (flush pointers; detailed route not started at -153.1 ps and 334 gcells over 100%)
 72    +0.008         0                    0            PASS: 28 checks, lock compared (30% slew margin at global route); own utilization target missed (58.9%)
+73    +0.008         0                    0            PASS: 28 checks, lock compared (run 72 again from an empty folder); own utilization target missed (58.9%)
+74    +0.005         ---                  ---          --- (run 71 again to the clock tree; its global route passed into run 76)
+75    ---            ---                  ---          --- (global placement without its timing-driven buffers; wires 9% longer, taken out)
+76    -0.032         342 (first route)    ---          --- (second setup repair after the hold repair; scratch folder)
+77    +0.007         428 (first route)    ---          --- (run 76's database routed again, hold repair; scratch folder)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -220,6 +230,11 @@ build folder did not survive a change of machine. Runs 70 and 72 give
 sign-off's WNS, TNS and hold, their cells at the end of global routing and
 their placed utilization, and run 71 its figures at the end of global
 routing.
+Run 73 gives sign-off's WNS, TNS and hold, its cells at the end of global
+routing and its placed utilization, as run 72 does. Run 74 gives its
+figures after the clock tree and run 75 at placement. Runs 76 and 77 ran
+the global-route stage with added steps on run 74's clock tree in a
+scratch folder, and give their figures at the end of that stage.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

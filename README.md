@@ -49,7 +49,7 @@ that it lacks.
 
 | Level | Last finished layout | Commit | Lacks |
 |---|---|---|---|
-| wam_bank | run 72, SIGNOFF PASS | 8db7073 | none |
+| wam_bank | run 73, SIGNOFF PASS, the same figures as run 72 | 12cf9a2 (bank files of 8db7073) | none |
 | wam_router | run 54, SIGNOFF OPEN | 3e95c96 | 1, 2, 3 and 5 |
 | wam_top | run 56, SIGNOFF OPEN, on runs 54 and 55 | 3e95c96 | 5, 6 and 7, and through its partitions 1 to 4 |
 
@@ -61,11 +61,16 @@ violations after 13 detailed-route rounds and 3 hours 19 minutes and was
 stopped (runs/wake_fairness.rst). The area gained over run 50, which routed
 clean, comes mostly from the cyclic wake ports, and the hold buffers at the
 router's input ports take another 1.3 points. The worst paths of run 71
-run through those hold buffers, legalized away from their registers. With
-no router views, the top was not built.
+run through those hold buffers, legalized away from their registers. Runs
+74 to 77 (runs/setup_after_hold.rst) built the router again to the same
+global route, and a second setup repair after the hold repair took its
+setup to -25.2 ps on that route. A fresh route of the repaired cells
+overflowed 428 times and read -279.0 ps, so setup at global routing
+follows the detours through the overflowing gcells, and the overflow has
+to fall first. With no router views, the top was not built.
 
-- The bank is SIGNOFF PASS, 28 checks with the lock compared (run 72,
-  from global routing on, with run 70's placement from an empty folder).
+- The bank is SIGNOFF PASS, 28 checks with the lock compared (run 73,
+  from an empty folder, with the figures of run 72).
   Its ECO stage gives 125 cells their SLVT twin on the routed database,
   and setup is +10.0 ps and hold +7.6 ps. Its scan shift passes, and its
   own target check misses utilization (58.9% against the window's top of
@@ -122,13 +127,13 @@ from a clean clone of 2341594, runs 45 to 47 from a clone of a1e1a09
 that kept their stages, run 50 from the files of 29c03c5, run 51 from
 dd6539d on runs 45 and 50, runs 54 to 56 from one clone of 3e95c96, run
 71 from 519f66b, and run 72 from 8db7073 on run 70's placement of the same
-files). Runs are
+files, and runs 73 to 77 from 12cf9a2). Runs are
 listed in [runs/runs.rst](runs/runs.rst). Timing figures rest on the SRAMs'
 typical-only Liberty views and are estimates.
 
 | Target | Goal | Measured | Run | State |
 |---|---|---|---|---|
-| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +10.0 ps, hold +7.6 ps, after the ECO stage's threshold swaps (125 cells to SLVT) | run 72 | met |
+| Routed setup and hold, bank (sign-off, SS and FF) | >= 0 | setup +10.0 ps, hold +7.6 ps, after the ECO stage's threshold swaps (125 cells to SLVT) | runs 72 and 73 | met |
 | Routed setup and hold, router (sign-off, SS and FF) | >= 0 | setup +7.2 ps and hold +2.0 ps in every mode and corner, after the ECO stage's threshold swaps; run 50 had -61.1 ps at SS and -3.6 ps at FF; on the current RTL run 71 ended global routing at -153.1 ps and was not routed | runs 54 and 71 | met on the RTL of 3e95c96; open on the current RTL |
 | Routed setup and hold, top (sign-off, SS and FF) | >= 0 | setup +72.5 ps and hold +8.9 ps, met at every mode and corner (through run 54's and run 55's views) | run 56 | met on the RTL of 3e95c96; not built on the current RTL |
 | Testbenches | every run passes | bank 15 of 15, router 14 of 14, top 16 of 16 | `make ci` | met |
@@ -137,18 +142,18 @@ typical-only Liberty views and are estimates.
 | Snoop-to-wake latency, uncontended | <= 13 cycles | 12 | top bench, +test=latency | met in RTL simulation |
 | Lookups per 100 cycles, sustained | >= 400 | 400 | top bench, +test=workload | met in RTL simulation |
 | BIST cycles | < 10,000 | 2,680 from the START write to the status read that shows DONE, in RTL and on the routed netlists of all levels; the BIST_CYCLES register reads 2,668 under full snoop load in RTL | top bench, +test=bist; `make GATE_STAGE=6_final bist-netlist`, runs 54, 55 and 56 | met |
-| Utilization, banks | 54% | 55.2% placed, 58.9% routed (own window 46% to 57%) | `make SCAN_STAGE=6_final targets`, run 72 | open: signoff/pending |
+| Utilization, banks | 54% | 55.2% placed, 58.9% routed (own window 46% to 57%) | `make SCAN_STAGE=6_final targets`, runs 72 and 73 | open: signoff/pending |
 | Utilization, router | 52% | 48.6% placed, 56.1% after global routing, where the long-net split and the repairs add about 4,000 buffers (window 44% to 55%), at the largest outline that the die-area goal allows (run 54, RTL of 3e95c96); on the current RTL 53.2% placed and 60.4% after global routing (run 71) | `make SCAN_STAGE=6_final targets`, run 54; run 71's flow report | open: signoff/pending |
 | Outline | 3:1 | 466.56 x 155.52 um (3.00:1), a sign-off goal on die area since RTL freeze | floorplan settings | met at floorplan |
 | Plain top channels | <= 12 um | widest 11.34 um, only repeaters, taps and fill | `make SCAN_STAGE=6_final targets`, run 56 | met |
-| Scan chains | <= 700 flops, 600 planned | bank 488 (run 72), router 564, top 564 (58 chains, 29,147 flops with the partitions', runs 54 to 56) | `make SCAN_STAGE=6_final scan-order targets` | met |
-| Scan shift | every chain shifts | bank, router and top pass on the routed databases (bank 8 chains and 520 shift cycles in run 72, router 22 chains and top 58 chains with 596 shift cycles in runs 54 and 56) | `make SCAN_STAGE=6_final scan`, runs 54, 56 and 72 | met |
+| Scan chains | <= 700 flops, 600 planned | bank 488 (runs 72 and 73), router 564, top 564 (58 chains, 29,147 flops with the partitions', runs 54 to 56) | `make SCAN_STAGE=6_final scan-order targets` | met |
+| Scan shift | every chain shifts | bank, router and top pass on the routed databases (bank 8 chains and 520 shift cycles in runs 72 and 73, router 22 chains and top 58 chains with 596 shift cycles in runs 54 and 56) | `make SCAN_STAGE=6_final scan`, runs 54, 56 and 72 | met |
 | SLVT share | <= 25% of cells | bank 0.5% (125 of 26,074 cells), router 0.5% (311 of 67,493 cells), both from the ECO stage's threshold swaps, top 0% | `make SCAN_STAGE=6_final targets`, runs 54, 56 and 72 | met |
 | Macro paths | +60 ps setup slack | bank +174.4 ps, router +184.7 ps (extracted parasitics at SS, propagated clocks) | `make SCAN_STAGE=6_final targets`, runs 54 and 72 | met |
 | Cells, all levels | about 123,000 | 140,259 at synthesis with WAYS = 4 (run 1); the router now synthesizes to 57,855 cells and the bank to 24,178 | runs 1, 71 and 72 | open: see runs/first_synthesis.rst |
-| Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV, run 72), router 0.33% (sign-off); top 0.99% on VDD and 0.87% on VSS with each partition's current spread along its straps, 1.90% and 1.68% with the partitions' own (`make ir-top`); sign-off's model reads 6.28% and 6.41% at u_bank1 (a 'tool:' row) | runs 54, 56 and 72 | met by the own check; sign-off open |
+| Static IR drop | 1% a partition, 2% top, 3% in all | bank 0.92% (6.4 mV, runs 72 and 73), router 0.33% (sign-off); top 0.99% on VDD and 0.87% on VSS with each partition's current spread along its straps, 1.90% and 1.68% with the partitions' own (`make ir-top`); sign-off's model reads 6.28% and 6.41% at u_bank1 (a 'tool:' row) | runs 54, 56 and 72 | met by the own check; sign-off open |
 | DRC, LVS | no marker | bank, router and top: sign-off's routing and lvs pass; drc passes on the bank and the router, and on the top in the 151 of its 752 windows that the deck ran | runs 54, 56 and 72 | met |
-| Clock slew at registers, TT | <= 60 ps | bank within 60 ps on every pin (sign-off, run 72); router 98.3 ps on 1 of 12,389 pins; top within 60 ps on every pin (sign-off; 41.2 ps worst in the flow) | runs 54, 55 and 56 | bank and top met; router open: signoff/pending |
+| Clock slew at registers, TT | <= 60 ps | bank within 60 ps on every pin (sign-off, runs 72 and 73); router 98.3 ps on 1 of 12,389 pins; top within 60 ps on every pin (sign-off; 41.2 ps worst in the flow) | runs 54, 55 and 56 | bank and top met; router open: signoff/pending |
 | Flat timing across both levels | budgets met | every mode at SS and FF with extracted parasitics: setup met in every mode (+10.2 ps at SS); every router port within its budget; 28 bank scan inputs miss at SS and 7 at FF (worst u_bank3 scan_in[1] at 597.6 ps of 500); hold -7.6 ps at FF (-4.7 ps at SS in shift) from the top's L2 inputs into its tap registers and -2.4 ps at SS from sm3_snp_data[105] into the router; a trial top with 20 ps of hold margin and a 250 ps scan-input budget met all of them in func and shift (run 60), but that budget breaks the specification | `make flat-timing`, runs 54 to 56 and 60 | open: signoff/pending |
 
 The mutants that survive change nothing at the ports. In the router, the
