@@ -90,6 +90,7 @@ No.   Level         Stage reached    WNS (ns)    TNS (ns)   Cells       Util.   
 75    wam_router    placement        +0.001      0.000      65,722      53.0%   setup_after_hold
 76    wam_router    global route     -0.025      -0.047     77,411      60.3%   setup_after_hold
 77    wam_router    global route     -0.279      -26.325    77,608      60.4%   setup_after_hold
+78    wam_router    global place     ---         ---        ---         ---     setup_after_hold
 ====  ============  ===============  ==========  =========  ==========  ======  ===========
 
 The table below adds hold, overflow and DRC figures for the runs that reached
@@ -164,6 +165,7 @@ No.   Hold WNS (ns)  GR overflow          Routing DRC  Sign-off
 75    ---            ---                  ---          --- (global placement without its timing-driven buffers; wires 9% longer, taken out)
 76    -0.032         342 (first route)    ---          --- (second setup repair after the hold repair; scratch folder)
 77    +0.007         428 (first route)    ---          --- (run 76's database routed again, hold repair; scratch folder)
+78    ---            ---                  ---          --- (routability judged by the global router; crashed in global placement, signal 8)
 ====  =============  ===================  ===========  ============================================
 
 The WNS and TNS of runs 11, 16 and 19 are sign-off's; their utilization is the
@@ -234,7 +236,8 @@ Run 73 gives sign-off's WNS, TNS and hold, its cells at the end of global
 routing and its placed utilization, as run 72 does. Run 74 gives its
 figures after the clock tree and run 75 at placement. Runs 76 and 77 ran
 the global-route stage with added steps on run 74's clock tree in a
-scratch folder, and give their figures at the end of that stage.
+scratch folder, and give their figures at the end of that stage. Run 78
+stopped in global placement.
 Run 12's WNS and hold are after the clock tree and its cell count includes the
 clock and hold buffers. Run 13's WNS is at placement and its hold figure is
 where hold repair stopped.

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===================================================================
-Runs 73 to 77: the bank rebuilt and the router's global route
+Runs 73 to 78: the bank rebuilt and the router's global route
 ===================================================================
 
 1 What was run
@@ -20,7 +20,9 @@ both partitions were built again from an empty folder with the files of
 - run 76: the router's global route from run 74's clock tree, with a second
   setup repair after the hold repair (a trial in a scratch folder);
 - run 77: a hold repair and incremental route on run 76's database (a
-  trial in a scratch folder).
+  trial in a scratch folder);
+- run 78: the router's global placement with routability judged by the
+  global router (a trial in a scratch folder, stopped by a crash).
 
 The top was not built, because the router has no routed database and so no
 views.
@@ -168,7 +170,36 @@ overflow at the first route, not the repair sequence, has to fall before
 the router's timing can be judged at global routing. The second setup
 repair was not committed.
 
-7 Synthesis with the default mapping
+7 Router: run 78, routability from the global router
+====================================================
+
+Global placement judges routability by its own wire estimate. In run 74
+that estimate stayed under the target after the first routability
+iteration, so no cell was inflated:
+
+.. code-block:: text
+
+   3_1_global_place.log   [INFO GPL-0047] Routability iteration weighted routing congestion: 0.6750
+                          [INFO GPL-1012] Total routability artificial inflation: 0.00 (+0.00%)
+
+Run 78 set -routability_use_grt, so that the global router, which sees the
+horizontal layers apart, makes that judgement. It also ended after one
+iteration under the target, with the same wire length as run 74 at the
+second timing-driven pass, and then stopped in that pass's repair:
+
+.. code-block:: text
+
+   3_1_global_place.log   [INFO GPL-0050] Weighted routing congestion is lower than target routing congestion(1.0100), end routability optimization.
+                          Signal 8 received
+                          2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+                          4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*)
+
+At placement (53.2%) neither estimate finds the router congested. The
+overflow of the first global route comes with what the clock-tree stage
+adds, 4.2 points of clock buffers and hold buffers, most of them behind
+the input ports. The setting was taken out.
+
+8 Synthesis with the default mapping
 ====================================
 
 A scratch synthesis of the router with Yosys's default ABC script in place
@@ -177,7 +208,7 @@ less). Its timing was not judged, and the cut is small against the eight
 points by which the router is over its utilization target, so it was not
 taken further.
 
-8 What was not run
+9 What was not run
 ==================
 
 - The router's detailed route, ECO, views and sign-off on the current RTL.

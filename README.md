@@ -53,21 +53,23 @@ that it lacks.
 | wam_router | run 54, SIGNOFF OPEN | 3e95c96 | 1, 2, 3 and 5 |
 | wam_top | run 56, SIGNOFF OPEN, on runs 54 and 55 | 3e95c96 | 5, 6 and 7, and through its partitions 1 to 4 |
 
-Run 71 laid the router out again on the current RTL (runs/bounded_order.rst,
-section 4). It ended global routing at -153.1 ps of setup, 342 overflows
-and 60.4% utilization, against the specification's 52%, so its detailed
-route was not started. Run 67, on the RTL before item 3, reached 2,961
-violations after 13 detailed-route rounds and 3 hours 19 minutes and was
-stopped (runs/wake_fairness.rst). The area gained over run 50, which routed
-clean, comes mostly from the cyclic wake ports, and the hold buffers at the
-router's input ports take another 1.3 points. The worst paths of run 71
-run through those hold buffers, legalized away from their registers. Runs
-74 to 77 (runs/setup_after_hold.rst) built the router again to the same
-global route, and a second setup repair after the hold repair took its
-setup to -25.2 ps on that route. A fresh route of the repaired cells
-overflowed 428 times and read -279.0 ps, so setup at global routing
-follows the detours through the overflowing gcells, and the overflow has
-to fall first. With no router views, the top was not built.
+Run 71 laid the router out again on the current RTL
+(runs/bounded_order.rst, section 4). It ended global routing at -153.1 ps
+of setup, 342 overflows and 60.4% utilization, against the specification's
+52%, so its detailed route was not started. Run 67, on the RTL before item
+3, reached 2,961 violations after 13 detailed-route rounds and 3 hours 19
+minutes and was stopped (runs/wake_fairness.rst). The area gained over run
+50, which routed clean, comes mostly from the cyclic wake ports, and the
+hold buffers at the router's input ports take another 1.3 points. The
+worst paths of run 71 run through those hold buffers, legalized away from
+their registers. Runs 74 to 78 (runs/setup_after_hold.rst) built the
+router again. Run 76 reached the same global route, and a second setup
+repair after the hold repair took its setup to -25.2 ps on that route. A
+fresh route of the repaired cells overflowed 428 times and read -279.0 ps,
+so setup at global routing follows the detours through the overflowing
+gcells, and the overflow has to fall first. Global placement finds no
+congestion at 53.2%, and the overflow comes with the clock tree and its
+hold buffers (4.2 points). With no router views, the top was not built.
 
 - The bank is SIGNOFF PASS, 28 checks with the lock compared (run 73,
   from an empty folder, with the figures of run 72).
@@ -127,7 +129,7 @@ from a clean clone of 2341594, runs 45 to 47 from a clone of a1e1a09
 that kept their stages, run 50 from the files of 29c03c5, run 51 from
 dd6539d on runs 45 and 50, runs 54 to 56 from one clone of 3e95c96, run
 71 from 519f66b, and run 72 from 8db7073 on run 70's placement of the same
-files, and runs 73 to 77 from 12cf9a2). Runs are
+files, and runs 73 to 78 from 12cf9a2). Runs are
 listed in [runs/runs.rst](runs/runs.rst). Timing figures rest on the SRAMs'
 typical-only Liberty views and are estimates.
 
